@@ -1,0 +1,329 @@
+Adair-DPD specification
+=======================
+
+Adair-DPD is the digital predistorter of one subarray of a millimeter-wave
+radio front end. A memory polynomial (the actuator) predistorts the transmit
+samples at the full sample rate, and an identification loop on divided clocks
+captures the actuator output and the observed feedback, aligns them,
+accumulates the indirect-learning correlations and solves for new
+coefficients. The chip places four copies. The block is one flat sign-off
+level, ``adair_dpd``, in ASAP7 at 1474.56 MHz.
+
+The ports, packets, registers and status bits are given in
+:doc:`interface`. The arithmetic of each unit is given in :doc:`arithmetic`.
+This document gives the structure, the clocks and resets, the data flow and
+the physical plan.
+
+Units
+-----
+
+Every unit is a module ``dpd_<unit>`` in its own file under ``rtl/``. The
+sizing parameter is ``TAPS``, the number of memory taps (2 to 5, set to 4).
+With ``N = 3 * TAPS`` basis functions the actuator holds N complex
+coefficients and the correlation engine has TAPS lanes.
+
+============== ========= ==================================================== ====================
+unit           clock     function                                             macros
+============== ========= ==================================================== ====================
+dpd_clkgen     clk_fs    root clock mux, divider, clock gates for clk_h and
+                         clk_q, rsp_clk
+dpd_rstgen     all       rst_n synchronizer, release sequence, soft resets
+dpd_ingress    clk_fs    input registers, tag decode, packet parser, marker,
+               clk_q     configuration FIFO
+dpd_actuator   clk_fs    basis, tap delay lines, coefficient multiplies,
+                         adder tree, rounding and saturation, active bank
+dpd_coef_bank  clk_q     shadow bank, owner, commit handshake
+dpd_capture    clk_fs    pair packing, bank writes, bank access for the
+               clk_h     aligner and the correlation engine                   32 x fakeram_256x64
+dpd_aligner    clk_h     delay search, Farrow interpolation, fractional
+                         search, gain estimate, write-back
+dpd_correlator clk_h     feedback basis, TAPS multiply-accumulate lanes,
+                         product schedule, sum read-out for the solver        8 x fakeregfile_64x64
+dpd_solver     clk_q     fixed-to-float, regularized Cholesky, substitution,
+                         conversion to 12-bit coefficients                    2 x fakeram7_128x64
+dpd_control    clk_q     registers, learning sequencer, status, response
+                         FIFO and stream
+============== ========= ==================================================== ====================
+
+SRAMs, clock gates, the clock mux and the synchronizer sit behind the
+wrappers ``dpd_sram_sp256x64``, ``dpd_sram_tp64x64``, ``dpd_sram_sp128x64``,
+``dpd_clock_gate``, ``dpd_clock_mux`` and ``dpd_sync``.
+
+Clocks
+------
+
+========= ============ ============================================================
+clock     period (ps)  source
+========= ============ ============================================================
+clk_fs    678.168      port clk_fs, through the root mux
+clk_h     1356.337     clock gate on the root, open on every second clk_fs cycle
+clk_q     2712.674     clock gate on the root, open on every fourth clk_fs cycle
+rsp_clk   2712.674     clk_q forwarded to the port rsp_clk
+scan_clk  10000        port scan_clk, through the root mux in shift mode
+========= ============ ============================================================
+
+One clock mux at the root selects clk_fs, or scan_clk when ``scan_mode`` is
+1. A buffer drives the clk_fs tree from the root, and two clock gates on the
+same root drive the clk_h and clk_q trees, so all three trees start one cell
+after the root. A two-bit phase counter ``phase`` on clk_fs counts 0, 1, 2, 3
+and repeats. The clk_h gate is enabled while ``phase[0]`` is 1 and the clk_q
+gate while ``phase`` is 3, so clk_h rises on the clk_fs edges at which
+``phase`` becomes 0 or 2, and clk_q on those at which it becomes 0. Each
+divided clock is high for one clk_fs high phase.
+
+In RTL simulation the gate output follows clk_fs in the same time step, so a
+register of one domain never sees another domain's new value on a shared
+edge. The netlist behaves the same way, and the testbench checks that a level
+launched from clk_fs in each of the four phases is captured in the same
+cycle by RTL and netlist.
+
+Every crossing among clk_fs, clk_h and clk_q is timed as synchronous, with no
+synchronizer. A crossing path starts and ends on a register and has no logic
+between, apart from a mux whose select is static during the transfer. Every
+control signal from clk_fs into a divided domain is a level or a toggle held
+for at least one destination cycle.
+
+Modes
+~~~~~
+
+``func`` has ``scan_mode`` = 0. ``shift`` has ``scan_mode`` = 1 and
+``scan_en`` = 1: the root mux selects scan_clk, the test enables of both
+clock gates hold them open, the phase counter holds its state and the domain
+resets are held inactive. ``scan_mode`` is static in both modes.
+
+Resets
+------
+
+``rst_n`` asserts asynchronously and is released through a two-stage
+synchronizer on clk_fs. While the synchronized reset ``rst_fs_sync`` is
+asserted the phase counter is held at 0 and both clock gates stay closed, so
+clk_h, clk_q and rsp_clk stop low. The clk_fs domain reset ``rst_fs`` is
+released 4 clk_fs cycles after ``rst_fs_sync``, and the phase counter starts
+counting on the same edge, so the dividers leave reset in a fixed phase. The
+divided domain resets ``rst_h`` and ``rst_q`` come from registers clocked by
+their own clocks that ``rst_n`` sets asynchronously. Each is released after 4
+cycles of its own clock from the dividers' restart, so every divided register
+sees reset active from its first clock edge, and the releases land on the
+same edge in RTL and netlist simulation.
+
+The registers that ``rst_n`` clears or sets asynchronously are the
+synchronizer, ``dac_valid``, ``rsp_valid`` and the ``rst_h`` and ``rst_q``
+registers. They are kept out of the scan chains. Every other register has a
+synchronous reset, because ASAP7's scan flop has none.
+
+The minimum low time of ``rst_n`` is 2 ns. The release sequence then holds
+every domain in reset for at least 4 cycles of its own clock, which clears
+every pipeline and handshake.
+
+Soft resets
+~~~~~~~~~~~
+
+A RESET packet (see :doc:`interface`) resets one or more of the clk_fs,
+clk_h and clk_q domains alone. The packet is decoded in dpd_ingress and
+carried out by dpd_rstgen, so no domain runs its own reset and none waits
+behind a full FIFO. A soft reset lasts exactly 32 clk_fs cycles (8 clk_q
+cycles) from the cycle after the packet's input register. The phase counter
+is held only by ``rst_fs_sync``, never by a soft reset, so the divided clocks
+keep running through a soft reset of clk_fs.
+
+Every structure that spans two domains is reset as a whole by the OR of both
+domains' resets: the configuration FIFO (clk_fs and clk_q), the commit
+toggles (clk_q and clk_fs), the capture start and done levels (clk_q, clk_fs
+and clk_h), the unit start and done levels (clk_q and clk_h), and the sum
+read-out handshake (clk_q and clk_h). Each half sees at least 8 edges of its
+own clock with the reset active. A transfer in flight through such a
+structure is dropped and flagged in STATUS, a pending commit is cancelled,
+and a learning run in any state that depends on a reset domain ends with
+error code RESET_ABORT. While a domain is in reset, no port or crossing into
+it accepts a transfer: ``dac_valid`` and ``rsp_valid`` are 0, and samples,
+tagged words and feedback are not taken.
+
+Data flow
+---------
+
+Samples are 16-bit signed I and Q, I in bits 31:16 and Q in bits 15:0, with
+full scale 32,768. A word on ``smp_data`` with ``smp_valid`` = 1 and
+``smp_tag`` = 1 is a tagged configuration word, not a sample. Its slot leaves
+the actuator as a bubble with ``dac_valid`` = 0. The input register forces
+the sample to zero in a tagged slot and whenever ``smp_valid`` is 0, so the
+tap delay lines hold zero there and ``dac_data`` is 0 in the bubble.
+
+Actuator
+~~~~~~~~
+
+The actuator computes, for output sample n,
+
+.. math::
+
+   y(n) = \sum_{k=0}^{T-1} \sum_{p \in \{1,3,5\}} c_{3k + (p-1)/2} \, x(n-k) |x(n-k)|^{p-1}
+
+with T = TAPS, rounds it, and saturates each part to plus or minus 32,767. It
+takes one sample every clk_fs cycle and has no stall. The basis is computed
+once for each input sample and delayed along the tap lines. The latency from
+``smp_data`` to ``dac_data`` is exactly 15 clk_fs cycles: the input register
+at the west pins, one register stage on the way east, the basis, the
+multiplies, the adder tree, rounding and saturation, and the output register
+at the east pins. A frame marker is a tagged word of its own opcode. A marker
+flag travels down the pipeline beside valid.
+
+Coefficient swap
+~~~~~~~~~~~~~~~~
+
+The shadow bank in dpd_coef_bank (clk_q) is written by configuration or by
+the solver and then committed. The commit sets a request toggle, and a
+commit is pending while the request and acknowledge toggles differ. When a
+marker flag reaches the coefficient stage of the actuator while a commit is
+pending, the active bank loads the whole shadow bank on that clk_fs edge and
+the acknowledge toggle flips. The first sample after the marker is the first
+one computed with the new coefficients. The shadow bank cannot be written
+from the commit until the acknowledge, so it is stable for the clk_q to
+clk_fs transfer.
+
+A commit reaches the coefficient stage at most 12 clk_fs cycles after the
+control unit executes it. The control unit executes one configuration FIFO
+entry each clk_q cycle when the response FIFO has room. A marker that enters
+``smp_data`` at least ``4 * (B + 1) + 24`` clk_fs cycles after the COMMAND
+packet that commits, with B the number of packets ahead of it in the FIFO
+(at most 16), swaps. An earlier marker passes without a swap, and the commit
+stays pending for the next one. STATUS.COMMIT_PENDING shows the state.
+
+After ``rst_n`` or a soft reset of clk_fs the active bank holds the identity
+(coefficient 0 is 1.0, the others 0), and so does the shadow bank after a
+reset of clk_q.
+
+Capture
+~~~~~~~
+
+A LEARN command arms the capture. The capture starts on the first valid
+actuator output after a marker bubble that reaches the output while the
+capture is armed, and records both streams in the same clk_fs cycles: sample
+k of the output stream is the value of ``dac_data`` in cycle t0 + k, and
+sample k of the feedback stream is the value of ``fb_data`` in cycle t0 + k,
+both as seen at the pins, where t0 is the cycle of the first valid
+``dac_data`` after the bubble. For a marker on ``smp_data`` in cycle t and a
+valid sample in cycle t + 1, t0 is t + 16. Samples are stored two a 64-bit
+word, sample 2w in bits 31:0 and sample 2w + 1 in bits 63:32, and word w is
+in bank w / 256 at row w mod 256. The output stream has its own 16 banks and
+the feedback stream its own 16.
+
+The capture length L is CAPTURE_LENGTH: even, at most 8,192, and at least
+``L_min = DELAY_MAX + 3 + (TAPS - 1) + M`` with ``M = max(MIN_SAMPLES, 2N)``.
+A LEARN with a length outside these bounds ends at once with error
+BAD_LENGTH. A cycle during the capture in which ``dac_valid`` or ``fb_valid``
+is 0 ends it with error CAPTURE_GAP.
+
+Aligner
+~~~~~~~
+
+The aligner (clk_h) finds the delay of the feedback y against the actuator
+output x and writes the aligned, normalized feedback back over the feedback
+banks.
+
+1. Integer search. For each D from 1 to DELAY_MAX it forms the
+   cross-correlation C(D) = sum of x(n) conj(y(n + D)) over the search window
+   of W = min(1024, L - DELAY_MAX - 3) samples from n = 0, and takes the D
+   of largest |C(D)|, the first on a tie.
+2. Checks. Learning ends with an error when the energy of x or of y over the
+   window is below ENERGY_MIN (LOW_ENERGY), when |C(D)|^2 is below PEAK_MIN
+   times the product of the two energies (LOW_PEAK), or when D is 1 or
+   DELAY_MAX (DELAY_AT_LIMIT).
+3. Fractional search. A cubic Farrow interpolator forms y at n + D + mu from
+   the window y(n + D - 1) to y(n + D + 2), with mu in [0, 1). Starting at
+   mu = 1/2 with a step of 1/4, each of ALIGN_ITERATIONS iterations
+   evaluates |C| at mu - step and mu + step over the window, moves to the
+   largest of the three, and halves the step. When mu leaves [0, 1), D steps
+   by one and mu wraps.
+4. Gain. Over the correlation range the aligner forms the least-squares gain
+   g = sum x(n) conj(z0(n)) / sum |z0(n)|^2 of the interpolated feedback z0,
+   and ends with ZERO_GAIN when the denominator is zero.
+5. Write-back. The aligned feedback z(n) = g z0(n), rounded and saturated to
+   16 bits, is written over feedback sample n for n from 0 to L - 3 - D. The
+   write-back alternates one read and one write on a bank, since the banks
+   are single-port.
+
+Samples without a full window, and the first TAPS - 1 aligned samples, are
+left out of the correlation, which runs over n = TAPS - 1 to L - 3 - D. At
+L = 8,192, D = 20 and TAPS = 4 it runs over n = 3 to 8,169. Since L is at
+least L_min and D at most DELAY_MAX, the range holds at least M + 1 samples,
+so a run with too few samples is refused as BAD_LENGTH before it starts.
+
+Correlation engine
+~~~~~~~~~~~~~~~~~~
+
+For each n in the correlation range the correlation engine (clk_h) forms the
+N basis values phi_j(n) of the aligned feedback, with the same formats as
+the actuator's basis, and accumulates
+
+* R(i, j) = sum conj(phi_i(n)) phi_j(n) for 0 <= i <= j < N (the upper
+  triangle of the Hermitian matrix, N(N+1)/2 entries), and
+* r(i) = sum conj(phi_i(n)) u(n), with u the actuator output sample n
+  (N entries).
+
+At TAPS = 4 that is 78 + 12 = 90 products a sample. Lane l computes product
+q = TAPS * s + l in slot s, so a sample takes ceil(90 / 4) = 23 clk_h
+cycles. Lane l holds its real sums in one two-port 64x64 macro and its
+imaginary sums in another, at address s. The same address recurs every 23
+cycles, so the read-modify-write pipeline is shorter than that, and the
+first sample writes its product without reading. Sums are 64-bit two's
+complement.
+
+Solver
+~~~~~~
+
+The solver (clk_q) reads the sums through the correlation engine, converts
+them to floating point in the real units of the basis, adds REGULARIZATION
+to the diagonal, factors R + lambda I = L L^H by Cholesky, solves L v = r
+and L^H c = v, and converts the whole solution to 12-bit coefficients before
+any is written. The factor's lower triangle occupies the first N(N+1)/2 words
+of the two 128x64 macros (real parts in one and imaginary parts in the
+other). A pivot that is not positive ends the solve with PIVOT, and a
+coefficient that would clip with CLIP; the shadow bank is then left as it
+was. Otherwise the solver writes the shadow bank and, when
+CONTROL.AUTO_COMMIT is 1, commits it.
+
+Shadow bank ownership
+~~~~~~~~~~~~~~~~~~~~~
+
+The shadow bank has one owner from its first write to the acknowledge of
+the swap that its commit causes. A host COEF write when the bank has no
+owner makes the host the owner. The solver takes the bank when it has no
+owner, in one clk_q cycle, before it writes the 12 coefficients. While the
+solver owns the bank, host COEF writes are refused and set
+STATUS.COEF_REFUSED. While the host owns it, the solver does not write,
+and learning ends with BANK_BUSY. A commit when no owner has written is a
+commit of the bank as it stands. When a host write and the solver's take
+meet in one clk_q cycle, the solver wins and the host write is refused.
+Ownership is released by the acknowledge of the swap, by a reset of clk_q
+or clk_fs, or by an ABORT command.
+
+Physical plan
+-------------
+
+The die is a 2:1 rectangle, wide east to west, at 61% utilization (cells,
+taps and macros over the core). The 16 banks of the actuator-output stream
+form one row flush with the north edge of the core, and the 16 feedback banks
+one row flush with the south edge. A fakeram_256x64 is 16.72 um wide and
+42 um tall with all pins on its west edge, so the banks stand in back-to-back
+pairs (R0 and MY) with each channel between pairs facing two pin edges.
+Halos are 2 um, double channels 5 um and end channels 3 um, and the channels
+are kept free of cells.
+
+The middle band holds, from west to east, the ingress and control next to the
+smp and rsp pins, the solver with its two macros, the aligner, the
+correlation engine with its eight two-port macros at the centre, and the
+actuator with the shadow bank beside its multipliers next to the dac pins.
+dpd_clkgen sits below the centre of the north row under the clock and scan
+pins. The fb pins sit on the south edge opposite the feedback packing.
+
+Signals route on M2 to M7. The grid is M1 and M2 rails, M5 and M6 straps over
+the core and the macros, and M7 straps that are the block's supply pins. A
+third of the M7 tracks are kept free for the top's beam-weight bus as evenly
+spaced routing blockages. Cells are LVT, with SLVT on at most 35% of them.
+
+Scan
+----
+
+Eight chains (``scan_in[7:0]``, ``scan_out[7:0]``) are stitched by location
+after the first global placement, through every register but the
+asynchronously reset ones listed under Resets. No chain ends on a
+synchronizer's first stage.
