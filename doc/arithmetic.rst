@@ -32,13 +32,15 @@ Basis function j = 3k + o (tap k, order index o = 0, 1, 2 for orders 1, 3,
 5) of output sample n is b1, b3 or b5 of input sample n - k. Coefficient j
 has 12-bit parts (Q2.10). Each complex product uses four real products:
 
-* ``pr = br*cr - bi*ci`` and ``pi = br*ci + bi*cr`` (28 bits each).
+* ``pr = br*cr - bi*ci`` and ``pi = br*ci + bi*cr`` (29 bits each, since
+  the corner input with coefficient parts of -2,048 reaches 2^27).
 
 The products are brought to a common scale of 2^-25 by a left shift of 0
-for order 1, 2 for order 3 and 3 for order 5, and summed over all j into a
-40-bit accumulator. The output part is ``round(acc, 10)`` saturated to
+for order 1, 2 for order 3 and 3 for order 5, and summed over all j. The sum
+needs 34 bits up to TAPS = 5 and never wraps. The output part is ``round(acc, 10)`` saturated to
 plus or minus 32,767. An output sample with either part saturated counts
 once in SAT_COUNT.
 
-The remaining sections, for the aligner, the correlation engine and the
-solver, follow.
+The aligner, the correlation engine and the solver have sections of their
+own: :doc:`arithmetic_aligner`, :doc:`arithmetic_correlator` and
+:doc:`arithmetic_solver`.

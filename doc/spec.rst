@@ -228,11 +228,13 @@ banks.
    times the product of the two energies (LOW_PEAK), or when D is 1 or
    DELAY_MAX (DELAY_AT_LIMIT).
 3. Fractional search. A cubic Farrow interpolator forms y at n + D + mu from
-   the window y(n + D - 1) to y(n + D + 2), with mu in [0, 1). Starting at
-   mu = 1/2 with a step of 1/4, each of ALIGN_ITERATIONS iterations
+   the window y(n + D - 1) to y(n + D + 2), with mu in [0, 1). The search
+   first picks the unit interval: when |C(D - 1)| is larger than |C(D + 1)|
+   the delay lies between D - 1 and D, and D becomes D - 1. Starting at
+   mu = 1/2 with a step of 1/4, each of ALIGN_ITERATIONS iterations then
    evaluates |C| at mu - step and mu + step over the window, moves to the
-   largest of the three, and halves the step. When mu leaves [0, 1), D steps
-   by one and mu wraps.
+   largest of the three, and halves the step. The steps add up to less than
+   1/2, so mu stays inside the interval and D does not change again.
 4. Gain. Over the correlation range the aligner forms the least-squares gain
    g = sum x(n) conj(z0(n)) / sum |z0(n)|^2 of the interpolated feedback z0,
    and ends with ZERO_GAIN when the denominator is zero.
