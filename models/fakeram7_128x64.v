@@ -1,0 +1,24 @@
+// Behavioural model of the ASAP7 fakeram7_128x64 macro
+module fakeram7_128x64 (
+  input  wire        clk,
+  input  wire        ce_in,
+  input  wire        we_in,
+  input  wire [6:0]  addr_in,
+  input  wire [63:0] wd_in,
+  output reg  [63:0] rd_out
+);
+
+  reg [63:0] mem [0:127];
+
+  // A write replaces the word. The output is only defined after a read, so
+  // a write or an idle cycle drives X to catch users that rely on held data.
+  always @(posedge clk) begin
+    if (ce_in && we_in)
+      mem[addr_in] <= wd_in;
+    if (ce_in && !we_in)
+      rd_out <= mem[addr_in];
+    else
+      rd_out <= {64{1'bx}};
+  end
+
+endmodule
