@@ -338,8 +338,6 @@ module adair_dpd #(
     .owner_host       (owner_host),
     .owner_solver     (owner_solver),
     .coef_refused     (coef_refused),
-    .solver_load      (solver_load),
-    .solver_load_ok   (solver_load_ok),
     .solver_commit    (solver_commit),
     .capture_length   (capture_length),
     .delay_max        (delay_max),

@@ -33,8 +33,6 @@ module dpd_control
   input  logic            owner_host,
   input  logic            owner_solver,
   input  logic            coef_refused,
-  input  logic            solver_load,
-  input  logic            solver_load_ok,
   output logic            solver_commit,
 
   output logic [13:0]     capture_length,

@@ -2,7 +2,7 @@
 # Unit tests of the actuator and the shadow bank, run from the repository root
 set -euo pipefail
 
-build=${BUILD:-/var/cache/adair_dpd/build/unit_actuator}
+build=${BUILD:-build/unit_actuator}
 here=tests/unit/actuator
 
 for file in rtl/dpd_pkg.sv rtl/dpd_actuator.sv rtl/dpd_coef_bank.sv model/actuator.py; do

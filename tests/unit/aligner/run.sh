@@ -2,7 +2,7 @@
 # Unit test of the aligner, run from the repository root
 set -euo pipefail
 
-build=${BUILD:-/var/cache/adair_dpd/build/unit_aligner}
+build=${BUILD:-build/unit_aligner}
 here=tests/unit/aligner
 sources="rtl/dpd_pkg.sv rtl/dpd_aligner_divider.sv rtl/dpd_aligner.sv"
 

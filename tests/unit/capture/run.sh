@@ -3,7 +3,7 @@
 set -euo pipefail
 
 root=$(git -C "$(dirname "$0")" rev-parse --show-toplevel)
-build=${BUILD_DIR:-/var/cache/adair_dpd/build/unit_capture}
+build=${BUILD_DIR:-build/unit_capture}
 seed=${SEED:-1}
 mkdir -p "$build"
 

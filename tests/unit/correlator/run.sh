@@ -2,7 +2,7 @@
 # Unit test of the correlation engine, run from the repository root
 set -euo pipefail
 
-build=${BUILD:-/var/cache/adair_dpd/build/unit_correlator}
+build=${BUILD:-build/unit_correlator}
 sram=${SRAM_WRAPPER:-rtl/dpd_sram_tp64x64.sv}
 macro=models/fakeregfile_64x64.v
 here=tests/unit/correlator
