@@ -120,7 +120,7 @@ to them are ignored. A READ of an unmapped address returns 0.
 ======= ================ ==== ============ =========================================================
 address name             type reset        fields
 ======= ================ ==== ============ =========================================================
-0x00    ID               RO   0x44500104   [31:16] 0x4450, [15:8] version 1, [7:0] TAPS
+0x00    ID               RO   0x44500103   [31:16] 0x4450, [15:8] version 1, [7:0] TAPS
 0x01    CONTROL          RW   0x00000001   [0] AUTO_COMMIT
 0x02    STATUS           RO   0x00000000   see below
 0x03    CAPTURE_LENGTH   RW   8192         [13:0] L

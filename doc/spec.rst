@@ -18,9 +18,14 @@ Units
 -----
 
 Every unit is a module ``dpd_<unit>`` in its own file under ``rtl/``. The
-sizing parameter is ``TAPS``, the number of memory taps (2 to 5, set to 4).
+sizing parameter is ``TAPS``, the number of memory taps, legal from 2 to 5.
 With ``N = 3 * TAPS`` basis functions the actuator holds N complex
-coefficients and the correlation engine has TAPS lanes.
+coefficients and the correlation engine has TAPS lanes. The block is built at
+TAPS = 3, chosen from the first synthesis to come nearest the planned 85,000
+placed cells: it gave 97,290 cells at TAPS = 4 and 81,607 at TAPS = 3, before
+the layout adds its clock, scan-enable and repair buffers. At TAPS = 3 the
+block holds 9 coefficients and 40 SRAM macros (6 two-port macros in place of
+the 8 at TAPS = 4). The run record gives the counts per unit.
 
 ============== ========= ==================================================== ====================
 unit           clock     function                                             macros
@@ -38,7 +43,7 @@ dpd_capture    clk_fs    pair packing, bank writes, bank access for the
 dpd_aligner    clk_h     delay search, Farrow interpolation, fractional
                          search, gain estimate, write-back
 dpd_correlator clk_h     feedback basis, TAPS multiply-accumulate lanes,
-                         product schedule, sum read-out for the solver        8 x fakeregfile_64x64
+                         product schedule, sum read-out for the solver        2 x TAPS x fakeregfile_64x64
 dpd_solver     clk_q     fixed-to-float, regularized Cholesky, substitution,
                          conversion to 12-bit coefficients                    2 x fakeram7_128x64
 dpd_control    clk_q     registers, learning sequencer, status, response
@@ -245,7 +250,7 @@ banks.
 
 Samples without a full window, and the first TAPS - 1 aligned samples, are
 left out of the correlation, which runs over n = TAPS - 1 to L - 3 - D. At
-L = 8,192, D = 20 and TAPS = 4 it runs over n = 3 to 8,169. Since L is at
+L = 8,192, D = 20 and TAPS = 3 it runs over n = 2 to 8,169. Since L is at
 least L_min and D at most DELAY_MAX, the range holds at least M + 1 samples,
 so a run with too few samples is refused as BAD_LENGTH before it starts.
 
@@ -261,10 +266,10 @@ the actuator's basis, and accumulates
 * r(i) = sum conj(phi_i(n)) u(n), with u the actuator output sample n
   (N entries).
 
-At TAPS = 4 that is 78 + 12 = 90 products a sample. Lane l computes product
-q = TAPS * s + l in slot s, so a sample takes ceil(90 / 4) = 23 clk_h
-cycles. Lane l holds its real sums in one two-port 64x64 macro and its
-imaginary sums in another, at address s. The same address recurs every 23
+At TAPS = 3 that is 45 + 9 = 54 products a sample (78 + 12 = 90 at TAPS =
+4). Lane l computes product q = TAPS * s + l in slot s, so a sample takes
+ceil(54 / 3) = 18 clk_h cycles (ceil(90 / 4) = 23 at TAPS = 4). Lane l holds its real sums in one two-port 64x64 macro and its
+imaginary sums in another, at address s. The same address recurs every 18
 cycles, so the read-modify-write pipeline is shorter than that, and the
 first sample writes its product without reading. Sums are 64-bit two's
 complement.
@@ -289,7 +294,7 @@ Shadow bank ownership
 The shadow bank has one owner from its first write to the acknowledge of
 the swap that its commit causes. A host COEF write when the bank has no
 owner makes the host the owner. The solver takes the bank when it has no
-owner, in one clk_q cycle, before it writes the 12 coefficients. While the
+owner, in one clk_q cycle, before it writes the N coefficients. While the
 solver owns the bank, host COEF writes are refused and set
 STATUS.COEF_REFUSED. While the host owns it, the solver does not write,
 and learning ends with BANK_BUSY. A commit when no owner has written is a

@@ -1,6 +1,6 @@
 // Adair-DPD: per-subarray digital predistorter with its identification loop
 module adair_dpd #(
-  parameter int TAPS = 4
+  parameter int TAPS = 3
 ) (
   input  logic        clk_fs,
   input  logic        scan_clk,

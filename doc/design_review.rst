@@ -1,0 +1,135 @@
+Adair-DPD design review
+=======================
+
+The plan was reviewed against the requirements by engineers who had no part
+in it, working concrete cases through it. A second reading of the plan added
+rows S1 to S5. Each row gives the failing case, its severity, the fix now in
+the specification, and the test or run that covers it. Bench runs are named by
+their plusargs (``test=NAME``) in ``tb/adair_dpd_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With divided clocks made by registers, a clk_fs register changing on a
+       shared edge is seen by clk_q logic at once in RTL but a cycle later in
+       the netlist, so a swap lands on different samples.
+     - high
+     - clk_h and clk_q come from clock gates on the root, whose output
+       follows clk_fs in the same step; divided resets come from registers
+       on their own clocks.
+     - ``test=phases`` and ``test=swap`` on RTL and, through gate-level
+       simulation, on the netlists
+   * - R2
+     - A soft reset of one side of a crossing structure leaves the other side
+       stale: old FIFO words replay, a lone acknowledge unlocks the shadow
+       bank, a reset waits behind a full response FIFO.
+     - high
+     - Structures that span two domains reset by the OR of both resets;
+       soft resets are decoded in the ingress and run by dpd_rstgen.
+     - ``test=resets``
+   * - R3
+     - rsp_valid, a synchronously reset register, stays 1 with a stale word
+       while clk_q is stopped in reset.
+     - medium
+     - dac_valid and rsp_valid clear asynchronously on rst_n; rsp_clk stops
+       low in reset.
+     - ``test=resets``; four-state reset simulation
+   * - R4
+     - A capture started at the parser's marker decode records samples from
+       before the marker and always ends on the marker's bubble; a very short
+       capture wraps its counts.
+     - high
+     - A marker flag travels the actuator pipeline; the capture starts on the
+       first valid output after the flagged bubble; a minimum length L_min
+       is enforced.
+     - ``test=errors`` (BAD_LENGTH, shortest and longest capture),
+       ``test=learning``
+   * - R5
+     - Muted feedback, a delay beyond the search range, a clipped coefficient
+       or an output overflow go through unflagged.
+     - high
+     - Energy, peak and delay-range checks; whole-solution clip check; the
+       actuator saturates and counts.
+     - ``test=errors``, ``test=markers``
+   * - R6
+     - A tagged word enters the tap delay lines as a sample and disturbs the
+       next outputs.
+     - medium
+     - The input register forces the sample to zero in a tagged or empty
+       slot.
+     - ``test=markers``
+   * - R7
+     - A Farrow window that starts at y(n + D) extrapolates for delays just
+       below an integer.
+     - medium
+     - Centred window y(n + D - 1) to y(n + D + 2), mu in [0, 1), D steps when
+       mu wraps, search from D = 1.
+     - ``test=learning`` at delays 19.7 and 20.3; aligner unit test
+   * - R8
+     - A delay line matching the divider register pushes clk_fs insertion
+       over 380 ps, and is not cancelled in shift.
+     - high
+     - One mux at the root, then a buffer for clk_fs and clock gates for
+       clk_h and clk_q.
+     - clock script on the routed layout (not yet run)
+   * - R9
+     - The unit cell counts were low; the outline sized from them runs at 66%.
+     - medium
+     - Counts corrected, layout buffers added, the outline recomputed from
+       the first synthesis.
+     - runs/ synthesis record
+   * - R10
+     - The actuator placed mid-band leaves the west crowded and a long path to
+       the dac pins.
+     - medium
+     - Actuator and shadow bank at the east, one forward register stage,
+       latency 15 of 16.
+     - placed layout picture; ``test=workload`` latency figure
+   * - R11
+     - The stock 10 um halo does not fit 16 banks in a row.
+     - medium
+     - 2 um halos, 5 um double and 3 um end channels, kept free of cells.
+     - floorplan check in CI
+   * - S1
+     - A host coefficient load and a solver result can be committed as one
+       mixed bank.
+     - high
+     - The shadow bank has one owner from first write to the swap's
+       acknowledge; the other writer is refused.
+     - ``test=ownership``
+   * - S2
+     - A soft reset of clk_h during alignment or correlation leaves the
+       learning sequencer waiting.
+     - high
+     - Every learning state that depends on clk_fs or clk_h ends with
+       RESET_ABORT on a reset of that domain; units stop when their start
+       falls.
+     - ``test=ownership``
+   * - S3
+     - A marker sent right after a commit passes the coefficient stage before
+       the commit arrives, so the swap comes a frame late.
+     - medium
+     - The specification gives the commit-to-marker distance that swaps and
+       the outcome for an earlier marker; COMMIT_PENDING shows the state.
+     - ``test=swap``
+   * - S4
+     - Divided domains see their first clock edge after rst_n without reset
+       and can send a stale response.
+     - high
+     - rst_h and rst_q are set asynchronously by rst_n and released on their
+       own clocks.
+     - ``test=resets``
+   * - S5
+     - A soft reset of clk_fs holds the dividers, so the other half of each
+       crossing gets no clock edge in reset.
+     - high
+     - Only the synchronized rst_n holds the dividers; soft resets last 32
+       clk_fs cycles, 8 of clk_q.
+     - ``test=resets``
