@@ -1,0 +1,6 @@
+# Scan shift test on the latest netlist of the flow, in $(BUILD_DIR)/scan
+
+.PHONY: scan-shift
+
+scan-shift: place
+	FLOW_DIR=$(FLOW_DIR) SCAN_BUILD=$(BUILD_DIR)/scan bash tests/scan/run.sh
