@@ -51,7 +51,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=swap",
+      "+test=phases",
+      "+test=resets",
+      "+test=learning +delay=19.7",
+      "+test=learning +delay=20.3",
+      "+test=errors",
+      "+test=markers",
+      "+test=config",
+      "+test=ownership"
     ]
   },
   "spec": "doc/spec.rst",
