@@ -83,15 +83,23 @@ opcode name     words  action
 others          1      ignored; STATUS.BAD_OPCODE is set
 ====== ======== ====== ==========================================================
 
-MARKER and RESET are decoded in the clk_fs domain and act in the cycle after
-the input register. WRITE, READ and COMMAND pass through the configuration
-FIFO (16 entries, clk_fs to clk_q) and are executed in order, one each clk_q
-cycle, when the response FIFO has room for a response packet. The sustained
-rate of WRITE, READ and COMMAND packets is one each 4 clk_fs cycles; bursts
-of up to 16 packets are held. A packet that arrives when the FIFO is full is
-dropped and STATUS.CFG_OVERFLOW is set. The second word of a WRITE is the
-next tagged word, whatever its opcode field holds. A soft reset of clk_fs
-drops a half-received WRITE.
+A MARKER in cycle t leaves as the bubble on ``dac_data`` in cycle t + 15. A
+RESET in cycle t holds the clk_fs domain in reset from cycle t + 3 to
+t + 34, 32 cycles, and the divided domains over the clk_h and clk_q cycles
+that start in that span (16 and 8 cycles). WRITE, READ and COMMAND pass
+through the configuration FIFO (16 entries, clk_fs to clk_q) into a command
+stage of one entry, and are executed in order, one each clk_q cycle, when
+the response FIFO has room for a response packet. The sustained rate of
+WRITE, READ and COMMAND packets is one each 4 clk_fs cycles. With the
+response stream stopped, the block holds 21 READ packets: 4 answered in the
+response FIFO, 1 in the command stage and 16 in the FIFO. A packet that
+arrives when the FIFO is full is dropped and STATUS.CFG_OVERFLOW is set. The
+second word of a WRITE is the next tagged word, whatever its opcode field
+holds. A soft reset of clk_fs drops every packet in the FIFO and the command
+stage, a half-received WRITE and a packet whose last word comes in the cycle
+after the RESET word, and sets STATUS.TRANSFER_DROPPED when it drops any.
+Tagged words from the second cycle after the RESET word until the reset ends
+are not taken.
 
 Responses
 ---------
@@ -109,7 +117,10 @@ A learn event is sent when a learning run ends, with success or with an
 error. Responses leave in the order in which they are made. The response
 FIFO holds 8 words. When it has fewer than 2 free words, the control unit
 stops taking configuration entries (the configuration FIFO fills and then
-drops), and a learn event waits.
+drops), and a learn event waits. A soft reset of clk_q empties the response
+FIFO. If it comes after the header of a packet has moved and before its
+data word, the data word is lost, so a host that sees a header followed by
+another header must discard the first.
 
 Registers
 ---------

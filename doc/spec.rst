@@ -126,8 +126,10 @@ Soft resets
 A RESET packet (see :doc:`interface`) resets one or more of the clk_fs,
 clk_h and clk_q domains alone. The packet is decoded in dpd_ingress and
 carried out by dpd_rstgen, so no domain runs its own reset and none waits
-behind a full FIFO. A soft reset lasts exactly 32 clk_fs cycles (8 clk_q
-cycles) from the cycle after the packet's input register. The phase counter
+behind a full FIFO. A soft reset of clk_fs lasts exactly 32 clk_fs cycles,
+from the third cycle after the RESET word is on ``smp_data``, and a soft
+reset of clk_h or clk_q covers the 16 or 8 cycles of its clock that start
+in that span. The phase counter
 is held only by ``rst_fs_sync``, never by a soft reset, so the divided clocks
 keep running through a soft reset of clk_fs.
 

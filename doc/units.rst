@@ -54,6 +54,8 @@ holds the argument in bits 15:0. ``cfg_entry`` is the FIFO head while
 ``cfg_empty`` is 0, and ``cfg_pop`` (clk_q) removes it at that clk_q edge.
 ``cfg_overflow`` and ``bad_opcode`` are sticky clk_fs levels, cleared while
 ``status_clear`` (a clk_q register, high for one clk_q cycle) is 1.
+``cfg_dropped`` is a sticky clk_fs level, set when a soft reset of clk_fs
+drops a packet and cleared only by ``rst_q`` or ``status_clear``.
 
 Coefficients
 ------------

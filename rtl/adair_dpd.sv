@@ -57,6 +57,7 @@ module adair_dpd #(
   logic        cfg_pop;
   logic        cfg_overflow;
   logic        bad_opcode;
+  logic        cfg_dropped;
   logic        status_clear;
 
   // coefficients
@@ -160,6 +161,7 @@ module adair_dpd #(
     .clk_fs         (clk_fs_i),
     .clk_q          (clk_q_i),
     .rst_fs         (rst_fs),
+    .rst_q          (rst_q),
     .rst_fs_q       (rst_fs_q),
     .smp_data       (smp_data),
     .smp_valid      (smp_valid),
@@ -173,6 +175,7 @@ module adair_dpd #(
     .cfg_pop        (cfg_pop),
     .cfg_overflow   (cfg_overflow),
     .bad_opcode     (bad_opcode),
+    .cfg_dropped    (cfg_dropped),
     .status_clear   (status_clear)
   );
 
@@ -325,6 +328,7 @@ module adair_dpd #(
     .cfg_pop          (cfg_pop),
     .cfg_overflow     (cfg_overflow),
     .bad_opcode       (bad_opcode),
+    .cfg_dropped      (cfg_dropped),
     .status_clear     (status_clear),
     .sat_count        (sat_count),
     .host_coef_wr     (host_coef_wr),

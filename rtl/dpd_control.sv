@@ -19,6 +19,7 @@ module dpd_control
   output logic            cfg_pop,
   input  logic            cfg_overflow,
   input  logic            bad_opcode,
+  input  logic            cfg_dropped,
   output logic            status_clear,
   input  logic [31:0]     sat_count,
 
@@ -73,6 +74,7 @@ module dpd_control
   logic        rst_h_seen;
   logic        cfg_overflow_seen;
   logic        bad_opcode_seen;
+  logic        cfg_dropped_seen;
   logic [31:0] sat_sample;
   logic [31:0] sat_last;
   logic [23:0] corr_cycles_seen;
@@ -145,6 +147,7 @@ module dpd_control
       rst_h_seen        <= 1'b0;
       cfg_overflow_seen <= 1'b0;
       bad_opcode_seen   <= 1'b0;
+      cfg_dropped_seen  <= 1'b0;
       capture_done_seen <= 1'b0;
       capture_gap_seen  <= 1'b0;
       align_done_seen   <= 1'b0;
@@ -157,6 +160,7 @@ module dpd_control
       rst_h_seen        <= rst_h;
       cfg_overflow_seen <= cfg_overflow;
       bad_opcode_seen   <= bad_opcode;
+      cfg_dropped_seen  <= cfg_dropped;
       capture_done_seen <= capture_done;
       capture_gap_seen  <= capture_gap;
       align_done_seen   <= align_done;
@@ -255,7 +259,7 @@ module dpd_control
   assign learn_busy  = capture_arm | align_start | corr_start | solve_start;
   assign status_word = {11'd0,
                         saturated,
-                        transfer_dropped,
+                        transfer_dropped | (cfg_dropped_seen & ~status_clear),
                         coef_refused_flag,
                         bad_opcode_seen & ~status_clear,
                         cfg_overflow_seen & ~status_clear,

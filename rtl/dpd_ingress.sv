@@ -11,6 +11,7 @@ module dpd_ingress
   input  logic        clk_fs,
   input  logic        clk_q,
   input  logic        rst_fs,
+  input  logic        rst_q,
   input  logic        rst_fs_q,
   input  logic [31:0] smp_data,
   input  logic        smp_valid,
@@ -24,6 +25,7 @@ module dpd_ingress
   input  logic        cfg_pop,
   output logic        cfg_overflow,
   output logic        bad_opcode,
+  output logic        cfg_dropped,
   input  logic        status_clear
 );
 
@@ -165,6 +167,17 @@ module dpd_ingress
       if (header & is_unknown) begin
         bad_opcode <= 1'b1;
       end
+    end
+  end
+
+  // A soft reset of clk_fs empties the FIFO. Packets that it drops are
+  // flagged here, in a register that only a clk_q reset clears, because the
+  // clk_q side sees the FIFO one clk_q cycle late.
+  always_ff @(posedge clk_fs) begin
+    if (rst_q | status_clear) begin
+      cfg_dropped <= 1'b0;
+    end else if (soft_reset_req[0] & ((write_pointer != read_pointer) | push | write_pending)) begin
+      cfg_dropped <= 1'b1;
     end
   end
 

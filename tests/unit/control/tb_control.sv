@@ -39,6 +39,7 @@ module tb_control;
   logic        cfg_pop;
   logic        cfg_overflow;
   logic        bad_opcode;
+  logic        cfg_dropped;
   logic        status_clear;
   logic [31:0] sat_count = '0;
   logic        host_coef_wr;
@@ -113,6 +114,7 @@ module tb_control;
     .clk_fs         (clk_fs_i),
     .clk_q          (clk_q_i),
     .rst_fs         (rst_fs),
+    .rst_q          (rst_q),
     .rst_fs_q       (rst_fs_q),
     .smp_data       (smp_data),
     .smp_valid      (smp_valid),
@@ -126,6 +128,7 @@ module tb_control;
     .cfg_pop        (cfg_pop),
     .cfg_overflow   (cfg_overflow),
     .bad_opcode     (bad_opcode),
+    .cfg_dropped    (cfg_dropped),
     .status_clear   (status_clear)
   );
 
@@ -140,6 +143,7 @@ module tb_control;
     .cfg_pop          (cfg_pop),
     .cfg_overflow     (cfg_overflow),
     .bad_opcode       (bad_opcode),
+    .cfg_dropped      (cfg_dropped),
     .status_clear     (status_clear),
     .sat_count        (sat_count),
     .host_coef_wr     (host_coef_wr),
@@ -153,8 +157,6 @@ module tb_control;
     .owner_host       (owner_host),
     .owner_solver     (owner_solver),
     .coef_refused     (coef_refused),
-    .solver_load      (1'b0),
-    .solver_load_ok   (1'b0),
     .solver_commit    (solver_commit),
     .capture_length   (capture_length),
     .delay_max        (delay_max),
