@@ -1,0 +1,62 @@
+# Adair-DPD scan shift mode, times in ps and loads in fF
+source /opt/signoff/sdc.tcl
+
+set shift_period 10000
+set gate_h_pin [get_pins u_clkgen.u_gate_h.u_icg/GCLK]
+set gate_q_pin [get_pins u_clkgen.u_gate_q.u_icg/GCLK]
+
+# Shift mode is defined by scan_mode = 1 and scan_en = 1: the root mux passes
+# scan_clk, the test enables hold both clock gates open and every scan flop
+# loads its SI pin.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# scan_clk
+create_clock -name scan_clk -period $shift_period [get_ports scan_clk]
+
+# A clock gate whose test enable is held at 1 passes no edge in the timer, so
+# each gate output gets a copy of scan_clk, which the registers behind it then
+# see as their clock.
+create_generated_clock -name scan_clk_h -source [get_ports scan_clk] -master_clock scan_clk \
+    -divide_by 1 $gate_h_pin
+create_generated_clock -name scan_clk_q -source [get_ports scan_clk] -master_clock scan_clk \
+    -divide_by 1 $gate_q_pin
+
+# rsp_clk carries the clk_q copy out, as in functional mode.
+create_generated_clock -name scan_rsp_clk -source $gate_q_pin -master_clock scan_clk_q \
+    -divide_by 1 [get_ports rsp_clk]
+
+set_clock_uncertainty -setup 300 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The macros have a single timing view, so they get 10% either way.
+set macro_cells [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64 */fakeram7_128x64}]
+set_timing_derate -early 0.90 -cell_delay $macro_cells
+set_timing_derate -late 1.10 -cell_delay $macro_cells
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# timed ports, 2 ns in and out
+# rst_n is held inactive by scan_mode and clk_fs is not selected, so neither is
+# timed. The response ports count from rsp_clk, as in functional mode.
+set clock_scan [at_mean_arrival scan_clk]
+set shift_inputs [get_ports {scan_in[*] smp_data[*] smp_valid smp_tag fb_data[*] fb_valid}]
+set shift_outputs [get_ports {scan_out[*] dac_data[*] dac_valid}]
+set_input_delay {*}$clock_scan -max 2000 $shift_inputs
+set_input_delay {*}$clock_scan -min 0 $shift_inputs
+set_output_delay {*}$clock_scan -max 2000 $shift_outputs
+set_output_delay {*}$clock_scan -min 0 $shift_outputs
+
+set clock_rsp [at_mean_arrival scan_rsp_clk]
+set_input_delay {*}$clock_rsp -max 2000 [get_ports rsp_ready]
+set_input_delay {*}$clock_rsp -min 0 [get_ports rsp_ready]
+set_output_delay {*}$clock_rsp -max 2000 [get_ports {rsp_data[*] rsp_valid}]
+set_output_delay {*}$clock_rsp -min 0 [get_ports {rsp_data[*] rsp_valid}]

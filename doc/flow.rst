@@ -1,0 +1,228 @@
+Adair-DPD physical flow
+=======================
+
+The block is laid out flat in ASAP7 as one level, ``adair_dpd``. The flow
+runs in stages, each a Tcl script under ``flow/adair_dpd/`` that reads the
+previous stage's database from ``build/adair_dpd/`` and writes its own
+database, DEF and netlist there, with a summary in
+``build/adair_dpd/reports/``. The tools that run each step are listed in
+``tools/README.rst``.
+
+============ ============================== ===============================================
+make target  output                         what happens
+============ ============================== ===============================================
+synth        ``1_synth.v``                  synthesis at SS, LVT with SLVT, units kept apart
+floorplan    ``2_floorplan.{odb,def}``      outline, macros, channels, taps, pins, grid,
+                                            scan flops
+place        ``3_place.{odb,def}``          global placement, scan chains, scan enable tree,
+                                            port buffers, repair, legalization
+cts          ``4_cts.{odb,def}``            clock trees, macro clocks, setup and hold repair
+route        ``5_route.{odb,def}``          global and detailed routing
+final        ``6_final.{odb,def}``          fill and final checks
+============ ============================== ===============================================
+
+``python3 scripts/check_floorplan.py build/adair_dpd/3_place.def`` holds the
+placed layout to the floorplan and scan targets below, and exits with 1 and
+a message for each target that is missed.
+
+Outline
+-------
+
+The core is sized from the synthesized netlist, so that cells, taps and
+macros fill 61% of it once the flops are scan flops and placement has added
+its buffers. The numbers below are those of the first run on the complete
+RTL.
+
+======================================= ====================
+quantity                                value
+======================================= ====================
+cells after synthesis (LEF area)        11,242 um2
+scan growth, 10,180 flops to SDFH       742 um2
+repair growth at placement (6%)         719 um2
+planned cells                           12,703 um2
+planned taps                            209 um2
+macros (32 + 6 + 2 at TAPS = 3)         24,599 um2
+core at 61%                             61,409 um2
+die (2:1)                               356.94 x 178.47 um
+core (die less 2.16 um on each side)    352.62 x 174.15 um
+======================================= ====================
+
+The die height h solves (2h - 2m)(h - 2m) = A for the core area A and the
+margin m, rounded to the 0.27 um row, so both the die and the core stay
+close to 2:1. The margin of 2.16 um is 8 rows and 40 sites. The growth of 6%
+is checked at placement: the placed layout reads 60.8%, and the clock tree,
+hold repair and repair on the global routes bring it to 62.3%.
+
+Macros
+------
+
+The macros are found by master and instance name, never by a list of
+instances (``north_banks`` and the other settings in ``setup.tcl``). A
+fakeram_256x64 is 16.72 by 42 um with all its pins on the west edge, so the
+banks stand in back-to-back pairs: the first of a pair in R0 with its pins
+to the west, the second mirrored (MY) with its pins to the east. Every
+channel between two pairs then faces two pin edges.
+
+================================== ======================================
+row                                place
+================================== ======================================
+16 output banks (``g_xbank``)      flush with the north edge of the core
+16 feedback banks (``g_ybank``)    flush with the south edge of the core
+6 fakeregfile_64x64 (correlator)   one row at the centre of the core
+2 fakeram7_128x64 (solver)         one pair centred at 20% of the core
+                                   width from the west
+================================== ======================================
+
+A bank row is 16 x 16.72 = 267.52 um of macros, seven double channels of
+5 um and two end channels of 3 um, 308.52 um in all. It is centred, which
+leaves 22.05 um of rows at each end, wide enough for taps. Between the bank
+rows the middle band is 174.15 - 2 x 42 = 90.15 um tall.
+
+The halo round every macro is 2 um. Each channel (3 um at the ends of a row,
+5 um between pairs) is a placement blockage over the height of the macros,
+and rows stop 3 um from a macro's side, so no row piece is left in a
+channel: such a piece would be under 14 um and get no tap. ``place_macro``
+puts each macro's pins on the M4 tracks, which can move a macro by up to one
+track (48 nm); a macro that would then leave the core goes one track inward,
+so the bank rows are flush with the core edge to within 48 nm.
+
+Unit fences
+-----------
+
+The middle band is meant to run west to east as ingress and control,
+solver, aligner, correlator and actuator. Left free, the placer put the
+aligner east of the correlator, so the aligner is held between the solver's
+macros and the correlator's (x from 89.40 to 148.39 um, over the middle
+band), and ``dpd_clkgen`` in a 20 by 10 um box under the middle of the
+north row, below the clock pins. Other cells may share both boxes. The
+fences are made after the scan swap, which makes new instances. The mean
+places of the units came out as follows (x from the west edge of the die).
+
+============== ======== ========
+unit           cells    mean x
+============== ======== ========
+ingress        2,468    20 um
+control        2,033    49 um
+solver         8,488    89 um
+aligner        14,120   119 um
+capture        2,549    175 um
+correlator     14,976   200 um
+coef_bank      845      239 um
+actuator       35,234   243 um
+============== ======== ========
+
+``dpd_clkgen`` (7 cells) sits at x = 169 um, y = 125 um, under the clock
+pins.
+
+Pins
+----
+
+=============================================================== ==================================
+ports                                                           edge
+=============================================================== ==================================
+``smp_*``, ``rsp_*`` (rsp_clk, rsp_data, rsp_valid, rsp_ready)  west
+``dac_*``                                                       east
+``fb_*``                                                        south
+``clk_fs``, ``scan_clk``, ``rst_n``, ``scan_*``                 north, within 40 um of the middle
+=============================================================== ==================================
+
+Pins are on M4 on the west and east edges and on M5 on the others. The
+north pins sit above ``dpd_clkgen``.
+
+Power grid and layers
+---------------------
+
+Signals route on M2 to M7, the clock trees from M4 up. The grid has M1 and
+M2 rails on every row, M5 straps (0.12 um at a 5.4 um pitch) and M6 straps
+(0.288 um at 5.4 um) over the core and the macros, and M7 straps that are
+the block's supply pins. The macros' supply bars on M4 join the M5 straps
+that pass over them.
+
+A third of the M7 tracks stay free for the top's bus. The M7 grid repeats
+every 19.2 um (300 tracks of 64 nm) with a VDD and a VSS strap, 0.544 um
+wide and 9.6 um apart. In each gap from a VDD strap to the next VSS strap a
+routing blockage covers 100 whole tracks (6.4 um) in the middle of the gap.
+That gives 18 blockages on the die, covering 32.3% of the tracks (whole
+periods hold exactly a third; the die ends part way through one). The M6 to
+M7 vias are given a cut pitch of 0.34 by 0.08 um, because the default arrays
+stand 34 nm apart where the rules ask for 45.
+
+Taps
+----
+
+A tap cell (TAPCELL_ASAP7_75t_L) is placed with a distance of 25 um, which
+tapcell staggers from row to row, and the same cell ends each row piece.
+Every cell is then within 30 um of a tap on both its wells.
+
+Scan
+----
+
+After the floorplan every DFFHQN is replaced by the SDFH of the same drive,
+keeping its name and connections, with SE on ``scan_en``. The registers
+that ``rst_n`` clears or sets at once (the synchronizer, ``dac_valid``,
+``rsp_valid`` and the ``rst_h`` and ``rst_q`` registers) are DFFASRHQN
+cells, which have no scan twin, and are also named in ``scan.tcl`` so that
+they stay out. After the first global placement the scan flops are ordered
+by clock net, largest domain first, and within a domain in serpentine bands
+of 10.8 um, then cut into 8 chains of 1,272 or 1,273 flops from
+``scan_in[i]`` to ``scan_out[i]``. SDFH has only QN, so every stage inverts
+the shifted bit; a chain of n flops returns the scan-in value inverted n
+times.
+
+``scan_en`` gets its own tree: SE pins are grouped by place under BUFx4
+buffers (at most 24 pins each), and these under BUFx12f buffers (at most 8)
+until one buffer is left at the port. The tree's nets are kept from
+placement repair, which would otherwise string the buffers into a chain.
+The run at TAPS = 3 built 585 buffers in 4 levels.
+
+Clocks
+------
+
+The root mux in ``dpd_clkgen`` selects clk_fs or scan_clk. The root drives
+three loads: a BUFx12f that starts the clk_fs tree, and the clock gates of
+clk_h and clk_q, so all three trees start one cell after the root. The tree
+builder gets the three nets behind these cells, a skew limit of 30 ps, LVT
+buffers and wire values of M5.
+
+The clock pins of the macros are taken off their nets before the trees are
+built, because the builder would otherwise put the macros on a tree of
+their own, clocked well before the registers. Once the trees stand, each
+macro gets a BUFx8 of its own beside its clock pins, fed from the net above
+the leaf buffer of the nearest register of its own tree, so it is clocked at
+the same depth as the registers around it. Hanging a bank straight on a
+register's leaf net was tried first and gave slews over 300 ps at the bank.
+
+After the trees the constraints are read again, so that the port budgets
+count from the registers' mean clock arrival. Repair then runs at SS and FF
+together, once on the placement and once on the global routes.
+
+Timing
+------
+
+Each stage is timed at SS with the 5% derates and the uncertainties of the
+constraints; placement with ideal clocks, the later stages with the trees,
+and the last on extracted wires. Hold is read with SS and FF loaded. The
+run at TAPS = 3 gave:
+
+=================== ========== ========== ========== ========== =========
+stage               clk_fs     clk_h      clk_q      rsp_clk    hold
+=================== ========== ========== ========== ========== =========
+placed              -75.8      +12.6      -35.5      +804.4
+trees, repaired     +2.8       +13.6      +3.8       +726.8     +10.0
+global routes,      +8.3       +35.9      +37.4      +685.6     +10.0
+repaired
+final, extracted    +13.0      +55.1      +48.4      +663.5     +8.7
+=================== ========== ========== ========== ========== =========
+
+Slacks are in ps, worst setup slack of each clock's path group. At
+placement one setup repair runs before the timing is read, because the
+timing-driven placer can leave long strings of small inverters on select
+nets (one such string made a clk_h path 576 ps late). The routed layout has
+no router violation, and 24.4% of its cells are SLVT.
+
+On the global routes, the buffers that placement put in for slew are
+repaired again with 10% margin, because the routed wires are longer than
+the placement's estimate and left them up to 30 ps over the 320 ps limit.
+The scan enable tree is kept from placement repair but freed from the
+clock tree step on, so that hold repair can pad the SE pins of registers
+that their tree clocks late.

@@ -1,0 +1,34 @@
+# Routing of adair_dpd
+source [file join [file dirname [info script]] setup.tcl]
+set stage 5_route
+start_summary $stage
+
+open_stage 4_cts {slow fast} propagated
+set_dont_use $dont_use_cells
+
+global_route -congestion_report_file $flow_dir/reports/5_route_congestion.rpt
+estimate_parasitics -global_routing
+report_clock_slacks $stage {clk_fs clk_h clk_q rsp_clk}
+
+# Routed wires are longer than the placement's estimate, and the buffers
+# that repair placed for slew then miss the 320 ps limit at SS by up to 30 ps.
+repair_design -slew_margin 10 -cap_margin 10
+
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_clock_slacks $stage {clk_fs clk_h clk_q rsp_clk}
+note $stage [format "hold worst slack %.1f ps" [worst_slack -min]]
+
+detailed_route -output_drc $flow_dir/reports/5_route_drc.rpt -verbose 0
+note $stage "router violations: [detailed_route_num_drvs]"
+
+write_timing_reports $stage
+write_clock_reports $stage
+report_utilization $stage
+save_stage $stage

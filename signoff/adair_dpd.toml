@@ -1,0 +1,34 @@
+include = "signoff/adair_dpd.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/adair_dpd/synth.v"
+def = "build/adair_dpd/final.def"
+gds = "build/adair_dpd/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/adair_dpd.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/adair_dpd.shift.sdc"]
+
+# the kit's fakeram model ORs writes and the other two have no usable model
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
