@@ -2,9 +2,9 @@ include = "signoff/adair_dpd.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/adair_dpd/synth.v"
-def = "build/adair_dpd/final.def"
-gds = "build/adair_dpd/final.gds"
+synth = "build/adair_dpd/1_synth.v"
+def = "build/adair_dpd/6_final.def"
+gds = "build/adair_dpd/6_final.gds"
 
 [[mode]]
 name = "func"
