@@ -95,11 +95,12 @@ response stream stopped, the block holds 21 READ packets: 4 answered in the
 response FIFO, 1 in the command stage and 16 in the FIFO. A packet that
 arrives when the FIFO is full is dropped and STATUS.CFG_OVERFLOW is set. The
 second word of a WRITE is the next tagged word, whatever its opcode field
-holds. A soft reset of clk_fs drops every packet in the FIFO and the command
-stage, a half-received WRITE and a packet whose last word comes in the cycle
-after the RESET word, and sets STATUS.TRANSFER_DROPPED when it drops any.
-Tagged words from the second cycle after the RESET word until the reset ends
-are not taken.
+holds. A soft reset of clk_fs drops the packets that are still in the FIFO or half
+received in its first cycle (t + 3), among them a packet whose last word
+comes in the cycle after the RESET word, and an entry that waits in the
+command stage for room in the response FIFO. It sets
+STATUS.TRANSFER_DROPPED when it drops any. Tagged words from the second
+cycle after the RESET word until the reset ends are not taken.
 
 Responses
 ---------

@@ -112,7 +112,6 @@ module dpd_control
   logic        coef_refused_flag;
   logic        transfer_dropped;
   logic        saturated;
-  logic        in_flight;
   logic [31:0] status_word;
   logic [31:0] read_value;
 
@@ -182,8 +181,10 @@ module dpd_control
   // command stage
   assign room       = word_count <= 4'd6;
   assign event_push = event_pending & room;
-  assign execute    = staged & room & ~event_pending & ~rst_fs_seen;
-  assign cfg_pop    = ~cfg_empty & ~rst_fs_seen & (~staged | execute);
+  // Nothing is executed once clk_fs is in reset, so a command that the reset
+  // drops never half takes effect.
+  assign execute    = staged & room & ~event_pending & ~rst_fs & ~rst_fs_seen;
+  assign cfg_pop    = ~cfg_empty & ~rst_fs & ~rst_fs_seen & (~staged | execute);
 
   always_ff @(posedge clk_q) begin
     if (rst_q) begin
@@ -400,16 +401,6 @@ module dpd_control
     end
   end
 
-  // A soft reset of clk_fs drops what was held at the last clk_q edge before
-  // it: a pending commit, a staged entry or a non-empty configuration FIFO.
-  always_ff @(posedge clk_q) begin
-    if (rst_q | rst_fs_seen) begin
-      in_flight <= 1'b0;
-    end else if (~rst_fs) begin
-      in_flight <= commit_pending | staged | ~cfg_empty;
-    end
-  end
-
   // sticky status
   always_ff @(posedge clk_q) begin
     if (rst_q) begin
@@ -427,7 +418,9 @@ module dpd_control
       if (coef_refused) begin
         coef_refused_flag <= 1'b1;
       end
-      if (rst_fs_seen & in_flight) begin
+      // a clk_fs reset cancels a pending commit at the first clk_q edge
+      // that it reaches, and drops an entry held in the command stage
+      if ((rst_fs & commit_pending) | (rst_fs_seen & staged)) begin
         transfer_dropped <= 1'b1;
       end
       if ((sat_sample != sat_last) & (sat_sample != 32'd0)) begin

@@ -50,6 +50,7 @@ module dpd_ingress
   logic [4:0]  read_pointer;
   logic [4:0]  write_pointer_seen;
   logic        full;
+  logic        reset_starting;
 
   // input register
   always_ff @(posedge clk_fs) begin
@@ -170,13 +171,22 @@ module dpd_ingress
     end
   end
 
-  // A soft reset of clk_fs empties the FIFO. Packets that it drops are
-  // flagged here, in a register that only a clk_q reset clears, because the
+  // A soft reset of clk_fs empties the FIFO. The packets that it drops are
+  // those in the FIFO or half received in its first cycle, and they are
+  // flagged here, in registers that only a clk_q reset clears, because the
   // clk_q side sees the FIFO one clk_q cycle late.
+  always_ff @(posedge clk_fs) begin
+    if (rst_q) begin
+      reset_starting <= 1'b0;
+    end else begin
+      reset_starting <= soft_reset_req[0];
+    end
+  end
+
   always_ff @(posedge clk_fs) begin
     if (rst_q | status_clear) begin
       cfg_dropped <= 1'b0;
-    end else if (soft_reset_req[0] & ((write_pointer != read_pointer) | push | write_pending)) begin
+    end else if (reset_starting & ((write_pointer != read_pointer) | write_pending)) begin
       cfg_dropped <= 1'b1;
     end
   end
