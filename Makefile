@@ -10,6 +10,7 @@ UNIT_TESTS = actuator capture control correlator aligner solver
 include flow/flow.mk
 include tools/sim.mk
 include tests/scan/scan.mk
+include scripts/checks.mk
 
 model:
 	for file in model/*.py; do python3 $$file || exit 1; done

@@ -1,0 +1,32 @@
+# Layout checks of adair_dpd against the specification's own targets, included by the top Makefile.
+# make layout-checks runs them all (add -k to see every result); each target runs one check.
+
+BUILD_DIR ?= build
+FLOW_DIR ?= $(BUILD_DIR)/adair_dpd
+CHECKS_DIR ?= $(BUILD_DIR)/checks
+CHECK_JOBS ?= 2
+
+# layouts, override on the command line to check another
+PLACED_DEF ?= $(FLOW_DIR)/3_place.def
+FINAL_DEF ?= $(FLOW_DIR)/6_final.def
+TIMED_DEF ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.def $(FLOW_DIR)/5_route.def $(FLOW_DIR)/4_cts.def) $(FLOW_DIR)/4_cts.def)
+VT_DEF ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.def $(FLOW_DIR)/5_route.def $(FLOW_DIR)/4_cts.def) $(PLACED_DEF))
+
+.PHONY: layout-checks clock-report crossing-report utilization vt-share m7-reservation
+
+layout-checks: utilization vt-share m7-reservation clock-report crossing-report
+
+clock-report:
+	python3 scripts/clock_report.py --def $(TIMED_DEF) --out-dir $(CHECKS_DIR) --jobs $(CHECK_JOBS)
+
+crossing-report:
+	python3 scripts/crossing_report.py --def $(TIMED_DEF) --out-dir $(CHECKS_DIR) --jobs $(CHECK_JOBS)
+
+utilization:
+	python3 scripts/utilization.py --def $(PLACED_DEF)
+
+vt-share:
+	python3 scripts/vt_share.py --def $(VT_DEF)
+
+m7-reservation:
+	python3 scripts/m7_reservation.py --def $(FINAL_DEF) --flow-dir $(FLOW_DIR)
