@@ -192,7 +192,7 @@ proc build_enable_tree {port leaf_master leaf_fanout upper_master upper_fanout} 
     set index 0
     foreach group [split_by_place $sinks $fanout] {
       set name "${port}_tree_${level}_$index"
-      set buffer [odb::dbInst_create $block $master $name]
+      set buffer [odb::dbInst_create $block $master "${name}_buffer"]
       set net [odb::dbNet_create $block $name]
       set sum_x 0
       set sum_y 0
