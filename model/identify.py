@@ -13,7 +13,7 @@ import argparse
 
 import numpy as np
 
-TAPS = 4
+TAPS = 3
 ORDERS = (1, 3, 5)
 SIGNAL_LENGTH = 4096
 TONES = 24

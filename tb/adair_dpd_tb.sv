@@ -11,11 +11,10 @@ module adair_dpd_tb;
   localparam int SIGNAL_LENGTH = 4096;
   localparam int TONES = 24;
   localparam int SOFT_RESET_CYCLES = 32;
-  // The clk_fs soft reset is active from the third cycle after the RESET
-  // packet's slot, as measured on the RTL (the input register holds the
-  // packet in the first, the decode acts in the second).
+  // clk_fs soft reset window, from the third cycle after the RESET slot
   localparam int SOFT_RESET_START = 3;
   localparam int MAX_REPORTED = 20;
+  localparam int EXACT_LENGTH = 512;
 
   // First rsp_clk rise after the rst_n release, in clk_fs cycles, as measured
   // on the RTL. It must not move between RTL and netlist simulation.
@@ -79,6 +78,8 @@ module adair_dpd_tb;
   localparam int E_LOW_ENERGY     = 2;
   localparam int E_LOW_PEAK       = 3;
   localparam int E_DELAY_AT_LIMIT = 4;
+  localparam int E_ZERO_GAIN      = 5;
+  localparam int E_PIVOT          = 7;
   localparam int E_CLIP           = 8;
   localparam int E_RESET_ABORT    = 9;
   localparam int E_ABORTED        = 10;
@@ -86,6 +87,7 @@ module adair_dpd_tb;
   localparam int E_BAD_LENGTH     = 12;
 
   localparam logic [23:0] ID_UPPER = 24'h4450_01;
+  localparam logic [31:0] ID_RESET = 32'h4450_0103;
   localparam logic [31:0] COEF_ONE = 32'h0400_0000;
   localparam logic [31:0] COEF_MASK = 32'h0FFF_0FFF;
   localparam logic [31:0] MARKER_WORD = 32'h1000_0000;
@@ -171,6 +173,7 @@ module adair_dpd_tb;
   logic [31:0] signal_table [SIGNAL_LENGTH];
   int unsigned signal_index;
   bit          source_on;
+  bit          source_zero;
   real         signal_peak;
 
   function automatic logic [15:0] to_q15(input real value);
@@ -215,7 +218,7 @@ module adair_dpd_tb;
 
   function automatic logic [31:0] next_sample();
     logic [31:0] sample;
-    sample = signal_table[signal_index % SIGNAL_LENGTH];
+    sample = source_zero ? 32'h0 : signal_table[signal_index % SIGNAL_LENGTH];
     signal_index++;
     return sample;
   endfunction
@@ -436,6 +439,8 @@ module adair_dpd_tb;
   localparam int FB_PA = 0;
   localparam int FB_ZERO = 1;
   localparam int FB_NOISE = 2;
+  localparam int FB_IMPULSE = 3;
+  localparam int FB_EXACT = 4;
 
   int  fb_mode;
   real loop_delay;
@@ -449,6 +454,11 @@ module adair_dpd_tb;
   real pa_fifth;
   bit  fb_gap_on;
   int unsigned fb_gap_cycle;
+  int unsigned fb_impulse_cycle;
+  int unsigned fb_tail_from;
+  int unsigned exact_t0;
+  logic [31:0] exact_x [EXACT_LENGTH + 64];
+  logic [31:0] exact_y [EXACT_LENGTH + 64];
 
   real dac_re [FB_RING];
   real dac_im [FB_RING];
@@ -513,6 +523,15 @@ module adair_dpd_tb;
     if (fb_gap_on && cycle == fb_gap_cycle) fb_valid = 1'b0;
     case (fb_mode)
       FB_ZERO: fb_data = 32'h0;
+      FB_EXACT: begin
+        if (cycle >= exact_t0 && cycle < exact_t0 + EXACT_LENGTH + 64) fb_data = exact_y[cycle - exact_t0];
+        else fb_data = 32'h0;
+      end
+      FB_IMPULSE: begin
+        if (cycle == fb_impulse_cycle) fb_data = 32'h4000_0000;
+        else if (cycle >= fb_tail_from) fb_data = 32'h0100_0000;
+        else fb_data = 32'h0;
+      end
       FB_NOISE: begin
         noise = prng();
         fb_data = {{2{noise[31]}}, noise[31:18], {2{noise[15]}}, noise[15:2]};
@@ -1077,6 +1096,143 @@ module adair_dpd_tb;
     if (code == E_NONE && status[7:0] == learn_outcome(E_NONE)) take_solver_result();
   endtask
 
+  // clk_h cycles of a correlation run over 'samples' samples
+  function automatic int unsigned corr_run_cycles(input int unsigned samples);
+    int products;
+    products = coefs * (coefs + 1) / 2 + coefs;
+    return (products + taps - 1) / taps * samples + taps + 10;
+  endfunction
+
+  // a run whose outcome depends on arithmetic the bench does not model
+  task automatic learn_any(input int length, output logic [31:0] status);
+    int unsigned capture_end;
+    learn_start(length, capture_end);
+    background(capture_end - cycle + 4);
+    wait_learn_event(status, 600000);
+    if (status[7:0] == learn_outcome(E_NONE)) take_solver_result();
+  endtask
+
+  // One sample of 0.5 right after the marker and a feedback impulse of 0.5
+  // at capture index 10, so the integer search lands on D = 10 and the
+  // fractional search walks down to mu = 0x0200, where h(0) is largest. The
+  // correlation range starts at n = 2 and sees none of the impulse: Q is 0
+  // (ZERO_GAIN). With a tail of 1/128 from index 40, Q is not 0 but N is,
+  // since x is 0 there, so g = 0, R = 0 and the first pivot is 0 (PIVOT).
+  task automatic impulse_learn(input bit tail, input int code);
+    logic [31:0] status;
+    int unsigned at;
+    source_on = 1'b1;
+    source_zero = 1'b1;
+    fb_mode = FB_IMPULSE;
+    fb_impulse_cycle = 0;
+    fb_tail_from = 32'hFFFF_FFFF;
+    background(40);
+    command(CMD_LEARN);
+    background(40);
+    marker();
+    at = cycle;
+    fb_impulse_cycle = at + 16 + 10;
+    if (tail) fb_tail_from = at + 16 + 40;
+    slot(1'b1, 1'b0, 32'h4000_0000);
+    background(256 + 40);
+    check_learn_event(code, 600000, status);
+    check_register(REG_DELAY_RESULT, {10'd0, 6'd10, 16'h0200});
+    check_register(REG_GAIN_RESULT, 32'h0);
+    if (tail) check_register(REG_CORR_CYCLES, corr_run_cycles(256 - 3 - 10 - (taps - 1) + 1));
+    source_zero = 1'b0;
+    default_pa();
+    command(CMD_CLEAR);
+    background(20);
+  endtask
+
+  // Integer samples from a second xorshift through the identity bank, and a
+  // feedback of j x(k - 12) + x(k - 13) / 4 made from them, so that every
+  // result follows bit-exactly from the reference models. tb/exact_learning.py
+  // gives the expected values. The learn event must also come no earlier than
+  // the aligner's search and fractional passes and the correlation take at
+  // the clk_h rate (aligner arithmetic, Schedule).
+  task automatic exact_learn(input logic [63:0] seed, input int shift, input int iterations,
+                             input logic [31:0] energy_min, input logic [31:0] regularization,
+                             input logic [31:0] delay_result, input logic [31:0] gain_result,
+                             input int expected [2 * MAX_N]);
+    logic [63:0] state;
+    logic [31:0] status, value;
+    logic [31:0] bank [MAX_N];
+    logic [15:0] i_part, q_part;
+    int unsigned at, capture_end, window_words, shortest;
+    logic signed [15:0] a_i, a_q, b_i, b_q;
+
+    state = seed;
+    for (int k = 0; k < EXACT_LENGTH + 64; k++) begin
+      state = state ^ (state << 13);
+      state = state ^ (state >> 7);
+      state = state ^ (state << 17);
+      i_part = $signed(state[31:16]) >>> shift;
+      q_part = $signed(state[15:0]) >>> shift;
+      exact_x[k] = {i_part, q_part};
+    end
+    for (int k = 0; k < EXACT_LENGTH + 64; k++) begin
+      {a_i, a_q} = (k >= 12) ? exact_x[k - 12] : 32'h0;
+      {b_i, b_q} = (k >= 13) ? exact_x[k - 13] : 32'h0;
+      i_part = -a_q + (b_i >>> 2);
+      q_part = a_i + (b_q >>> 2);
+      exact_y[k] = {i_part, q_part};
+    end
+
+    write_register(REG_CAPTURE_LENGTH, EXACT_LENGTH);
+    write_register(REG_ALIGN_ITERATIONS, iterations);
+    write_register(REG_ENERGY_MIN, energy_min);
+    write_register(REG_REGULARIZATION, regularization);
+    source_on = 1'b1;
+    source_zero = 1'b1;
+    fb_mode = FB_EXACT;
+    exact_t0 = 32'hFFFF_0000;
+    background(40);
+    command(CMD_LEARN);
+    background(40);
+    // two empty slots after the marker; the capture waits for the first sample
+    marker();
+    at = cycle;
+    idle(2);
+    exact_t0 = at + LATENCY + 3;
+    for (int k = 0; k < EXACT_LENGTH + 48; k++) slot(1'b1, 1'b0, exact_x[k]);
+    capture_end = exact_t0 + EXACT_LENGTH;
+    wait_learn_event(status, 600000);
+    if (status[7:0] !== learn_outcome(E_NONE)) begin
+      fail($sformatf("exact learning run (seed %h) ended with STATUS %h", seed, status));
+    end else begin
+      take_solver_result();
+      for (int j = 0; j < coefs; j++)
+        if (shadow_model[j] !== coefficient(expected[2 * j], expected[2 * j + 1]))
+          fail($sformatf("exact learning run (seed %h): COEF[%0d] %h, expected %h", seed, j, shadow_model[j],
+                         coefficient(expected[2 * j], expected[2 * j + 1])));
+    end
+    check_register(REG_DELAY_RESULT, delay_result);
+    check_register(REG_GAIN_RESULT, gain_result);
+    read_register(REG_CORR_CYCLES, value);
+    if (value != corr_run_cycles(EXACT_LENGTH - 3 - delay_result[21:16] - (taps - 1) + 1))
+      fail($sformatf("exact learning run (seed %h): CORR_CYCLES %0d", seed, value));
+    window_words = (EXACT_LENGTH - 32 - 3 + 1) / 2;
+    shortest = 2 * (32 * (window_words + 10) + (1 + 2 * iterations) * 4 * window_words + value);
+    note($sformatf("exact learning run: learn event %0d cycles after the capture, at least %0d",
+                   learn_event_cycles[learn_events_taken - 1] - capture_end, shortest));
+    if (learn_event_cycles[learn_events_taken - 1] - capture_end < shortest)
+      fail($sformatf("learn event %0d cycles after the capture, the clk_h passes alone take %0d",
+                     learn_event_cycles[learn_events_taken - 1] - capture_end, shortest));
+
+    write_register(REG_ALIGN_ITERATIONS, 32'd6);
+    write_register(REG_ENERGY_MIN, 32'h0001_0000);
+    write_register(REG_REGULARIZATION, 32'h0);
+    source_zero = 1'b0;
+    default_pa();
+    background(16);
+    marker();
+    background(40);
+    identity_bank(bank);
+    host_load(bank);
+    commit_and_swap();
+  endtask
+
   task automatic traffic(input int length);
     int unsigned stop;
     stop = cycle + length;
@@ -1136,6 +1292,9 @@ module adair_dpd_tb;
       correlated[r] = lengths[r] - 3 - value[21:16] - (taps - 1) + 1;
       note($sformatf("capture %0d: CORR_CYCLES %0d over %0d samples, DELAY_RESULT %h", lengths[r],
                      corr_cycles[r], correlated[r], value));
+      if (corr_cycles[r] != corr_run_cycles(correlated[r]))
+        fail($sformatf("CORR_CYCLES %0d over %0d samples, expected %0d", corr_cycles[r], correlated[r],
+                       corr_run_cycles(correlated[r])));
       background(16);
       marker();
       traffic(600);
@@ -1235,6 +1394,32 @@ module adair_dpd_tb;
   // ------------------------------------------------------------------
   // clock phases
 
+  // In shift the root mux takes scan_clk and both clock gates are held open,
+  // so rsp_clk runs at the scan clock. rst_n brings the block back.
+  task automatic shift_clocks();
+    int unsigned edges;
+    source_on = 1'b0;
+    idle(24);
+    dac_watch = 1'b0;
+    rsp_watch = 1'b0;
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    #25;
+    edges = rsp_edges;
+    #200;
+    edges = rsp_edges - edges;
+    note($sformatf("%0d rsp_clk edges in 200 ns of shift", edges));
+    if (edges < 19 || edges > 21) fail($sformatf("%0d rsp_clk edges in 200 ns of shift, expected 20", edges));
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    background(1);
+    reset_pulse(2.0);
+    dac_watch = 1'b1;
+    source_on = 1'b1;
+    background(64);
+    check_register(REG_ID, ID_VALUE);
+  endtask
+
   task automatic test_phases();
     int unsigned launch, id, latency;
     source_on = 1'b1;
@@ -1275,6 +1460,7 @@ module adair_dpd_tb;
       background(LATENCY + 4);
       if (swaps != phase + 5) fail($sformatf("COMMIT in phase %0d: second marker did not swap", phase));
     end
+    shift_clocks();
   endtask
 
   // ------------------------------------------------------------------
@@ -1333,6 +1519,12 @@ module adair_dpd_tb;
         fail($sformatf("READ before a reset of %b at offset %0d returned %h", domains, offset, read_values[id_first]));
       if (offset % 2 == 1 && read_values[id_after] != 32'd24)
         fail($sformatf("READ right after a reset of %b returned %h", domains, read_values[id_after]));
+      if (domains == DOMAIN_FS) begin
+        read_register(REG_STATUS, status);
+        if (status[ST_DROPPED] != (read_values[id_first] == 32'hDEAD_DEAD))
+          fail($sformatf("READ %0d cycles before a clk_fs reset %s, TRANSFER_DROPPED %b", offset,
+                         (read_values[id_first] == 32'hDEAD_DEAD) ? "dropped" : "answered", status[ST_DROPPED]));
+      end
     end
     if (commit_case) begin
       read_register(REG_STATUS, status);
@@ -1341,6 +1533,47 @@ module adair_dpd_tb;
       if (status[ST_PENDING]) fail($sformatf("reset %b %0d cycles after a commit: still pending", domains, offset));
       if (domains[2]) check_coefficients(shadow_model);
     end
+    command(CMD_CLEAR);
+    background(20);
+  endtask
+
+  // Packets around a clk_fs soft reset with the FIFO empty: a packet whose
+  // last word follows the RESET word is dropped, a WRITE header there loses
+  // its data word, and later words are not taken.
+  task automatic reset_edge_case(input int kind);
+    int unsigned id;
+    logic [31:0] status;
+    background(60);
+    if (kind == 3) begin
+      random_load();
+      background(100);
+    end
+    id = reads_sent;
+    soft_reset(DOMAIN_FS);
+    case (kind)
+      0: send_read(REG_ID, 1'b1);
+      1: begin
+        background(1);
+        send_read(REG_ID, 1'b1);
+      end
+      2: send_word({OP_WRITE, 4'h0, REG_PEAK_MIN, 16'h0});
+      default: command(CMD_COMMIT);
+    endcase
+    background(SOFT_RESET_START + SOFT_RESET_CYCLES);
+    if (kind == 2) begin
+      id = reads_sent;
+      send_read(REG_MIN_SAMPLES);
+    end
+    marker();
+    background(100);
+    if (kind < 2 && reads_answered != id) fail($sformatf("READ after a clk_fs RESET (case %0d) answered", kind));
+    forget_reads();
+    if (kind == 2 && read_values[id] != 32'd24) fail("WRITE header after a clk_fs RESET was not dropped");
+    check_register(REG_PEAK_MIN, 32'h0000_8000);
+    read_register(REG_STATUS, status);
+    if (status[ST_DROPPED] != (kind != 1))
+      fail($sformatf("packet after a clk_fs RESET (case %0d): TRANSFER_DROPPED %b", kind, status[ST_DROPPED]));
+    if (status[ST_PENDING]) fail("COMMIT after a clk_fs RESET left pending");
     command(CMD_CLEAR);
     background(20);
   endtask
@@ -1389,6 +1622,7 @@ module adair_dpd_tb;
       write_register(REG_CONTROL, 32'h0);
     end
     check_register(REG_SAT_COUNT, 32'(sat_model));
+    for (int kind = 0; kind < 4; kind++) reset_edge_case(kind);
   endtask
 
   // ------------------------------------------------------------------
@@ -1399,9 +1633,12 @@ module adair_dpd_tb;
   localparam real LINEARIZATION_MARGIN_DB = 5.0;
   localparam real DELAY_BIAS = 0.07;
   localparam real DELAY_BOUND = 0.05;
+  localparam int LINEAR_BOUND = 10;
 
   task automatic test_learning();
     logic [31:0] status, value;
+    logic [31:0] bank [MAX_N];
+    int real_part, imaginary_part, sum_re, sum_im;
     real delay, error_before, error_after, estimate, expected;
     delay = 19.7;
     void'($value$plusargs("delay=%f", delay));
@@ -1436,6 +1673,42 @@ module adair_dpd_tb;
     note($sformatf("linearization error %0.2f dB before, %0.2f dB after the swap", error_before, error_after));
     if (error_after > error_before - LINEARIZATION_MARGIN_DB)
       fail($sformatf("error improved by %0.2f dB, less than %0.1f dB", error_before - error_after, LINEARIZATION_MARGIN_DB));
+
+    // A linear loop over a long capture must give back a linear inverse of
+    // unit gain. A small error in mu spreads the first-order term over the
+    // taps, so their sum is checked, and every higher-order term.
+    identity_bank(bank);
+    host_load(bank);
+    commit_and_swap();
+    pa_saturation = 1.0e6;
+    pa_am_pm = 0.0;
+    pa_memory_re = 0.0;
+    pa_memory_im = 0.0;
+    write_register(REG_CAPTURE_LENGTH, 32'd4096);
+    background(200);
+    learn(4096, E_NONE, status);
+    read_register(REG_DELAY_RESULT, value);
+    note($sformatf("linear loop: DELAY_RESULT %h (%0.4f)", value, value[21:16] + real'(value[15:0]) / 65536.0));
+    sum_re = 0;
+    sum_im = 0;
+    for (int j = 0; j < coefs; j++) begin
+      real_part = $signed(shadow_model[j][27:16]);
+      imaginary_part = $signed(shadow_model[j][11:0]);
+      note($sformatf("linear loop: COEF[%0d] %0d %0d", j, real_part, imaginary_part));
+      if (j % 3 == 0) begin
+        sum_re += real_part;
+        sum_im += imaginary_part;
+      end else if (real_part > LINEAR_BOUND || real_part < -LINEAR_BOUND || imaginary_part > LINEAR_BOUND ||
+                   imaginary_part < -LINEAR_BOUND) begin
+        fail($sformatf("linear loop: COEF[%0d] = %h, expected 0 within %0d", j, shadow_model[j], LINEAR_BOUND));
+      end
+    end
+    if (sum_re > 1024 + LINEAR_BOUND || sum_re < 1024 - LINEAR_BOUND || sum_im > LINEAR_BOUND || sum_im < -LINEAR_BOUND)
+      fail($sformatf("linear loop: first-order taps add up to %0d %0d, expected 1024 0 within %0d", sum_re, sum_im,
+                     LINEAR_BOUND));
+    background(16);
+    marker();
+    background(64);
   endtask
 
   // ------------------------------------------------------------------
@@ -1467,12 +1740,28 @@ module adair_dpd_tb;
     bad_length(60);
     bad_length(8194);
     bad_length(0);
+
+    // aligner gain denominator of 0, and a first pivot of 0
+    write_register(REG_CAPTURE_LENGTH, 32'd256);
+    background(8);
+    impulse_learn(1'b0, E_ZERO_GAIN);
+    impulse_learn(1'b1, E_PIVOT);
+    check_coefficients(shadow_model);
+
+    // exact results from the reference models
+    exact_learn(64'h0000_0001_2345_6789, 2, 6, 32'h0001_0000, 32'h0, {10'd0, 6'd12, 16'h0200}, 32'h0021_F0E9,
+                '{1088, -10, 64, 27, -605, -27, 4, 274, 11, -25, -84, -360, -69, -1, 86, 25, 197, -67,
+                  0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0});
+    exact_learn(64'h0000_0002_2345_6789, 12, 0, 32'h1, 32'h1, {10'd0, 6'd12, 16'h8000}, 32'h0356_F29E,
+                '{340, -15, 0, 0, 0, 0, 330, -75, 0, 0, 0, 0, -47, 78, 0, 0, 0, 0,
+                  0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0});
+
     write_register(REG_MIN_SAMPLES, 32'd40);
     background(8);
     bad_length(76);
     write_register(REG_CAPTURE_LENGTH, 32'd78);
     background(8);
-    learn(78, E_NONE, status);
+    learn_any(78, status);
     if (status[7:4] == E_BAD_LENGTH || status[7:4] == E_CAPTURE_GAP)
       fail("shortest legal capture with MIN_SAMPLES 40 refused");
     if (status[ST_DONE]) begin
@@ -1482,7 +1771,7 @@ module adair_dpd_tb;
     write_register(REG_MIN_SAMPLES, 32'd24);
     write_register(REG_CAPTURE_LENGTH, 32'd62);
     background(8);
-    learn(62, E_NONE, status);
+    learn_any(62, status);
     if (status[7:4] == E_BAD_LENGTH || status[7:4] == E_CAPTURE_GAP)
       fail("shortest legal capture refused");
     if (status[ST_DONE]) begin
@@ -1506,6 +1795,23 @@ module adair_dpd_tb;
     background(64);
     learn(256, E_DELAY_AT_LIMIT, status);
     write_register(REG_DELAY_MAX, 32'd32);
+    default_pa();
+    background(64);
+
+    // no fractional iterations, mu stays at 1/2
+    write_register(REG_ALIGN_ITERATIONS, 32'd0);
+    background(64);
+    learn_any(256, status);
+    check_register(REG_DELAY_RESULT, {10'd0, 6'd20, 16'h8000});
+    write_register(REG_ALIGN_ITERATIONS, 32'd6);
+
+    // a loop gain of -0.11 asks for an aligner gain past -8, which saturates
+    loop_gain_re = -0.11;
+    loop_gain_im = 0.0;
+    background(64);
+    learn_any(256, status);
+    read_register(REG_GAIN_RESULT, value);
+    if (value[31:16] != 16'h8001) fail($sformatf("GAIN_RESULT %h for a loop gain of -0.11", value));
     default_pa();
     background(64);
 
@@ -1598,6 +1904,7 @@ module adair_dpd_tb;
       for (int k = 0; k < 8; k++) slot(1'b1, 1'b0, corner[prng() % 8]);
       idle(3);
     end
+    for (int k = 0; k < 256; k++) slot(1'b1, 1'b0, prng());
     source_on = 1'b0;
     idle(40);
     check_register(REG_SAT_COUNT, 32'(sat_model));
@@ -1626,7 +1933,7 @@ module adair_dpd_tb;
     background(32);
 
     // reset values
-    check_register(REG_ID, ID_VALUE);
+    check_register(REG_ID, ID_RESET);
     check_register(REG_CONTROL, 32'h1);
     check_register(REG_STATUS, 32'h0);
     check_register(REG_CAPTURE_LENGTH, 32'd8192);
@@ -1764,24 +2071,31 @@ module adair_dpd_tb;
       if (read_values[reads_sent - 24 + k] != (shadow_model[k % coefs] & COEF_MASK))
         fail($sformatf("COEF read %0d under back-pressure wrong", k));
 
-    // a full configuration FIFO
-    rsp_ready_level = 1'b0;
-    for (int k = 0; k < 4; k++) begin
-      send_read(REG_ID);
-      background(3);
+    // 21 READs held with the response stream stopped, and one more dropped
+    for (int extra = 0; extra < 2; extra++) begin
+      rsp_ready_level = 1'b0;
+      id = reads_sent;
+      for (int k = 0; k < 4; k++) begin
+        send_read(REG_ID);
+        background(3);
+      end
+      background(60);
+      for (int k = 0; k < 17 + extra; k++) send_read(8'h10 + (k % coefs));
+      background(60);
+      rsp_ready_level = 1'b1;
+      background(300);
+      if (reads_answered != id + 21)
+        fail($sformatf("%0d of %0d READs answered with the stream stopped, expected 21", reads_answered - id,
+                       21 + extra));
+      forget_reads();
+      for (int k = 0; k < 21; k++)
+        if (read_values[id + k] != ((k < 4) ? ID_VALUE : (shadow_model[(k - 4) % coefs] & COEF_MASK)))
+          fail($sformatf("READ %0d of a full FIFO returned %h", k, read_values[id + k]));
+      check_status(32'(extra) << ST_OVERFLOW, STATUS_MASK);
+      command(CMD_CLEAR);
+      background(20);
+      check_status(32'h0, STATUS_MASK);
     end
-    background(60);
-    for (int k = 0; k < 17; k++) send_read(8'h10 + (k % coefs));
-    background(60);
-    rsp_ready_level = 1'b1;
-    background(300);
-    if (reads_answered != reads_sent - 1) fail($sformatf("%0d of 21 READs answered, expected 20",
-                                                         21 - (reads_sent - reads_answered)));
-    forget_reads();
-    check_status(32'h1 << ST_OVERFLOW, STATUS_MASK);
-    command(CMD_CLEAR);
-    background(20);
-    check_status(32'h0, STATUS_MASK);
 
     // LEARN while learning, READ during learning, and ABORT while learning
     write_register(REG_CAPTURE_LENGTH, 32'd256);
@@ -1934,9 +2248,9 @@ module adair_dpd_tb;
   initial begin
     logic [31:0] seed;
     running = 1'b0;
-    taps = 4;
-    coefs = 12;
-    ID_VALUE = {ID_UPPER, 8'd4};
+    taps = 3;
+    coefs = 9;
+    ID_VALUE = {ID_UPPER, 8'd3};
     // a falling rst_n edge, so that the asynchronous resets act from any start state
     rst_n = 1'b1;
     #0.1;
@@ -1972,6 +2286,7 @@ module adair_dpd_tb;
     first_valid_cycle = 0;
     error_on = 1'b0;
     source_on = 1'b0;
+    source_zero = 1'b0;
     signal_index = 0;
     swaps = 0;
     last_swap_marker = 0;
@@ -2016,7 +2331,6 @@ module adair_dpd_tb;
       taps = seed[7:0];
       coefs = 3 * taps;
       ID_VALUE = seed;
-      if (taps != 4) note($sformatf("ID gives TAPS = %0d; the specification sets 4", taps));
     end
     case (test_name)
       "workload":  test_workload();
