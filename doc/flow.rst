@@ -36,22 +36,22 @@ RTL.
 ======================================= ====================
 quantity                                value
 ======================================= ====================
-cells after synthesis (LEF area)        11,242 um2
+cells after synthesis (LEF area)        11,316 um2
 scan growth, 10,180 flops to SDFH       742 um2
-repair growth at placement (6%)         719 um2
-planned cells                           12,703 um2
+repair growth at placement (6%)         724 um2
+planned cells                           12,782 um2
 planned taps                            209 um2
 macros (32 + 6 + 2 at TAPS = 3)         24,599 um2
-core at 61%                             61,409 um2
-die (2:1)                               356.94 x 178.47 um
-core (die less 2.16 um on each side)    352.62 x 174.15 um
+core at 61%                             61,598 um2
+die (2:1)                               357.48 x 178.74 um
+core (die less 2.16 um on each side)    353.16 x 174.42 um
 ======================================= ====================
 
 The die height h solves (2h - 2m)(h - 2m) = A for the core area A and the
 margin m, rounded to the 0.27 um row, so both the die and the core stay
 close to 2:1. The margin of 2.16 um is 8 rows and 40 sites. The growth of 6%
-is checked at placement: the placed layout reads 60.8%, and the clock tree,
-hold repair and repair on the global routes bring it to 62.3%.
+is checked at placement: the placed layout reads 60.7%, and the clock tree,
+hold repair and repair on the global routes bring it to 62.2%.
 
 Macros
 ------
@@ -75,8 +75,8 @@ row                                place
 
 A bank row is 16 x 16.72 = 267.52 um of macros, seven double channels of
 5 um and two end channels of 3 um, 308.52 um in all. It is centred, which
-leaves 22.05 um of rows at each end, wide enough for taps. Between the bank
-rows the middle band is 174.15 - 2 x 42 = 90.15 um tall.
+leaves 22.3 um of rows at each end, wide enough for taps. Between the bank
+rows the middle band is 174.42 - 2 x 42 = 90.42 um tall.
 
 The halo round every macro is 2 um. Each channel (3 um at the ends of a row,
 5 um between pairs) is a placement blockage over the height of the macros,
@@ -92,23 +92,26 @@ Unit fences
 The middle band is meant to run west to east as ingress and control,
 solver, aligner, correlator and actuator. Left free, the placer put the
 aligner east of the correlator, so the aligner is held between the solver's
-macros and the correlator's (x from 89.40 to 148.39 um, over the middle
+macros and the correlator's (x from 89.51 to 148.66 um, over the middle
 band), and ``dpd_clkgen`` in a 20 by 10 um box under the middle of the
 north row, below the clock pins. Other cells may share both boxes. The
-fences are made after the scan swap, which makes new instances. The mean
-places of the units came out as follows (x from the west edge of the die).
+fences are made after the scan swap, which makes new instances, and are
+removed before the clock trees: left standing, they kept the tree buffers
+out, and the aligner's leaf buffers stood 40 um from their flops, with
+clock slews up to 67 ps at TT against the limit of 60. The mean places of
+the units came out as follows (x from the west edge of the die).
 
 ============== ======== ========
 unit           cells    mean x
 ============== ======== ========
-ingress        2,468    20 um
-control        2,033    49 um
-solver         8,488    89 um
-aligner        14,120   119 um
-capture        2,549    175 um
-correlator     14,976   200 um
-coef_bank      845      239 um
-actuator       35,234   243 um
+ingress        2,798    21 um
+control        2,235    60 um
+solver         8,773    88 um
+aligner        14,253   118 um
+capture        2,484    152 um
+correlator     15,002   195 um
+coef_bank      845      244 um
+actuator       35,881   254 um
 ============== ======== ========
 
 ``dpd_clkgen`` (7 cells) sits at x = 169 um, y = 125 um, under the clock
@@ -142,7 +145,7 @@ A third of the M7 tracks stay free for the top's bus. The M7 grid repeats
 every 19.2 um (300 tracks of 64 nm) with a VDD and a VSS strap, 0.544 um
 wide and 9.6 um apart. In each gap from a VDD strap to the next VSS strap a
 routing blockage covers 100 whole tracks (6.4 um) in the middle of the gap.
-That gives 18 blockages on the die, covering 32.3% of the tracks (whole
+That gives 18 blockages on the die, covering 32.2% of the tracks (whole
 periods hold exactly a third; the die ends part way through one). The M6 to
 M7 vias are given a cut pitch of 0.34 by 0.08 um, because the default arrays
 stand 34 nm apart where the rules ask for 45.
@@ -207,18 +210,22 @@ run at TAPS = 3 gave:
 =================== ========== ========== ========== ========== =========
 stage               clk_fs     clk_h      clk_q      rsp_clk    hold
 =================== ========== ========== ========== ========== =========
-placed              -75.8      +12.6      -35.5      +804.4
-trees, repaired     +2.8       +13.6      +3.8       +726.8     +10.0
-global routes,      +8.3       +35.9      +37.4      +685.6     +10.0
+placed              -35.8      +49.1      +5.3       +703.9
+trees, repaired     +2.0       -5.5       -22.6      +686.2     +10.0
+global routes,      +17.6      +38.1      +19.3      +639.0     +10.0
 repaired
-final, extracted    +13.0      +55.1      +48.4      +663.5     +8.7
+final, extracted    -1.6       +67.4      +46.1      +633.4     +5.2
 =================== ========== ========== ========== ========== =========
 
 Slacks are in ps, worst setup slack of each clock's path group. At
 placement one setup repair runs before the timing is read, because the
 timing-driven placer can leave long strings of small inverters on select
 nets (one such string made a clk_h path 576 ps late). The routed layout has
-no router violation, and 24.4% of its cells are SLVT.
+no router violation, and 25.5% of its cells are SLVT. The worst final path
+is an input port path into ``u_ingress.in_data``, which hold repair padded
+with buffers; extraction reads such paths up to 20 ps worse than the global
+routes, which is why the repair on the global routes keeps 15 ps of setup
+margin.
 
 On the global routes, the buffers that placement put in for slew are
 repaired again with 10% margin, because the routed wires are longer than

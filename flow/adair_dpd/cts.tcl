@@ -8,6 +8,10 @@ open_stage 3_place {slow fast}
 set_dont_use $dont_use_cells
 set_wire_rc -clock -layer $clock_wire_layer
 
+# The fences have served the placement. Left standing, they keep the tree's
+# buffers out, and the aligner's leaf buffers stood 40 um from their flops.
+note $stage "fences removed: [remove_fences]"
+
 # The scan enable tree is free from here on, so that hold repair can pad its
 # leaves: flops that the tree clocks late need a later SE in func mode.
 release_enable_tree $scan_enable_port

@@ -14,7 +14,9 @@ report_clock_slacks $stage {clk_fs clk_h clk_q rsp_clk}
 # that repair placed for slew then miss the 320 ps limit at SS by up to 30 ps.
 repair_design -slew_margin 10 -cap_margin 10
 
-repair_timing -setup -setup_margin 0
+# Extraction reads up to 20 ps worse than the global routes on the port
+# paths, so the repair here keeps a margin.
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -89,6 +89,7 @@ set clock_max_skew 30
 set root_pin u_clkgen.u_root_mux.u_mux/Y
 set gate_pins {u_clkgen.u_gate_h.u_icg/GCLK u_clkgen.u_gate_q.u_icg/GCLK}
 set hold_margin 10
+set route_setup_margin 15
 
 # routing
 set signal_layers M2-M7

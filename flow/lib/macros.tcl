@@ -100,3 +100,20 @@ proc inst_box {inst} {
   set box [$inst getBBox]
   list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
 }
+
+# Drops every fence, keeping the cells where they stand.
+proc remove_fences {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        $group removeInst $inst
+      }
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+    incr count
+  }
+  return $count
+}
