@@ -1,10 +1,13 @@
 include = "signoff/adair_dpd.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/adair_dpd"
+
 [files]
-synth = "build/adair_dpd/1_synth.v"
-def = "build/adair_dpd/6_final.def"
-gds = "build/adair_dpd/6_final.gds"
+synth = "$layout/1_synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
