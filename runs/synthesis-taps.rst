@@ -1,0 +1,34 @@
+First synthesis and the choice of TAPS
+======================================
+
+The first synthesis of the whole RTL (commit 777f7fb's sources, synthesis
+at the slow corner with LVT flops and LVT or SLVT logic, registers kept for
+the sign-off's register matching) counted the cells below. The plan budgets
+85,000 placed cells, and the layout adds about 3,000 to 5,000 clock,
+scan-enable, hold and repair buffers to the synthesized count.
+
+============== ============ ============ ========
+unit           TAPS = 4     TAPS = 3     plan (4)
+============== ============ ============ ========
+dpd_actuator   45,458       35,480       37,000
+dpd_correlator 18,437       14,698       18,500
+dpd_aligner    14,606       14,284       13,000
+dpd_solver     9,903        8,897        14,000
+dpd_ingress    2,801        2,459        2,000
+dpd_capture    2,736        2,733        5,000
+dpd_control    2,077        2,052        3,000
+dpd_coef_bank  1,125        859          1,000
+dpd_rstgen     120          116          100
+top, clkgen    27           29           50
+total          97,290       81,607       95,000
+============== ============ ============ ========
+
+The actuator is 23% over its plan at TAPS = 4. Its multipliers keep the
+four-multiplier complex form, and every pipeline register has a synchronous
+reset. TAPS = 4 would place about 101,000 cells, and TAPS = 3 about 85,000,
+so the block is built at TAPS = 3, with every function kept: 9
+coefficients, 54 products a sample in 18 clk_h cycles, 6 two-port macros and
+40 SRAM macros in all (42 at TAPS = 4). The requirements' count of 42
+macros is stated for TAPS = 4 and is not met at TAPS = 3.
+
+The placed count at TAPS = 3 is in the run table.
