@@ -1,0 +1,19 @@
+# Equivalence of the final netlist to the RTL, included by the top Makefile
+
+BUILD_DIR ?= build
+FLOW_DIR ?= $(BUILD_DIR)/adair_dpd
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+EQUIV_NETLIST ?= $(FLOW_DIR)/6_final.v
+EQUIV_STAGES ?= $(FLOW_DIR)/synth/stages
+EQUIV_THREADS ?= 4
+EQUIV_BUDGET ?= 1800
+
+.PHONY: equiv
+
+# The check runs in the resolved folder, because eqcheck refuses a path
+# through the build symbolic link.
+equiv:
+	mkdir -p $(BUILD_DIR)/equiv
+	python3 tools/equiv.py --netlist $(EQUIV_NETLIST) --stages $(EQUIV_STAGES) \
+	  --out "$$(readlink -f $(BUILD_DIR))/equiv" --platform $(PLATFORM_DIR) \
+	  --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET)
