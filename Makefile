@@ -11,6 +11,8 @@ include flow/flow.mk
 include tools/sim.mk
 include tests/scan/scan.mk
 include scripts/checks.mk
+include tools/equiv.mk
+include handoff.mk
 
 model:
 	for file in model/*.py; do python3 $$file || exit 1; done
@@ -22,13 +24,23 @@ unit:
 	  echo "$$unit: $$(tail -1 $(BUILD_DIR)/unit/$$unit.log)"; \
 	done
 
+# function checks of the sign-off command, which need only the sources
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/bench
 
+# constraints and taps on the placed layout
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out $(BUILD_DIR)/signoff/early
 
-ci: model unit xprop bench place check_floorplan early
+# the routed layout: legal, routed without violations, fully constrained, no negative slack
+routed: final
+	signoff run $(SIGNOFF_CONFIG) -j 8 \
+	  --only structure,placement,macros,grid,routing,parasitics,slack,constrained,sdc,exceptions \
+	  --out $(BUILD_DIR)/signoff/routed
 
-signoff: final
+ci: model unit xprop bench check_floorplan early routed equiv scan-shift
+
+# every level from a clean checkout to GDS, the whole sign-off, then the project's own checks
+signoff: final gds
 	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) -k xprop scan-shift layout-checks
