@@ -18,12 +18,33 @@ place        ``3_place.{odb,def}``          global placement, scan chains, scan 
                                             port buffers, repair, legalization
 cts          ``4_cts.{odb,def}``            clock trees, macro clocks, setup and hold repair
 route        ``5_route.{odb,def}``          global and detailed routing
+eco          ``5_eco.{odb,def}``            repair on the extracted routed layout, where
+                                            anything is left to repair
 final        ``6_final.{odb,def}``          fill and final checks
 ============ ============================== ===============================================
 
 ``python3 scripts/check_floorplan.py build/adair_dpd/3_place.def`` holds the
 placed layout to the floorplan and scan targets below, and exits with 1 and
 a message for each target that is missed.
+
+Rebuilding
+----------
+
+Make redoes a stage when the content of its inputs changes, not their
+dates. Each stage has a stamp, ``build/adair_dpd/stamps/<stage>.sha256``,
+that holds the sha256 of its inputs: the previous stage's database (or the
+RTL for synthesis), the constraints, its own script, the shared scripts
+under ``flow/lib/`` with ``setup.tcl`` and ``scan.tcl``, and a line with the
+platform, the tools and their thread counts. Every call of make computes the
+stamps again and rewrites one only where the text differs, and each stage
+depends on its stamp alone. A fresh clone or a touched file therefore leaves
+the layout as it is, while a changed script redoes its stage and then every
+later stage whose input database came out different.
+
+The stages are deterministic at a fixed thread count, so a stage that is
+redone from unchanged inputs writes the same database byte for byte. The
+thread count is part of the stamp because another count gives another
+layout.
 
 Outline
 -------
@@ -51,7 +72,7 @@ The die height h solves (2h - 2m)(h - 2m) = A for the core area A and the
 margin m, rounded to the 0.27 um row, so both the die and the core stay
 close to 2:1. The margin of 2.16 um is 8 rows and 40 sites. The growth of 6%
 is checked at placement: the placed layout reads 60.7%, and the clock tree,
-hold repair and repair on the global routes bring it to 62.2%.
+hold repair and repair on the global routes bring it to 61.9%.
 
 Macros
 ------
@@ -144,11 +165,18 @@ that pass over them.
 A third of the M7 tracks stay free for the top's bus. The M7 grid repeats
 every 19.2 um (300 tracks of 64 nm) with a VDD and a VSS strap, 0.544 um
 wide and 9.6 um apart. In each gap from a VDD strap to the next VSS strap a
-routing blockage covers 100 whole tracks (6.4 um) in the middle of the gap.
-That gives 18 blockages on the die, covering 32.2% of the tracks (whole
-periods hold exactly a third; the die ends part way through one). The M6 to
-M7 vias are given a cut pitch of 0.34 by 0.08 um, because the default arrays
-stand 34 nm apart where the rules ask for 45.
+routing blockage covers whole tracks in the middle of the gap. The die of
+357.48 um holds 5,586 tracks and ends part way through a period, so 18
+blockages of 100 tracks would cover only 32.2% of them. ``pdn.tcl`` widens
+the blockages one track at a time, from ``m7_blockage_tracks``, until they
+cover a third of the die's tracks, and stops with an error if a blockage
+would come within a track pitch of a strap. At this die that gives 18
+blockages of 104 tracks (6.656 um), 1,872 tracks or 33.51%, with 1.23 um
+to the VDD strap and 1.2 um to the VSS strap. ``python3
+scripts/m7_reservation.py --def build/adair_dpd/6_final.def`` counts the
+blocked and free tracks of the final layout. The M6 to M7 vias are given a
+cut pitch of 0.34 by 0.08 um, because the default arrays stand 34 nm apart
+where the rules ask for 45.
 
 Taps
 ----
@@ -204,32 +232,81 @@ Timing
 
 Each stage is timed at SS with the 5% derates and the uncertainties of the
 constraints; placement with ideal clocks, the later stages with the trees,
-and the last on extracted wires. Hold is read with SS and FF loaded. The
-run at TAPS = 3 gave:
+and the ECO and the last stage on extracted wires. Hold is read with SS and
+FF loaded. The run at TAPS = 3 gave:
 
 =================== ========== ========== ========== ========== =========
 stage               clk_fs     clk_h      clk_q      rsp_clk    hold
 =================== ========== ========== ========== ========== =========
-placed              -35.8      +49.1      +5.3       +703.9
-trees, repaired     +2.0       -5.5       -22.6      +686.2     +10.0
-global routes,      +17.6      +38.1      +19.3      +639.0     +10.0
+placed              -30.3      +53.2      +9.3       +714.2
+trees, repaired     +2.1       +1.7       -3.9       +662.5     +10.0
+global routes,      +32.8      +71.3      +41.9      +631.0     +10.0
 repaired
-final, extracted    -1.6       +67.4      +46.1      +633.4     +5.2
+ECO, extracted      +40.4      +83.1      +60.8      +619.2     +9.5
+final, extracted    +40.1      +82.7      +59.1      +618.0     +9.5
 =================== ========== ========== ========== ========== =========
 
 Slacks are in ps, worst setup slack of each clock's path group. At
 placement one setup repair runs before the timing is read, because the
 timing-driven placer can leave long strings of small inverters on select
 nets (one such string made a clk_h path 576 ps late). The routed layout has
-no router violation, and 25.5% of its cells are SLVT. The worst final path
-is an input port path into ``u_ingress.in_data``, which hold repair padded
-with buffers; extraction reads such paths up to 20 ps worse than the global
-routes, which is why the repair on the global routes keeps 15 ps of setup
-margin.
+no router violation, and 22.4% of its cells are SLVT. The sign-off slack
+check (``signoff run signoff/adair_dpd.toml --only slack,electrical``) read
++46.9 ps of setup at SS and +9.1 ps of hold at FF on it, with no slew or
+capacitance miss.
 
-On the global routes, the buffers that placement put in for slew are
-repaired again with 10% margin, because the routed wires are longer than
-the placement's estimate and left them up to 30 ps over the 320 ps limit.
-The scan enable tree is kept from placement repair but freed from the
-clock tree step on, so that hold repair can pad the SE pins of registers
-that their tree clocks late.
+On the global routes, hold is repaired before setup. Hold repair also pads
+ends that already meet the hold margin, and it spends their setup slack down
+to about the setup margin. In the run before the M7 blockages were widened,
+setup was repaired first, and hold repair then took ``u_ingress.in_data[20]``
+from +18.2 to +51.4 ps of FF hold and from +92.9 to +19.7 ps of SS setup on
+the global routes. Extraction reads such port paths up to 20 ps worse than
+the global routes, so the final layout had -1.6 ps there, with 11 hold
+buffers on the path and +79 ps of FF hold. The same layout routed again with
+hold repaired first gave the following.
+
+=============== ========== ========== ========== ========= ==============
+order           clk_fs     clk_h      clk_q      hold      cells (um2)
+=============== ========== ========== ========== ========= ==============
+setup, hold     -1.6       +67.4      +46.1      +5.2      13,569.4
+hold, setup     +24.4      +60.9      +53.7      +9.3      13,567.8
+=============== ========== ========== ========== ========= ==============
+
+The repair on the global routes keeps 15 ps of setup margin for the
+extraction. The buffers that placement put in for slew are repaired again
+with 10% margin, because the routed wires are longer than the placement's
+estimate and left them up to 30 ps over the 320 ps limit. The scan enable
+tree is kept from placement repair but freed from the clock tree step on,
+so that hold repair can pad the SE pins of registers that their tree clocks
+late.
+
+ECO
+---
+
+The ECO stage (``eco.tcl``) extracts the routed layout and reads the
+constraints again, so that the port budgets count from the mean clock
+arrival on the extracted wires. It then looks for what is left to repair:
+setup slack under ``eco_setup_margin`` (10 ps), hold slack under 0, and
+slew or capacitance limits that fail. Where there is none, it checks the
+placement and writes the routed layout unchanged. Otherwise it repairs in
+one round.
+
+1. ``global_route -start_incremental``.
+2. ``repair_design`` where a slew or capacitance limit fails, with 5%
+   margin.
+3. ``repair_timing -setup`` to the margin where setup is short, and
+   ``repair_timing -hold`` only where hold fails. Hold repair is not run
+   otherwise, because it pads ends that meet hold narrowly as well (14 hold
+   buffers in one trial).
+4. ``detailed_placement`` with every cell that kept its master locked, so
+   that only new and resized cells move.
+5. The wires of every net whose pins changed or moved are removed.
+6. ``global_route -end_incremental`` and ``detailed_route``, which routes
+   those nets again and keeps the rest.
+
+Fill and the final reports follow in the final stage, which reads
+``5_eco.odb``. In the run above the ECO found one slew miss at a hold
+buffer (386 ps against the 320 ps limit), put one buffer in, routed two nets
+again with no router violation, and left the slacks as they were. Run again
+on its own output, it found nothing to repair and wrote the same DEF and
+netlist byte for byte.

@@ -365,18 +365,16 @@ class Checker:
         if layers != "M2-M7":
             self.fail("signal layers are '%s' in the settings, not M2-M7" % layers)
         pitch = float(self.settings["m7_pitch"])
-        period = int(self.settings["m7_period_tracks"])
-        free = int(self.settings["m7_free_tracks"])
         x1, _, x2, _ = self.die
         tracks = [0.016 + i * pitch for i in range(int((x2 - x1 - 0.016) / pitch) + 1)]
         blocked = [rect for layer, rect in self.design.routing_blockages if layer == "M7"]
         boxes = [tuple(v * self.um for v in rect) for rect in blocked]
         inside = sum(1 for t in tracks if any(b[0] <= t <= b[2] for b in boxes))
         share = inside / len(tracks)
-        self.notes.append("M7: %d of %d tracks blocked (%.1f%%) in %d blockages"
+        self.notes.append("M7: %d of %d tracks blocked (%.2f%%) in %d blockages"
                           % (inside, len(tracks), 100 * share, len(boxes)))
-        if abs(share - free / period) > 0.03:
-            self.fail("M7 blockages cover %.1f%% of the tracks, not a third" % (100 * share))
+        if 3 * inside < len(tracks):
+            self.fail("M7 blockages cover %.2f%% of the tracks, under a third" % (100 * share))
         starts = sorted(b[0] for b in boxes)
         steps = {round(b - a, 3) for a, b in zip(starts, starts[1:])}
         if len(steps) > 1:

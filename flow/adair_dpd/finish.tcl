@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set stage 6_final
 start_summary $stage
 
-open_stage 5_route {slow fast} propagated
+open_stage 5_eco {slow fast} propagated
 
 filler_placement $fill_cells
 check_placement

@@ -133,7 +133,8 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
 
 # power grid
 source $script_dir/pdn.tcl
-note $stage "M7 blockages: $m7_blockages, each $m7_free_tracks of $m7_period_tracks tracks"
+note $stage [format "M7 blockages: %d, each %d of %d tracks, %.2f%% of the die's %d tracks" \
+  $m7_blockages $m7_blocked_tracks $m7_period_tracks $m7_blocked_share $die_tracks]
 
 # scan flops
 lassign [swap_scan_flops $flop_masters $scan_masters $scan_exclude $scan_enable_port] swapped kept

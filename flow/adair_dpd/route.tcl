@@ -14,10 +14,12 @@ report_clock_slacks $stage {clk_fs clk_h clk_q rsp_clk}
 # that repair placed for slew then miss the 320 ps limit at SS by up to 30 ps.
 repair_design -slew_margin 10 -cap_margin 10
 
-# Extraction reads up to 20 ps worse than the global routes on the port
-# paths, so the repair here keeps a margin.
-repair_timing -setup -setup_margin $route_setup_margin
+# Hold is repaired before setup. Hold repair pads some ends past its margin
+# and spends their setup slack down to the setup margin, and extraction reads
+# the input port paths up to 20 ps worse than the global routes. The setup
+# repair that follows wins that slack back and keeps a margin for extraction.
 repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $route_setup_margin
 detailed_placement
 check_placement
 global_route -start_incremental

@@ -5,7 +5,7 @@ set platform_dir $::env(PLATFORM_DIR)
 set flow_sdc $::env(FLOW_SDC)
 set script_dir [file dirname [file normalize [info script]]]
 set lib_dir $platform_dir/lib/NLDM
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 8}]
 
 foreach file [glob [file dirname $script_dir]/lib/*.tcl] {
   source $file
@@ -91,6 +91,13 @@ set gate_pins {u_clkgen.u_gate_h.u_icg/GCLK u_clkgen.u_gate_q.u_icg/GCLK}
 set hold_margin 10
 set route_setup_margin 15
 
+# routed ECO
+# The ECO repairs setup up to a margin, and hold, slew and capacitance only
+# where they fail.
+set eco_setup_margin 10
+set eco_hold_margin 2
+set eco_slew_margin 5
+
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -98,4 +105,5 @@ set clock_layers M4-M7
 # power grid, M7 reservation for the top
 set m7_pitch 0.064
 set m7_period_tracks 300
-set m7_free_tracks 100
+# least width of a blockage, in tracks
+set m7_blockage_tracks 100
