@@ -35,3 +35,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rstgen.u_sync.stages*"]
+modes = ["func"]
+reason = "rst_n asserts at once and is released through the two-stage synchronizer on clk_fs"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_actuator.dac_valid", "u_control.rsp_valid", "u_rstgen.h_count*", "u_rstgen.h_hold", "u_rstgen.q_count*", "u_rstgen.q_hold"]
+modes = ["func"]
+reason = "rst_n clears dac_valid and rsp_valid and sets the divided domains' reset registers at once, because the divided clocks stop in reset; each is released on its own clock, after the synchronizer, so only the assertion is asynchronous"
