@@ -14,4 +14,4 @@ gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution 0.25 $::env(PNG)
+save_image -resolution 0.5 $::env(PNG)

@@ -1,0 +1,71 @@
+# Adair-DPD
+
+Adair-DPD is the digital predistorter of one subarray of a millimeter-wave
+radio front end, in ASAP7 at 1474.56 MHz. A memory polynomial of orders 1, 3
+and 5 predistorts the transmit samples at clk_fs, and an identification loop
+on the divided clocks clk_h and clk_q captures the actuator output and the
+observed feedback, aligns them, accumulates the indirect-learning
+correlations and solves for new coefficients, which swap in on a frame
+marker. The block is one flat level, `adair_dpd`, built at TAPS = 3.
+
+![Placed layout: bank rows on the north and south edges, the correlation engine's macros at the centre, the solver's at the west](runs/layout.png)
+
+The block is **not signed off**. The table below gives the specification's
+targets against what was measured; `signoff/pending` lists every open item.
+
+Figures come from the whole sign-off run `full1` on the layout of commit
+89ffc89 and from the project's own layout checks on the same layout (see
+[runs/signoff-full1.rst](runs/signoff-full1.rst)).
+
+| target | specification | measured | by | status |
+|---|---|---|---|---|
+| setup at SS, 0.63 V, 100 C, 5% OCV, 3% uncertainty | >= 0 | +1.2 ps | signoff slack | met |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | +3.1 ps (FF), +22.1 ps (SS) | signoff slack | met |
+| skew within each domain | <= 60 ps | 23.2 ps (clk_fs, FF) | scripts/clock_report.py | met |
+| insertion delay, clk_fs | <= 380 ps | 348.7 ps (SS) | scripts/clock_report.py | met |
+| insertion delay, clk_h and clk_q | <= 450 ps | 305.4 ps (SS) | scripts/clock_report.py | met |
+| clk_fs to divided-clock arrival difference at crossing registers | <= 60 ps at SS and FF | 58.6 ps (clk_fs to clk_q, SS) | scripts/clock_report.py | met |
+| actuator port-to-port latency | <= 16 clk_fs cycles | 15 | bench figure | met |
+| actuator throughput | 1,000 samples per 1,000 cycles | 1,000 | bench figure | met |
+| correlation engine | <= 23 clk_h cycles a sample | 18 (TAPS = 3) | bench figure | met |
+| SLVT share | <= 35% of cells | 25.5% | scripts/vt_share.py | met |
+| outline | 2:1 at 61% | 357.48 x 178.74 um, 60.7% placed, 62.2% final | scripts/utilization.py, signoff placement | met |
+| signal layers | M1 to M7 | nothing above M7 | signoff routing | met |
+| M7 tracks kept for the top | one third | 32.2% blocked | scripts/m7_reservation.py | missed; 33.5% from commit 8802578 |
+| static IR drop per rail | <= 3% | VDD 3.16%, VSS under 3% | signoff ir | missed |
+| placed cells | about 85,000 | 98,446 (TAPS = 3) | signoff placement | over, see runs/synthesis-taps.rst |
+| SRAM macros | 42 | 40 (TAPS = 3) | floorplan | 42 only at TAPS = 4 |
+| DRC, LVS, equivalence, gate-level simulation | clean | pass | signoff drc, lvs, equiv, gatesim | met |
+| coverage, mutants | 90%, 85% and 70% | 100%, 100% and 90% | signoff coverage, mutants | met |
+
+## Using the repository
+
+The test command, which CI runs, is
+
+    make ci
+
+It runs the reference model's self-tests, the unit tests, the four-state
+reset check, the sign-off command's lock, design, bench and mutant checks,
+the layout flow at full size through detailed routing, the floorplan check,
+the sign-off command's early checks on the placed layout, and the
+equivalence of the routed netlist with the RTL. `make signoff` rebuilds every
+stage and runs the whole sign-off and the project's own layout checks.
+
+The tools are the `signoff` command, which is the project's sign-off, the
+synthesis, layout, simulation and equivalence tools named in
+[tools/README.rst](tools/README.rst), and OpenROAD, Verilator, Yosys and
+KLayout with the ASAP7 platform under `$FLOW_HOME`. `build/` holds every
+result and can be a link to a folder elsewhere.
+
+## Documents
+
+| document | content |
+|---|---|
+| [doc/spec.rst](doc/spec.rst) | the specification: units, clocks, resets, data flow, physical plan |
+| [doc/interface.rst](doc/interface.rst) | ports, packets, registers, status and the outcome where requests meet |
+| [doc/arithmetic.rst](doc/arithmetic.rst) | the bit-exact arithmetic of every unit |
+| [doc/units.rst](doc/units.rst) | the signals between the units |
+| [doc/flow.rst](doc/flow.rst) | floorplan, grid, clock trees and the derivation of the main sizes |
+| [doc/design_review.rst](doc/design_review.rst) | the review findings, their fixes and the tests that cover them |
+| [tb/README.rst](tb/README.rst) | the test plan of the top-level testbench |
+| [runs/](runs/) | the run table and the record of each run that decided something |
