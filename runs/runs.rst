@@ -1,0 +1,21 @@
+Adair-DPD runs
+==============
+
+Each row is a run that decided something; its record is beside this table.
+Slacks are the worst at any corner, in ps, from the sign-off command where
+it ran and from the flow's own report otherwise. Overflow is the global
+router's, DRC the detailed router's violations.
+
+============== ======= ============ ======== ====== ====== ======== ===== ================================
+run            commit  stage        setup    TNS    hold   overflow DRC   area and cells
+============== ======= ============ ======== ====== ====== ======== ===== ================================
+synthesis-taps 777f7fb synthesis    (est.)   -      -      -        -     81,607 cells at TAPS = 3,
+                                                                          97,290 at TAPS = 4
+signoff-snap1  dc6dab9 routed       +1.2     0      +3.1   0        0     sign-off without decks: 12 pass,
+                                                                          structure, crossings and
+                                                                          parasitics fail on names
+signoff-full1  89ffc89 GDS          +1.2     0      +3.1   0        0     98,446 placed cells, 62.2%,
+                                                                          13,569 um2 of cells
+flow-8802578   8802578 GDS          +40.1    0      +9.5   0        0     flow's reading after hold-first
+                                                                          repair; sign-off slack +46.9
+============== ======= ============ ======== ====== ====== ======== ===== ================================

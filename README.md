@@ -38,6 +38,24 @@ Figures come from the whole sign-off run `full1` on the layout of commit
 | DRC, LVS, equivalence, gate-level simulation | clean | pass | signoff drc, lvs, equiv, gatesim | met |
 | coverage, mutants | 90%, 85% and 70% | 100%, 100% and 90% | signoff coverage, mutants | met |
 
+## Status
+
+The RTL is frozen at commit fd6d97c, the last change of `rtl/`, made for a
+failing bench run. Since then the bench reaches 100% of the RTL's lines and
+branches and catches 30 of 30 mutants and 18 of 20 in control logic, and
+coverage is part of the checks that CI runs. A later RTL change needs a
+reason from a report, the review or a failing test, and is recorded in
+`runs/`.
+
+The design is one flat level, so the sign-off's levels check and flat
+timing across a hierarchy do not apply: every path is timed in the one
+layout.
+
+Open items stand in `signoff/pending`, each with its figure. The block is
+built at TAPS = 3, which places 98,446 cells against the planned 85,000 and
+has 40 SRAM macros against the requirements' 42 (stated for TAPS = 4); the
+choice and the counts are in [runs/synthesis-taps.rst](runs/synthesis-taps.rst).
+
 ## Using the repository
 
 The test command, which CI runs, is
