@@ -78,7 +78,9 @@ their plusargs (``test=NAME``) in ``tb/adair_dpd_tb.sv``.
      - high
      - One mux at the root, then a buffer for clk_fs and clock gates for
        clk_h and clk_q.
-     - clock script on the routed layout (not yet run)
+     - ``scripts/clock_report.py`` on the routed layout: clk_fs insertion
+       348.7 ps at SS, skew 23 ps, crossing arrival difference 58.6 ps
+       (run signoff-full1); shift-mode hold in sign-off
    * - R9
      - The unit cell counts were low; the outline sized from them runs at 66%.
      - medium
