@@ -26,7 +26,7 @@ if {$setup_slack >= $eco_setup_margin && $hold_slack >= 0 && !$slew_misses && !$
   check_placement
   note $stage "nothing to repair, layout unchanged"
   save_stage $stage
-  return
+  exit 0
 }
 
 set nets_before [net_signatures]
