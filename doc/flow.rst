@@ -158,9 +158,27 @@ Power grid and layers
 
 Signals route on M2 to M7, the clock trees from M4 up. The grid has M1 and
 M2 rails on every row, M5 straps (0.12 um at a 5.4 um pitch) and M6 straps
-(0.288 um at 5.4 um) over the core and the macros, and M7 straps that are
+(0.288 um at 2.7 um) over the core and the macros, and M7 straps that are
 the block's supply pins. The macros' supply bars on M4 join the M5 straps
-that pass over them.
+that pass over them. Each register file (fakeregfile_64x64) also has a grid
+of its own with M5 straps at 1.8 um, joined to its M4 bars and to the M6
+straps.
+
+The static drop on VDD must stay under 3% (21 mV of 0.7 V). The drop is
+worst at the six register files in the middle of the core, because each
+draws about 6.1 mW (8.7 mA) through its 18 M4 supply bars, which are 8.36
+um long. With only the core straps, a register file sat under one VDD
+strap of M5, so its whole current went through that strap's 18 vias to M4
+and its five vias to M6, and then along M6 from M7 straps up to 10 um
+away. That layout dropped 22.1 mV (3.16%) at
+``u_correlator.g_lane[1].u_sum_im.u_macro``, where the average over the
+block was 1.2 mV. The register files' own M5 straps give each of them four
+VDD straps in place of the core's one, so the current is spread over four
+times the vias, and the denser M6 halves the current of each M6 strap.
+With both, the worst drop is 8.4 mV (1.20%) on VDD and 7.4 mV (1.06%) on
+VSS, still at the register files. The M6 straps take twice the share of M6
+that they did at 5.4 um. The router finished without violations, but the
+clk_fs setup slack fell by 14 to 16 ps on the routed and final layouts.
 
 A third of the M7 tracks stay free for the top's bus. The M7 grid repeats
 every 19.2 um (300 tracks of 64 nm) with a VDD and a VSS strap, 0.544 um
