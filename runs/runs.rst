@@ -18,4 +18,6 @@ signoff-full1  89ffc89 GDS          +1.2     0      +3.1   0        0     98,446
                                                                           13,569 um2 of cells
 flow-8802578   8802578 GDS          +40.1    0      +9.5   0        0     flow's reading after hold-first
                                                                           repair; sign-off slack +46.9
+ir-grid        16a720a GDS          +23.9    0      +9.3   0        0     flow's reading; power and IR
+                                                                          sign-off: VDD 1.20%, VSS 1.06%
 ============== ======= ============ ======== ====== ====== ======== ===== ================================

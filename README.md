@@ -31,8 +31,8 @@ Figures come from the whole sign-off run `full1` on the layout of commit
 | SLVT share | <= 35% of cells | 25.5% | scripts/vt_share.py | met |
 | outline | 2:1 at 61% | 357.48 x 178.74 um, 60.7% placed, 62.2% final | scripts/utilization.py, signoff placement | met |
 | signal layers | M1 to M7 | nothing above M7 | signoff routing | met |
-| M7 tracks kept for the top | one third | 32.2% blocked | scripts/m7_reservation.py | missed; 33.5% from commit 8802578 |
-| static IR drop per rail | <= 3% | VDD 3.16%, VSS under 3% | signoff ir | missed |
+| M7 tracks kept for the top | one third | 32.2% blocked; 33.5% from commit 8802578 | scripts/m7_reservation.py | met from 8802578 |
+| static IR drop per rail | <= 3% | VDD 3.16%, VSS 2.42%; VDD 1.20%, VSS 1.06% with the grid of commit 16a720a ([runs/ir-grid.rst](runs/ir-grid.rst)) | signoff ir | met from 16a720a |
 | placed cells | about 85,000 | 98,446 (TAPS = 3) | signoff placement | over, see runs/synthesis-taps.rst |
 | SRAM macros | 42 | 40 (TAPS = 3) | floorplan | 42 only at TAPS = 4 |
 | DRC, LVS, equivalence, gate-level simulation | clean | pass | signoff drc, lvs, equiv, gatesim | met |
