@@ -251,27 +251,26 @@ Timing
 Each stage is timed at SS with the 5% derates and the uncertainties of the
 constraints; placement with ideal clocks, the later stages with the trees,
 and the ECO and the last stage on extracted wires. Hold is read with SS and
-FF loaded. The run at TAPS = 3 gave:
+FF loaded. The run of commit 06236db (the grid of commit 16a720a) gave:
 
 =================== ========== ========== ========== ========== =========
 stage               clk_fs     clk_h      clk_q      rsp_clk    hold
 =================== ========== ========== ========== ========== =========
-placed              -30.3      +53.2      +9.3       +714.2
-trees, repaired     +2.1       +1.7       -3.9       +662.5     +10.0
-global routes,      +32.8      +71.3      +41.9      +631.0     +10.0
+placed              -28.9      +48.7      +5.1       +694.4
+trees, repaired     +2.0       +4.6       +2.0       +654.7     +10.0
+global routes,      +18.2      +56.2      +22.5      +637.4     +10.0
 repaired
-ECO, extracted      +40.4      +83.1      +60.8      +619.2     +9.5
-final, extracted    +40.1      +82.7      +59.1      +618.0     +9.5
+ECO, extracted      +24.2      +75.4      +60.7      +627.2     +9.3
+final, extracted    +23.9      +74.9      +61.5      +626.7     +9.3
 =================== ========== ========== ========== ========== =========
 
 Slacks are in ps, worst setup slack of each clock's path group. At
 placement one setup repair runs before the timing is read, because the
 timing-driven placer can leave long strings of small inverters on select
 nets (one such string made a clk_h path 576 ps late). The routed layout has
-no router violation, and 22.4% of its cells are SLVT. The sign-off slack
-check (``signoff run signoff/adair_dpd.toml --only slack,electrical``) read
-+46.9 ps of setup at SS and +9.1 ps of hold at FF on it, with no slew or
-capacitance miss.
+no router violation. Before the denser grid of commit 16a720a the routed
+clk_fs slack read +40.1 ps (sign-off +46.9 ps); the M6 straps at half the
+pitch take routing tracks and cost about 16 ps.
 
 On the global routes, hold is repaired before setup. Hold repair also pads
 ends that already meet the hold margin, and it spends their setup slack down
