@@ -20,4 +20,6 @@ flow-8802578   8802578 GDS          +40.1    0      +9.5   0        0     flow's
                                                                           repair; sign-off slack +46.9
 ir-grid        16a720a GDS          +23.9    0      +9.3   0        0     flow's reading; power and IR
                                                                           sign-off: VDD 1.20%, VSS 1.06%
+signoff-full2  06236db GDS          +33.6    0      +9.0   0        0     SIGNOFF PASS; 97,916 placed
+                                                                          cells, 62.0%, 13,449 um2 of cells
 ============== ======= ============ ======== ====== ====== ======== ===== ================================

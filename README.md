@@ -10,33 +10,35 @@ marker. The block is one flat level, `adair_dpd`, built at TAPS = 3.
 
 ![Placed layout: bank rows on the north and south edges, the correlation engine's macros at the centre, the solver's at the west](runs/layout.png)
 
-The block is **not signed off**. The table below gives the specification's
-targets against what was measured; `signoff/pending` lists every open item.
+The block signs off: the whole sign-off of commit 06236db gave **SIGNOFF
+PASS** (28 checks passed, 5 not applicable), and the project's own checks
+passed on the same layout (run signoff-full2,
+[runs/signoff-full2.rst](runs/signoff-full2.rst)). Two departures from the
+plan's estimates stay open in `signoff/pending`: 97,916 placed cells against
+about 85,000, and 40 SRAM macros against 42, both from building at TAPS = 3.
 
-Figures come from the whole sign-off run `full1` on the layout of commit
-89ffc89 and from the project's own layout checks on the same layout (see
-[runs/signoff-full1.rst](runs/signoff-full1.rst)).
-
-| target | specification | measured | by | status |
+| target | specification | measured (signoff-full2, commit 06236db) | by | status |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 3% uncertainty | >= 0 | +1.2 ps | signoff slack | met |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | +3.1 ps (FF), +22.1 ps (SS) | signoff slack | met |
-| skew within each domain | <= 60 ps | 23.2 ps (clk_fs, FF) | scripts/clock_report.py | met |
-| insertion delay, clk_fs | <= 380 ps | 348.7 ps (SS) | scripts/clock_report.py | met |
-| insertion delay, clk_h and clk_q | <= 450 ps | 305.4 ps (SS) | scripts/clock_report.py | met |
-| clk_fs to divided-clock arrival difference at crossing registers | <= 60 ps at SS and FF | 58.6 ps (clk_fs to clk_q, SS) | scripts/clock_report.py | met |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 3% uncertainty | >= 0 | +33.6 ps | signoff slack | met |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | +9.0 ps (FF) | signoff slack | met |
+| skew within each domain | <= 60 ps | 31.8 ps (clk_h, SS) | scripts/clock_report.py | met |
+| insertion delay, clk_fs | <= 380 ps | 333.7 ps (SS) | scripts/clock_report.py | met |
+| insertion delay, clk_h and clk_q | <= 450 ps | 326.2 ps (SS) | scripts/clock_report.py | met |
+| clk_fs to divided-clock arrival difference at crossing registers | <= 60 ps at SS and FF | 28.3 ps (SS), 22.6 ps (FF) | scripts/clock_report.py | met |
 | actuator port-to-port latency | <= 16 clk_fs cycles | 15 | bench figure | met |
 | actuator throughput | 1,000 samples per 1,000 cycles | 1,000 | bench figure | met |
 | correlation engine | <= 23 clk_h cycles a sample | 18 (TAPS = 3) | bench figure | met |
-| SLVT share | <= 35% of cells | 25.5% | scripts/vt_share.py | met |
-| outline | 2:1 at 61% | 357.48 x 178.74 um, 60.7% placed, 62.2% final | scripts/utilization.py, signoff placement | met |
+| SLVT share | <= 35% of cells | 28.7% | scripts/vt_share.py | met |
+| outline | 2:1 at 61% | 357.48 x 178.74 um, 60.7% placed, 62.0% final | scripts/utilization.py, signoff placement | met |
 | signal layers | M1 to M7 | nothing above M7 | signoff routing | met |
-| M7 tracks kept for the top | one third | 32.2% blocked; 33.5% from commit 8802578 | scripts/m7_reservation.py | met from 8802578 |
-| static IR drop per rail | <= 3% | VDD 3.16%, VSS 2.42%; VDD 1.20%, VSS 1.06% with the grid of commit 16a720a ([runs/ir-grid.rst](runs/ir-grid.rst)) | signoff ir | met from 16a720a |
-| placed cells | about 85,000 | 98,446 (TAPS = 3) | signoff placement | over, see runs/synthesis-taps.rst |
-| SRAM macros | 42 | 40 (TAPS = 3) | floorplan | 42 only at TAPS = 4 |
+| M7 tracks kept for the top | one third | 33.5% under blockages, 52.5% free | scripts/m7_reservation.py | met |
+| static IR drop per rail | <= 3% | VDD 1.20% | signoff ir | met |
 | DRC, LVS, equivalence, gate-level simulation | clean | pass | signoff drc, lvs, equiv, gatesim | met |
 | coverage, mutants | 90%, 85% and 70% | 100%, 100% and 90% | signoff coverage, mutants | met |
+| placed cells | about 85,000 | 97,916 (TAPS = 3) | signoff placement | open, see runs/synthesis-taps.rst |
+| SRAM macros | 42 | 40 (TAPS = 3) | floorplan | open, 42 only at TAPS = 4 |
+
+Earlier runs and their causes and fixes are in [runs/runs.rst](runs/runs.rst).
 
 ## Status
 
