@@ -270,7 +270,7 @@ module adair_dpd_tb;
     return value[31:0];
   endfunction
 
-  // y(n) as doc/arithmetic.rst gives it, from the tap line and the active bank
+  // y(n) as the arithmetic document gives it (Actuator), from the tap line and the active bank
   function automatic logic [31:0] actuate(output bit saturated);
     longint acc_re, acc_im;
     longint i, q, m2, m4, cr, ci;
