@@ -54,7 +54,7 @@ timing across a hierarchy do not apply: every path is timed in the one
 layout.
 
 Open items stand in `signoff/pending`, each with its figure. The block is
-built at TAPS = 3, which places 98,446 cells against the planned 85,000 and
+built at TAPS = 3, which places 97,916 cells against the planned 85,000 and
 has 40 SRAM macros against the requirements' 42 (stated for TAPS = 4); the
 choice and the counts are in [runs/synthesis-taps.rst](runs/synthesis-taps.rst).
 
@@ -65,10 +65,13 @@ The test command, which CI runs, is
     make ci
 
 It runs the reference model's self-tests, the unit tests, the four-state
-reset check, the sign-off command's lock, design, bench and mutant checks,
-the layout flow at full size through detailed routing, the floorplan check,
-the sign-off command's early checks on the placed layout, and the
-equivalence of the routed netlist with the RTL. `make signoff` rebuilds every
+reset check, the sign-off command's lock, design, bench, coverage and mutant
+checks, the layout flow at full size through detailed routing, the
+floorplan check, the sign-off command's early checks on the placed layout
+and its checks of the routed layout (structure, placement, macros, grid,
+routing, parasitics, slack and constraints), the equivalence of the routed
+netlist with the RTL, and the scan shift through every chain. CI runs it
+in about 32 minutes. `make signoff` rebuilds every
 stage and runs the whole sign-off and the project's own layout checks.
 
 The tools are the `signoff` command, which is the project's sign-off, the
@@ -87,5 +90,7 @@ result and can be a link to a folder elsewhere.
 | [doc/units.rst](doc/units.rst) | the signals between the units |
 | [doc/flow.rst](doc/flow.rst) | floorplan, grid, clock trees and the derivation of the main sizes |
 | [doc/design_review.rst](doc/design_review.rst) | the review findings, their fixes and the tests that cover them |
+| [doc/integration.rst](doc/integration.rst) | notes for the chip: pins, clocks, reset, budgets, power, views |
+| [doc/handoff.rst](doc/handoff.rst) | how each hand-off view is made and checked |
 | [tb/README.rst](tb/README.rst) | the test plan of the top-level testbench |
 | [runs/](runs/) | the run table and the record of each run that decided something |
