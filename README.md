@@ -8,7 +8,7 @@ observed feedback, aligns them, accumulates the indirect-learning
 correlations and solves for new coefficients, which swap in on a frame
 marker. The block is one flat level, `adair_dpd`, built at TAPS = 3.
 
-![Placed layout: bank rows on the north and south edges, the correlation engine's macros at the centre, the solver's at the west](runs/layout.png)
+![Placed layout of commit 06236db (run signoff-full2): bank rows on the north and south edges, the correlation engine's macros at the centre, the solver's at the west](runs/layout.png)
 
 The block signs off: the whole sign-off of commit 06236db gave **SIGNOFF
 PASS** (28 checks passed, 5 not applicable), and the project's own checks
