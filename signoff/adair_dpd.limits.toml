@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling: twice the planned 85,000 placed cells
+# ceiling: about twice the 83,446 cells synthesized at TAPS = 3
 cells = 170000
 
 [limits]
@@ -114,7 +114,16 @@ max = 16
 figure = "bench_act_samples_per_kcycle"
 min = 1000
 
-# correlation engine throughput at TAPS = 4
+# correlation engine throughput: one complex multiply-accumulate per lane
+# and clk_h cycle, so at TAPS = 3 the 54 products of a sample take 18 cycles
+# (90 in 23 at TAPS = 4)
 [[goal]]
 figure = "bench_corr_cycles_per_sample"
-max = 23
+max = 18
+
+# outline fixed at RTL freeze: 2:1, 357.48 by 178.74 um, 61% placed
+# utilization of the frozen netlist at TAPS = 3
+[[goal]]
+figure = "die_area_um2"
+min = 63800
+max = 63900
