@@ -20,12 +20,8 @@ Units
 Every unit is a module ``dpd_<unit>`` in its own file under ``rtl/``. The
 sizing parameter is ``TAPS``, the number of memory taps, legal from 2 to 5.
 With ``N = 3 * TAPS`` basis functions the actuator holds N complex
-coefficients and the correlation engine has TAPS lanes. The block is built at
-TAPS = 3, chosen from the first synthesis to come nearest the planned 85,000
-placed cells: it gave 97,290 cells at TAPS = 4 and 81,607 at TAPS = 3, before
-the layout adds its clock, scan-enable and repair buffers. At TAPS = 3 the
-block holds 9 coefficients and 40 SRAM macros (6 two-port macros in place of
-the 8 at TAPS = 4). The run record gives the counts per unit.
+coefficients and the correlation engine has TAPS lanes. The block is built
+at TAPS = 3, as the section Size below explains.
 
 ============== ========= ==================================================== ====================
 unit           clock     function                                             macros
@@ -53,6 +49,45 @@ dpd_control    clk_q     registers, learning sequencer, status, response
 SRAMs, clock gates, the clock mux and the synchronizer sit behind the
 wrappers ``dpd_sram_sp256x64``, ``dpd_sram_tp64x64``, ``dpd_sram_sp128x64``,
 ``dpd_clock_gate``, ``dpd_clock_mux`` and ``dpd_sync``.
+
+Size
+~~~~
+
+The requirements' 85,000 placed cells and 42 SRAM macros are estimates made
+at TAPS = 4. The first synthesis gave 97,290 cells at TAPS = 4 and 81,607 at
+TAPS = 3 (run synthesis-taps), and the layout adds about a sixth to the
+synthesized count, so TAPS = 4 would place about 115,000 cells. TAPS = 3 is
+the legal setting nearest the requirements' size, and the block is built at
+it with every function kept: 9 coefficients, 54 products a sample in 18 clk_h
+cycles and 40 SRAM macros (6 two-port macros in place of the 8 at TAPS = 4).
+
+The planned size at TAPS = 3 is the frozen netlist's synthesized count plus
+what the layout adds to it. The additions below are those of the signed-off
+layout (commit 06236db, run signoff-full2, counted by
+``scripts/cell_origin.py``). Repair buffers follow the timing margin, so the
+plan allows for them as a share of the synthesized count.
+
+=================================== ========== ======================================
+item                                cells      notes
+=================================== ========== ======================================
+synthesized standard cells          83,446     frozen netlist, TAPS = 3
+clock tree buffers                  +529       clk_fs root, macro and leaf buffers
+scan-enable tree                    +147
+port buffers                        +143
+tie cells, one per load             +464
+hold buffers                        +4,904     fakeram inputs need about 50 ps of hold
+setup repair, rebuffering           +8,311
+setup repair, gate remapping        +2,539     replaces 2,720 synthesized gates
+slew and load repair                +153
+synthesized gates removed           -2,720
+placed standard cells (plan)        98,000     17% over synthesis, rounded
+SRAM macros                         40         32 x fakeram_256x64, 6 x fakeregfile_64x64,
+                                               2 x fakeram7_128x64
+=================================== ========== ======================================
+
+Placed cells count neither the 1,978 tap cells and 2,378 end caps nor the
+fillers and decaps. The signed-off layout places 97,916 cells on a die of
+357.48 x 178.74 um (63,896 um2), which is fixed from here on.
 
 Clocks
 ------

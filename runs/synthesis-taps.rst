@@ -31,4 +31,35 @@ coefficients, 54 products a sample in 18 clk_h cycles, 6 two-port macros and
 40 SRAM macros in all (42 at TAPS = 4). The requirements' count of 42
 macros is stated for TAPS = 4 and is not met at TAPS = 3.
 
-The placed count at TAPS = 3 is in the run table.
+Measured placed count
+---------------------
+
+The estimate of about 85,000 placed cells at TAPS = 3 was short by 13,000.
+The signed-off layout (commit 06236db, run signoff-full2) places 97,916
+cells. ``scripts/cell_origin.py`` sorts them by origin from the frozen
+synthesis netlist and the final DEF:
+
+    python3 scripts/cell_origin.py --synth build/adair_dpd/1_synth.v --def build/adair_dpd/6_final.def
+
+================================== ========= =========================================
+cells                              count     against the estimate
+================================== ========= =========================================
+synthesized (frozen netlist)       83,446    +1,839 over the first synthesis, from the
+                                             RTL's timing fixes after it
+kept in the layout                 80,726
+hold buffers                       4,904     not in the estimate
+setup repair, rebuffering          8,311     estimate had 3,000 to 5,000 for all
+setup repair, gate remapping       2,539     buffers together
+clock trees, scan-enable tree,     1,436
+port, tie and slew buffers
+placed                             97,916    +12,916 over the estimate
+================================== ========= =========================================
+
+Most of the difference is repair. The fakeram inputs need about 50 ps of
+hold at every corner, which takes nearly 5,000 delay buffers, and reaching
+the clk_fs period after placement took 8,311 rebuffering cells and 2,539
+remapped gates (in place of 2,720 synthesized ones). The estimate had
+counted only the clock and scan-enable trees and a few thousand repair
+buffers. At the same ratio of 1.17, TAPS = 4 would place about 115,000
+cells, so TAPS = 3 stays the nearest setting. The specification's section
+Size gives the corrected plan.
