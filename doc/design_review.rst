@@ -1,10 +1,13 @@
 Adair-DPD design review
 =======================
 
-The plan was reviewed against the requirements by engineers who had no part
-in it, working concrete cases through it. A second reading of the plan added
-rows S1 to S5. Each row gives the failing case, its severity, the fix now in
-the specification, and the test or run that covers it. Bench runs are named by
+Rows R1 to R11 are the findings of the Adair-DPD design review, which
+worked concrete cases through the plan with the requirements alone: cases of
+ordinary operation, cases of limits, errors and mode changes, and a
+recomputation of the budgets. Rows S1 to S5 are further cases of the same
+kinds, found in the specification after it was written. Each row gives the
+failing case, its severity, the fix now in the specification, and the test
+or run that covers it. Bench runs are named by
 their plusargs (``test=NAME``) in ``tb/adair_dpd_tb.sv``.
 
 .. list-table::
@@ -78,9 +81,10 @@ their plusargs (``test=NAME``) in ``tb/adair_dpd_tb.sv``.
      - high
      - One mux at the root, then a buffer for clk_fs and clock gates for
        clk_h and clk_q.
-     - ``scripts/clock_report.py`` on the routed layout: clk_fs insertion
-       348.7 ps at SS, skew 23 ps, crossing arrival difference 58.6 ps
-       (run signoff-full1); shift-mode hold in sign-off
+     - ``scripts/clock_report.py`` on the signed-off layout: clk_fs
+       insertion 333.7 ps at SS, worst skew in a domain 31.8 ps, crossing
+       arrival difference 28.3 ps at SS and 22.6 ps at FF (run signoff-full2,
+       commit 06236db); shift-mode hold in sign-off
    * - R9
      - The unit cell counts were low; the outline sized from them runs at 66%.
      - medium
