@@ -1,7 +1,8 @@
 Adair-DPD runs
 ==============
 
-Each row is a run that decided something; its record is beside this table.
+Each row is a run that decided something; its record is beside this table,
+in the file of the run's name.
 Slacks are the worst at any corner, in ps, from the sign-off command where
 it ran and from the flow's own report otherwise. Overflow is the global
 router's, DRC the detailed router's violations.
