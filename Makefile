@@ -5,7 +5,7 @@ BUILD_DIR ?= build
 SIGNOFF_CONFIG = signoff/adair_dpd.toml
 UNIT_TESTS = actuator capture control correlator aligner solver
 
-.PHONY: ci model unit bench early signoff
+.PHONY: ci model unit bench early routed signoff release
 
 include flow/flow.mk
 include tools/sim.mk
@@ -41,6 +41,13 @@ routed: final
 ci: model unit xprop bench check_floorplan early routed equiv scan-shift
 
 # every level from a clean checkout to GDS, the whole sign-off, then the project's own checks
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 6
 signoff: final gds
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) -k xprop scan-shift layout-checks
+
+# a release: the whole sign-off with the release bars and its record, then the hand-off views
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) handoff
