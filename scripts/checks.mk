@@ -12,7 +12,7 @@ FINAL_DEF ?= $(FLOW_DIR)/6_final.def
 TIMED_DEF ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.def $(FLOW_DIR)/5_route.def $(FLOW_DIR)/4_cts.def) $(FLOW_DIR)/4_cts.def)
 VT_DEF ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.def $(FLOW_DIR)/5_route.def $(FLOW_DIR)/4_cts.def) $(PLACED_DEF))
 
-.PHONY: layout-checks clock-report crossing-report utilization vt-share m7-reservation
+.PHONY: layout-checks clock-report crossing-report utilization vt-share m7-reservation power-split
 
 layout-checks: utilization vt-share m7-reservation clock-report crossing-report
 
@@ -30,3 +30,15 @@ vt-share:
 
 m7-reservation:
 	python3 scripts/m7_reservation.py --def $(FINAL_DEF) --flow-dir $(FLOW_DIR)
+
+# power of the sign-off's power run, split by clock, unit and category
+SIGNOFF_POWER ?= $(BUILD_DIR)/signoff/adair_dpd/power
+POWER_LAYOUT ?= $(FLOW_DIR)/6_final.odb
+POWER_DIR ?= $(BUILD_DIR)/power
+
+power-split: PNR_THREADS = 4
+power-split: export POWER_LAYOUT := $(POWER_LAYOUT)
+power-split: export POWER_CELLS := $(POWER_DIR)/cells.tsv
+power-split:
+	$(call run_pnr,scripts/power_clocks.tcl,$(POWER_DIR)/clocks.log)
+	python3 scripts/power_split.py $(SIGNOFF_POWER) --cells $(POWER_DIR)/cells.tsv
