@@ -178,6 +178,7 @@ def classify(table, clocks, cells, loads):
             continue
         if kind != "cell":
             raise SplitError("%s is of unknown kind %s" % (name, kind))
+        # repair, hold and port buffers go to the unit they drive, else to the one that drives them
         if not unit:
             unit = fanout_unit(name, cells, loads, loads) or fanout_unit(name, cells, loads, drivers) or NO_UNIT_ROW
         result[name] = (None, unit, "logic", kind)
@@ -328,6 +329,24 @@ def main():
     print()
     print(rst_table(["category", "instances", "internal", "switching", "leakage", "estimate", "mW",
                      "mW x%d" % copies, "share"], [row[:-1] for row in rows]))
+    print()
+
+    # macros by master
+    masters = collections.defaultdict(lambda: [0, 0.0, 0.0])
+    for name, (clock, unit, category, kind) in classes.items():
+        if category == "macros":
+            entry = masters[table[name][0]]
+            entry[0] += 1
+            entry[1] += power[name][4] - power[name][3]
+            entry[2] += power[name][3]
+    rows = []
+    for master in sorted(masters):
+        count, liberty, estimate = masters[master]
+        rows.append([master, count, mw(liberty / count), mw(estimate / count), mw((liberty + estimate) / count),
+                     mw(liberty + estimate)])
+    print("Macros by master")
+    print()
+    print(rst_table(["master", "instances", "Liberty mW each", "estimate mW each", "mW each", "mW"], rows))
     print()
 
     groups = [("clock_power_mw", "clock"), ("sequential_power_mw", "sequential"),
