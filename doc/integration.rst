@@ -1,91 +1,338 @@
 Adair-DPD integration notes
 ===========================
 
-The chip places four copies of ``adair_dpd``, one per subarray. Each is a
-hard block with its own clock dividers, so the top only brings clk_fs, the
-scan clock and the reset to its north edge and wires the data ports on the
-other three.
+The chip places four copies of ``adair_dpd``, one per subarray. Each copy
+is a hard block of 357.48 by 178.74 um with its own clock dividers, so the
+top brings only clk_fs, the scan clock, the reset and the scan controls to
+its north edge and wires the data ports on the other three. The block
+routes on M1 to M7 and puts nothing above M7, and its supply pins are its
+M7 straps.
 
-Placement and pins
-------------------
+Unless a figure says otherwise, it comes from the signed-off layout of
+commit 06236db and its whole sign-off, run signoff-full2. Positions are in
+um from the south-west corner of the block in its own orientation (R0).
 
-The block is a 2:1 rectangle, wide east to west, about 357 by 179 um (the
-exact outline is in the LEF abstract). The sample input and the response
-stream are on the west edge, the DAC output on the east edge, the
-observation feedback on the south edge, and the clock, reset and scan pins
-on the north edge near its middle. Pins are on M4 (west and east) and M5
-(north and south).
+Placement
+---------
 
-The block routes signals on M2 to M7 and puts nothing above M7. Its VDD and
-VSS pins are the M7 straps, 0.544 um wide, a VDD and a VSS strap every
-19.2 um. Between the straps, evenly spaced blocks of M7 tracks are kept
-free for the beam-weight bus that the top routes over the block. The LEF
-abstract shows those tracks free, so the top's router can use them.
+The block is a 2:1 rectangle, wide east to west. The core is inset by
+2.16 um on every side, so no standard cell of the block comes closer than
+that to its edge, and only the pins and the supply straps reach it. The
+block needs no halo of its own for its cells and taps.
 
-Clocks and reset
-----------------
+Over the block the top may use M8 and above freely. M1 to M6 belong to the
+block, and on M7 the top may use only the reserved tracks described under
+M7 reservation below. The LEF abstract shows those tracks free (see the
+hand-off document, LEF abstract).
 
-========== ============================================================
-signal     what the top provides
-========== ============================================================
-clk_fs     1474.56 MHz from the sample PLL; the block divides it by 2
-           and 4 itself
-scan_clk   100 MHz in scan shift, static otherwise
-rst_n      asynchronous, active low, at least 2 ns; the block
-           synchronizes its release
-scan_mode  static: 0 in function, 1 in scan shift
-========== ============================================================
+We suggest placing the four copies in R0 with x origins that differ by a
+multiple of 19.2 um. The supply straps and the reserved M7 bands then fall
+on one 19.2 um grid across all four, so the top's M8 supply straps and its
+beam-weight bus can cross every copy the same way. A mirrored copy moves
+its pin edges and its reserved bands (the bands are not symmetric about
+the middle of the block), and has not been checked.
 
-rsp_clk is an output: clk_q forwarded beside the response stream. The
-response receiver samples ``rsp_data`` and ``rsp_valid`` and drives
-``rsp_ready`` on rsp_clk. rsp_clk stops low while ``rst_n`` is asserted.
+Pins
+----
 
-Timing budgets
---------------
+Every signal pin sits on the die edge, 0.024 by 0.084 um, on M4 on the west
+and east edges and on M5 on the north and south edges. Neighbouring pins
+are at least 0.096 um apart, every second track.
 
-The port budgets are the specification's, counted from the mean clock
-arrival at the block's registers:
+============================== ====== ===== ============================== =============
+ports                          dir    edge  position (um)                  layer
+============================== ====== ===== ============================== =============
+smp_data[31:0], smp_valid,     in     west  y from 55.644 to 66.396        M4
+smp_tag
+rsp_data[31:0], rsp_valid      out    west  y from 49.596 to 62.652        M4
+rsp_ready                      in     west  y = 62.460                     M4
+rsp_clk                        out    west  y = 63.612                     M4
+dac_data[31:0]                 out    east  y from 127.356 to 139.356      M4
+dac_valid                      out    east  y = 64.476                     M4
+fb_data[31:0]                  in     south x from 276.156 to 328.188      M5
+fb_valid                       in     south x = 226.332                    M5
+clk_fs                         in     north x = 138.780                    M5
+scan_clk                       in     north x = 138.876                    M5
+rst_n                          in     north x = 139.164                    M5
+scan_mode                      in     north x = 139.452                    M5
+scan_out[7:0]                  out    north x from 138.972 to 141.276      M5
+scan_in[7:0]                   in     north x from 139.548 to 218.556      M5
+scan_en                        in     north x = 218.652                    M5
+============================== ====== ===== ============================== =============
 
-============================= ============================== ===========
-ports                         clock                          budget
-============================= ============================== ===========
-smp_data, smp_valid, smp_tag  clk_fs                         305 ps input
-fb_data, fb_valid             clk_fs                         271 ps input
-dac_data, dac_valid           clk_fs                         339 ps output
-rsp_data, rsp_valid, rsp_ready rsp_clk                       1,360 ps in and out
-every timed port in shift     scan_clk                       2 ns in and out
-============================= ============================== ===========
+The smp and rsp pins are interleaved on the west edge. Note that
+``dac_valid`` and ``fb_valid`` stand apart from their data buses.
 
-Every input is assumed driven by a BUFx4_ASAP7_75t_L and every output to
-drive 10 fF. The timing views are written for the slow, typical and fast
-corners, each in a session of its own, from constraints without the slow
-library's driving cell. The SRAM macros have typical timing only, so paths
-through them are estimates at the slow and fast corners.
+Port budgets
+~~~~~~~~~~~~
+
+The block was closed against the budgets below, in ps. An input budget is
+the share of the cycle that the top may take before the pin, and an output
+budget the share that it may take after the pin. Both count from the clock
+edge at the mean arrival of the block's registers, except the rsp ports,
+which count from the rsp_clk pin. Every minimum budget is 0 ps: an input
+may change at the edge it is timed against but not before, and an output
+holds its value until that edge. Each input is
+assumed driven by a BUFx4_ASAP7_75t_L and each output loaded with 10 fF.
+
+============================== =========== ============== ==================
+ports                          clock       func           shift
+============================== =========== ============== ==================
+smp_data, smp_valid, smp_tag   clk_fs      305 in         2,000 in
+fb_data, fb_valid              clk_fs      271 in         2,000 in
+dac_data, dac_valid            clk_fs      339 out        2,000 out
+rsp_ready                      rsp_clk     1,360 in       2,000 in
+rsp_data, rsp_valid            rsp_clk     1,360 out      2,000 out
+scan_in, scan_en               clk_fs      203.45 in      2,000 in (scan_in)
+scan_out                       clk_fs      203.45 out     2,000 out
+rst_n                          none        678 bound      not timed
+scan_mode                      none        static 0       static 1
+============================== =========== ============== ==================
+
+In shift the budgets count from scan_clk, and the rsp ports from the copy
+of scan_clk that leaves on rsp_clk. The scan port budgets in the functional
+mode are 30% of the clk_fs period. ``scan_en`` must be held at 0 in the
+functional mode and at 1 in shift. ``rst_n`` has a bound of one clk_fs
+period from the pin to the synchronizer and to the registers that it
+clears at once, with no hold check, because it is asynchronous.
+
+The timing views carry the block's own clock insertion in their arcs, so
+the top's timer sees the real pin-to-pin timing. At SS the insertion from
+the clk_fs pin to the registers is at most 333.7 ps on clk_fs, 326.2 ps on
+clk_h and 307.8 ps on clk_q, with at most 31.8 ps of skew in a domain.
+
+Clocks
+------
+
+========= ============ ========== ================================================
+clock     period (ps)  pin        source
+========= ============ ========== ================================================
+clk_fs    678.168      clk_fs     the chip's sample PLL (1474.56 MHz)
+clk_h     1356.337     none       clock gate in the block, clk_fs divided by 2
+clk_q     2712.674     none       clock gate in the block, clk_fs divided by 4
+rsp_clk   2712.674     rsp_clk    clk_q, forwarded beside the response stream
+scan_clk  10000        scan_clk   the tester, in shift only (100 MHz)
+========= ============ ========== ================================================
+
+A clock mux at the root of the block selects clk_fs, or scan_clk while
+``scan_mode`` is 1. The clk_fs tree and the two clock gates that make clk_h
+and clk_q all hang on that root, so the three trees start one cell after
+it. The top therefore drives one clock pin per mode and builds no divided
+clock of its own.
+
+rsp_clk is an output. It is taken from a leaf of the clk_q tree through two
+buffers to the pin, so it rises with the registers that launch
+``rsp_data`` and ``rsp_valid``. The receiver samples ``rsp_data`` and
+``rsp_valid`` on the rising edge of rsp_clk and drives ``rsp_ready`` from
+that edge. The rsp wires and rsp_clk should be routed together to the
+receiver, because the budgets of 1,360 ps (half the period) count from the
+rsp_clk pin. rsp_clk stops low while ``rst_n`` is asserted and until the
+dividers restart, and in shift it carries scan_clk.
+
+Clock domain crossings
+----------------------
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low. Its minimum low time is 2 ns.
+Asserting it clears ``dac_valid`` and ``rsp_valid`` at once, sets the
+divided domains' reset registers, and stops rsp_clk low. Most registers of
+the block have a synchronous reset, so clk_fs must be running when
+``rst_n`` is released.
+
+The release goes through a two-stage synchronizer on clk_fs. The dividers
+then restart, and every domain is held in reset until the fourth edge of
+its own clock. Counted in clk_fs edges, edge 1 being the first that sees
+``rst_n`` high:
+
+====== ===================================================================
+edge   what happens
+====== ===================================================================
+2      the synchronizer releases, and the phase counter starts on edge 3
+4      first clk_h edge
+6      clk_fs domain out of reset, first clk_q and rsp_clk edge
+10     clk_h domain out of reset (fourth clk_h edge)
+18     clk_q domain out of reset (fourth clk_q edge), about 12.2 ns after the release
+====== ===================================================================
+
+The first rsp_clk edge 6 cycles after the release is what the bench's
+workload run printed in run signoff-full2. The other edges follow from the
+sequence and were not measured. While a domain is in reset its ports take
+no transfer, so the top should send samples only after edge 6, and
+configuration packets only after edge 18.
+
+Soft resets of one domain are requested in-band (see the interface
+document, Configuration packets) and need nothing from the top. While
+``scan_mode`` is 1, ``rst_n`` has no effect.
 
 Scan
 ----
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, about 1,272 flops
-each, through every register but the ten that ``rst_n`` clears or sets at
-once. The scan flops have only an inverted output, so a chain of n flops
-returns its input inverted n times. In shift mode (``scan_mode`` = 1,
-``scan_en`` = 1) scan_clk drives all three trees through the block's root
-mux.
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. They hold all
+10,180 scan flops, every register but the ten that ``rst_n`` clears or sets
+at once. The flops are chained by place within each clock domain, so a
+chain crosses domains only where one domain ends.
+
+=============== ======== =================================================
+chains          flops    ``scan_out`` after the chain is full
+=============== ======== =================================================
+0, 2, 4, 6      1,272    the bit shifted in 1,272 cycles earlier
+1, 3, 5, 7      1,273    the inverse of the bit shifted in 1,273 cycles
+                         earlier
+=============== ======== =================================================
+
+The scan flop has only an inverted output, so each flop inverts the bit
+and a chain of odd length returns it inverted. To shift, the top holds
+``scan_mode`` = 1 and ``scan_en`` = 1 and runs scan_clk at up to 100 MHz.
+The root mux then passes scan_clk to all three trees, both clock gates are
+held open and the phase counter holds its state.
+
+The shift test of run signoff-full2 shifted a pattern through all eight
+chains of the final netlist and found every bit where this table puts it.
+Only shift is constrained and tested. A capture mode has no constraints,
+and no test patterns were made.
 
 Power
 -----
 
-The block's static IR drop is judged with the feed on its M7 straps, so the
-top's own drop down to M7 comes on top of it and the two share the 3%
-budget. The SRAMs are taken at 3 mW for each 256x64, 2 mW for each 64x64
-two-port and 1.5 mW for each 128x64 (111 mW for the 40 macros), which are
-estimates.
+One instance draws 243.9 mW on the bench's workload run, 975.4 mW for
+four. The figures are for the functional mode at the typical corner (TT,
+0.70 V, 25 C) with the TT extraction of the final layout, and the activity
+of the workload run, in which a sample enters every clk_fs cycle and the
+block learns twice (captures of 256 and 512 samples) over 83.5 us. Glitch
+power is not counted, and no other corner or workload was run.
+
+Macro power is the specification's estimate. The sign-off adds 3 mW for each
+256x64 bank, 2 mW for each 64x64 two-port macro and 1.5 mW for each 128x64
+(111.0 mW in all) to what the kit's SRAM views give (94.6 mW), so the 40
+macros come to 205.6 mW, 84% of the block. The SRAM views are typical-only
+models of no real memory, so the macro share is an estimate either way, and
+the estimate alone would give 111.0 mW.
+
+The split below comes from run signoff-full2, as recorded in Power split of
+run signoff-full2. A clock tree row holds the buffers, clock gates, the
+root mux and the divider of that clock. A register behind a clock gate is
+counted on the divided clock.
+
+=========== ========== ========= ====== ============ ============
+domain      tree cells registers macros mW, one      mW, four
+=========== ========== ========= ====== ============ ============
+clk_fs      222        4,793     0      15.68        62.72
+clk_h       208        3,270     38     205.65       822.59
+clk_q       107        2,125     2      6.70         26.81
+scan_clk    1          0         0      0.00         0.00
+other logic                             15.82        63.30
+total       538        10,188    40     243.85       975.42
+=========== ========== ========= ====== ============ ============
+
+The two registers of the divider are counted in the clk_fs tree, so clk_fs
+has 4,795 registers in all. Of clk_fs's 15.68 mW, 4.43 mW is its tree and
+11.25 mW its registers. The 32 capture banks and the 6 correlator macros
+are clocked by clk_h, which is why that domain holds most of the power.
+
+============================ ========= ====== ========== ==========
+unit                         registers macros mW, one    mW, four
+============================ ========= ====== ========== ==========
+u_capture                    671       32     165.32     661.29
+u_correlator                 1,573     6      38.89      155.56
+u_actuator                   3,689     0      21.14      84.56
+clock tree buffers           0         0      6.92       27.68
+u_solver                     1,290     2      5.94       23.78
+u_aligner                    1,337     0      3.44       13.77
+u_ingress                    777       0      1.71       6.85
+u_control                    601       0      0.29       1.14
+u_coef_bank                  221       0      0.10       0.41
+u_rstgen                     29        0      0.05       0.19
+u_clkgen                     0         0      0.04       0.17
+no unit (unloaded buffers)   0         0      0.00       0.00
+total                        10,188    40     243.85     975.42
+============================ ========= ====== ========== ==========
+
+A cell without a unit prefix, such as a repair or hold buffer, is counted
+in the unit whose cells it drives. The clock tree buffers are a row of
+their own.
+
+============ ========== ========== ======
+category     mW, one    mW, four   share
+============ ========== ========== ======
+clock tree   6.95       27.81      2.9%
+registers    15.45      61.82      6.3%
+logic        15.82      63.30      6.5%
+macros       205.62     822.49     84.3%
+total        243.85     975.42     100%
+============ ========== ========== ======
+
+``make power-split`` repeats the split on the power folder of a later
+whole sign-off.
+
+Power grid
+----------
+
+The supply pins are the block's M7 straps, 0.544 um wide, from y = 2.151 to
+176.589 um. There are 18 VDD straps centred at x = 14.16 + 19.2k um (k = 0
+to 17) and 19 VSS straps at x = 4.56 + 19.2k um (k = 0 to 18). Below them
+the block has its own M5 and M6 straps and M1 and M2 rails, and the
+register files have a denser M5 grid of their own.
+
+The block's static IR drop was judged with the supply held on every M7
+strap over its whole length, at the power above. It came to 8.38 mV (1.20%)
+on VDD and 7.45 mV (1.06%) on VSS, at the correlator's register files in
+the middle of the core (run signoff-full2). The specification allows 3% per rail for the whole path, so the
+top's own drop from its supply to the block's M7 straps must stay under
+1.80% (12.6 mV) on VDD and 1.94% (13.6 mV) on VSS. Each instance draws
+348 mA at 0.70 V on the workload, 1.39 A for four. The top should connect
+every strap, with vias spread along it, because the block's figure assumes
+them all fed.
+
+M7 reservation
+--------------
+
+A third of the M7 tracks over the block are kept for the top's beam-weight
+bus. The block holds 18 routing blockages over its full height, from
+x = 6.336 + 19.2k to 12.96 + 19.2k um (k = 0 to 17), each between a VSS
+strap and the VDD strap east of it. They cover 1,872 of the 5,586 M7 tracks
+over the block (33.5%), and no wire or via of the block touches them (run
+signoff-full2). Outside these bands the top puts nothing on M7 over the
+block. Its supply reaches the block's M7 straps through vias from M8.
+
+Spacing between instances
+-------------------------
+
+Every edge has pins, so the copies cannot abut. The gap between two copies
+has to carry the top's wires to the pins that face it and to the pins of
+the neighbour. As an estimate from the pin counts (not from a routed top),
+two copies side by side put the 33 east pins of one and the 69 west pins
+of the other into the same gap. Turned onto M5 at one wire every second
+track, 102 wires take about 9.8 um, so we suggest a gap of at least 10 um
+plus whatever the top's own buffers need there. The north edge has 21 pins
+and the south edge 33, so copies stacked north to south need less.
+
+Estimates and limits
+--------------------
+
+These figures rest on estimates or on views that are not final:
+
+* The three SRAM masters (fakeram_256x64, fakeregfile_64x64,
+  fakeram7_128x64) have a single typical timing view, which the sign-off
+  uses at the slow and fast corners with 10% derates. Paths into and out
+  of the macros are estimates at SS and FF.
+* Macro power is the specification's estimate added to the same typical
+  views, as described under Power. The IR drop was computed at that power.
+* The macros have no layout. They are empty cells in the stream, so DRC
+  and LVS treat them as black boxes, and the real memories must be merged
+  and checked before tape-out.
+* The extraction rules have one model, so the SPEF of the three corners
+  is one extraction and corners differ only in their cell libraries.
+* The spacing between instances is derived from pin counts and was not
+  routed.
 
 Views
 -----
 
 ``make handoff`` writes into ``build/handoff/``: the GDS, the LEF abstract,
 Liberty for each corner, SPEF for each corner, the final netlist and the
-constraints for each mode. ``make crossing-report`` writes the crossing
-report, which lists each path group between clk_fs, clk_h, clk_q and
-rsp_clk with its worst slack and the clock skew of its worst path.
+constraints for each mode. How each is made and checked is in the hand-off
+document (Adair-DPD hand-off views). ``make crossing-report`` writes the
+crossing report, which lists each path group between clk_fs, clk_h, clk_q
+and rsp_clk with its worst slack and the clock skew of its worst path.
