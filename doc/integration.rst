@@ -163,7 +163,9 @@ no transfer, so the top should send samples only after edge 6, and
 configuration packets only after edge 18.
 
 Soft resets of one domain are requested in-band (see the interface
-document, Configuration packets) and need nothing from the top. While
+document, Configuration packets) and need nothing from the top. A soft
+reset holds the clk_fs domain for 32 clk_fs cycles, and clk_h and clk_q for
+the 16 and 8 cycles of their own clocks that start in that span. While
 ``scan_mode`` is 1, ``rst_n`` has no effect.
 
 Scan
@@ -278,12 +280,13 @@ register files have a denser M5 grid of their own.
 The block's static IR drop was judged with the supply held on every M7
 strap over its whole length, at the power above. It came to 8.38 mV (1.20%)
 on VDD and 7.45 mV (1.06%) on VSS, at the correlator's register files in
-the middle of the core (run signoff-full2). The specification allows 3% per rail for the whole path, so the
-top's own drop from its supply to the block's M7 straps must stay under
-1.80% (12.6 mV) on VDD and 1.94% (13.6 mV) on VSS. Each instance draws
-348 mA at 0.70 V on the workload, 1.39 A for four. The top should connect
-every strap, with vias spread along it, because the block's figure assumes
-them all fed.
+the middle of the core (run signoff-full2). The specification allows 3% per
+rail for the whole path, and the sign-off judged the block alone against
+that same 3%, so the top's own drop from its supply to the block's M7
+straps must stay under 1.80% (12.6 mV) on VDD and 1.94% (13.6 mV) on VSS.
+Each instance draws 348 mA at 0.70 V on the workload, 1.39 A for four. The
+top should connect every strap, with vias spread along it, because the
+block's figure assumes them all fed.
 
 M7 reservation
 --------------
