@@ -12,7 +12,7 @@ FINAL_DEF ?= $(FLOW_DIR)/6_final.def
 TIMED_DEF ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.def $(FLOW_DIR)/5_route.def $(FLOW_DIR)/4_cts.def) $(FLOW_DIR)/4_cts.def)
 VT_DEF ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.def $(FLOW_DIR)/5_route.def $(FLOW_DIR)/4_cts.def) $(PLACED_DEF))
 
-.PHONY: layout-checks clock-report crossing-report utilization vt-share m7-reservation
+.PHONY: layout-checks clock-report crossing-report utilization vt-share m7-reservation placement-picture
 
 layout-checks: utilization vt-share m7-reservation clock-report crossing-report
 
@@ -30,3 +30,8 @@ vt-share:
 
 m7-reservation:
 	python3 scripts/m7_reservation.py --def $(FINAL_DEF) --flow-dir $(FLOW_DIR)
+
+PLACEMENT_PNG ?= runs/placement.png
+
+placement-picture:
+	QT_QPA_PLATFORM=offscreen $${PYTHON_EXE:-python3} scripts/placement_picture.py --def $(FINAL_DEF) --png $(PLACEMENT_PNG)
