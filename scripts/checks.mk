@@ -12,7 +12,7 @@ FINAL_DEF ?= $(FLOW_DIR)/6_final.def
 TIMED_DEF ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.def $(FLOW_DIR)/5_route.def $(FLOW_DIR)/4_cts.def) $(FLOW_DIR)/4_cts.def)
 VT_DEF ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.def $(FLOW_DIR)/5_route.def $(FLOW_DIR)/4_cts.def) $(PLACED_DEF))
 
-.PHONY: layout-checks clock-report crossing-report utilization vt-share m7-reservation placement-picture
+.PHONY: layout-checks clock-report crossing-report utilization vt-share m7-reservation path-report placement-picture
 
 layout-checks: utilization vt-share m7-reservation clock-report crossing-report
 
@@ -30,6 +30,12 @@ vt-share:
 
 m7-reservation:
 	python3 scripts/m7_reservation.py --def $(FINAL_DEF) --flow-dir $(FLOW_DIR)
+
+# worst paths on the parasitics of a whole sign-off, which writes them to SIGNOFF_OUT
+SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/adair_dpd
+
+path-report:
+	python3 scripts/path_report.py --def $(FINAL_DEF) --signoff-dir $(SIGNOFF_OUT) --out-dir $(CHECKS_DIR) --jobs $(CHECK_JOBS)
 
 PLACEMENT_PNG ?= runs/placement.png
 

@@ -46,10 +46,12 @@ foreach master $macro_masters {
 # Liberty of the corner
 # The macros have one timing view, which serves both corners.
 set library_corner [dict get {slow SS fast FF} $corner]
+set sequential_dir [session_setting SEQUENTIAL_LIB_DIR $platform_dir/lib/NLDM]
 set lib_files {}
 foreach flavour {LVT SLVT RVT} {
   foreach {group date suffix} {AO 211120 .gz INVBUF 220122 .gz OA 211120 .gz SIMPLE 211120 .gz SEQ 220123 ""} {
-    lappend lib_files $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${library_corner}_nldm_$date.lib$suffix
+    set directory [expr {$group eq "SEQ" ? $sequential_dir : "$platform_dir/lib/NLDM"}]
+    lappend lib_files $directory/asap7sc7p5t_${group}_${flavour}_${library_corner}_nldm_$date.lib$suffix
   }
 }
 foreach master $macro_masters {
@@ -88,7 +90,16 @@ foreach net [$block getNets] {
 # They come ahead of the constraints, because the SDC reads the registers'
 # mean clock arrival while it is sourced.
 source $platform_dir/setRC.tcl
-if {$routed} {
+set spef_given [session_setting SPEF_FILE ""]
+if {$spef_given ne ""} {
+  if {![file readable $spef_given]} {
+    session_fail "$spef_given is missing"
+  }
+  if {[catch {read_spef $spef_given} message]} {
+    session_fail "cannot read $spef_given: $message"
+  }
+  set parasitics "from [file tail $spef_given]"
+} elseif {$routed} {
   set rules $platform_dir/rcx_patterns.rules
   if {![file readable $rules]} {
     session_fail "$rules is missing"
@@ -117,6 +128,12 @@ if {[catch {read_sdc $sdc_file} message]} {
   session_fail "cannot read $sdc_file: $message"
 }
 set_propagated_clock [all_clocks]
+
+# A set_load in the constraints reaches the nets that the timer has already
+# reduced only once the parasitics are read again.
+if {$spef_given ne ""} {
+  read_spef $spef_given
+}
 
 # annotation
 # A net that the timer sees without parasitics reads too fast. Outputs that
