@@ -85,3 +85,27 @@ FF         crossing arrival diff.     22.6 ps           60 ps
 The crossing report is in ``runs/crossing_report.txt``. Left open: the
 placed count of 97,916 cells against the planned 85,000 and the 40 macros
 of TAPS = 3, both listed in ``signoff/pending``.
+
+Worst paths and placement
+-------------------------
+
+The worst path of each clock, clock pair and port interface of this
+layout, and what limits each, are in the record "Worst paths of run
+signoff-full2". The worst setup path at SS (+33.6 ps) is the actuator's
+pair sum in stage 9, from u_actuator.ir_low[0][15] to
+u_actuator.pair_im[0][26], with 18 cells and 1% of its delay on wires. The
+worst hold path at FF (+9.0 ps) is a scan hop with no logic, from
+u_actuator.ir_low[3][21] to the SI pin of u_actuator.pair_im[1][18].
+
+The placement of the final layout, with the standard cells coloured by
+unit (``make placement-picture``):
+
+.. image:: placement.png
+
+A cell takes the unit of its instance name, where the name has one (81,673
+of the 97,916 cells). The buffers and gates that the flow added without a
+unit prefix take the unit most common among the cells on their nets, and
+this is repeated through chains of such cells. Nets of more than 64 pins
+(resets, scan enable) are left out of that vote. The clock tree buffers
+count with clock generation, and the 187 cells that reach no unit are shown
+as other.
