@@ -10,6 +10,8 @@ if {$report_file eq ""} {
 if {[session_setting SPEF_FILE ""] eq ""} {
   session_fail "no SPEF_FILE, the report times the sign-off's own parasitics"
 }
+
+# checks as the sign-off times them
 set_operating_conditions -analysis_type on_chip_variation
 set ::sta_recovery_removal_checks_enabled 1
 set ::sta_gated_clock_checks_enabled 1
