@@ -12,7 +12,7 @@ FINAL_DEF ?= $(FLOW_DIR)/6_final.def
 TIMED_DEF ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.def $(FLOW_DIR)/5_route.def $(FLOW_DIR)/4_cts.def) $(FLOW_DIR)/4_cts.def)
 VT_DEF ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.def $(FLOW_DIR)/5_route.def $(FLOW_DIR)/4_cts.def) $(PLACED_DEF))
 
-.PHONY: layout-checks clock-report crossing-report utilization vt-share m7-reservation power-split
+.PHONY: layout-checks clock-report crossing-report utilization vt-share m7-reservation power-split path-report placement-picture
 
 layout-checks: utilization vt-share m7-reservation clock-report crossing-report
 
@@ -42,3 +42,14 @@ power-split: export POWER_CELLS := $(POWER_DIR)/cells.tsv
 power-split:
 	$(call run_pnr,scripts/power_clocks.tcl,$(POWER_DIR)/clocks.log)
 	python3 scripts/power_split.py $(SIGNOFF_POWER) --cells $(POWER_DIR)/cells.tsv
+
+# worst paths on the parasitics of a whole sign-off, which writes them to SIGNOFF_OUT
+SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/adair_dpd
+
+path-report:
+	python3 scripts/path_report.py --def $(FINAL_DEF) --signoff-dir $(SIGNOFF_OUT) --out-dir $(CHECKS_DIR) --jobs $(CHECK_JOBS)
+
+PLACEMENT_PNG ?= runs/placement.png
+
+placement-picture:
+	QT_QPA_PLATFORM=offscreen $${PYTHON_EXE:-python3} scripts/placement_picture.py --def $(FINAL_DEF) --png $(PLACEMENT_PNG)
