@@ -40,12 +40,13 @@ routed: final
 
 ci: model unit xprop bench check_floorplan early routed equiv scan-shift
 
-# every level from a clean checkout to GDS, the whole sign-off, then the project's own checks
+# every level from a clean checkout to GDS, the whole sign-off, then the project's own checks and the
+# records that read its outputs (power split, worst paths)
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 6
 signoff: final gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) -k xprop scan-shift layout-checks
+	$(MAKE) -k xprop scan-shift layout-checks power-split path-report
 
 # a release: the whole sign-off with the release bars and its record, then the hand-off views
 release:

@@ -8,7 +8,9 @@ observed feedback, aligns them, accumulates the indirect-learning
 correlations and solves for new coefficients, which swap in on a frame
 marker. The block is one flat level, `adair_dpd`, built at TAPS = 3.
 
-![Placed layout of commit 06236db (run signoff-full2): bank rows on the north and south edges, the correlation engine's macros at the centre, the solver's at the west](runs/layout.png)
+![Placement of commit 06236db (run signoff-full2), standard cells coloured by unit: the actuator in the east half with its basis stages by the sample pins at the west edge, the correlation engine round the register files at the centre, the aligner, the solver, and ingress and control to the west, and the SRAM banks along the north and south edges](runs/placement.png)
+
+Standard cells are coloured by unit; buffers without a unit prefix take the unit most common on their nets, and the clock tree counts with clock generation (`make placement-picture`). The routed layout with its grid is in [runs/layout_routed.png](runs/layout_routed.png).
 
 The block signs off: the whole sign-off of commit 06236db gave **SIGNOFF
 PASS** (28 checks passed, 5 not applicable), and the project's own checks
