@@ -17,6 +17,8 @@ def main():
     parser.add_argument("--flow-dir", default="build/adair_dpd")
     parser.add_argument("--out-dir", default="build/checks")
     parser.add_argument("--jobs", type=int, default=2, help="sessions side by side")
+    parser.add_argument("--case", action="append", metavar="MODE:CORNER",
+                        help="run only this mode and corner, e.g. func:slow (default: all four)")
     parser.add_argument("--insertion-fs", type=float, default=380.0, help="clk_fs insertion limit, ps")
     parser.add_argument("--insertion-divided", type=float, default=450.0, help="clk_h and clk_q insertion limit, ps")
     parser.add_argument("--skew", type=float, default=60.0, help="skew limit within a domain, ps")
@@ -27,6 +29,13 @@ def main():
     if not layout or not os.path.exists(layout):
         print("FAIL: no layout with a clock tree (%s)" % (layout or arguments.flow_dir + "/4_cts.def or later"))
         return 1
+    cases = CASES
+    if arguments.case:
+        cases = [tuple(case.split(":", 1)) for case in arguments.case]
+        unknown = [":".join(case) for case in cases if case not in CASES]
+        if unknown:
+            print("FAIL: no such case %s, only %s" % (", ".join(unknown), ", ".join(":".join(c) for c in CASES)))
+            return 1
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_report.tcl")
     settings = {
         "LIMIT_INSERTION_FS": arguments.insertion_fs,
@@ -35,7 +44,7 @@ def main():
         "LIMIT_CROSSING": arguments.crossing,
     }
     print("clock report on %s" % layout)
-    results = run_sessions(script, layout, CASES, arguments.out_dir, "clock", settings, arguments.jobs)
+    results = run_sessions(script, layout, cases, arguments.out_dir, "clock", settings, arguments.jobs)
 
     missed = []
     for result in results:
