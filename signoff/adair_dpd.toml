@@ -98,11 +98,9 @@ name = "clock_late_pin"
 build = "python3 tests/faults/clock_late_pin.py"
 command = "python3 scripts/clock_report.py --def build/adair_dpd/6_final.def --out-dir build/checks --jobs 1 --case func:slow"
 says = "clk_fs skew"
-release = true
 
 [[fault]]
 name = "scan_chain_cut"
 build = "python3 tests/faults/scan_chain_cut.py"
 command = "bash tests/scan/run.sh build/adair_dpd/6_final.v"
 says = "chain error: chain"
-release = true
