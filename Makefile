@@ -5,7 +5,7 @@ BUILD_DIR ?= build
 SIGNOFF_CONFIG = signoff/adair_dpd.toml
 UNIT_TESTS = actuator capture control correlator aligner solver
 
-.PHONY: ci model unit bench early signoff
+.PHONY: ci model unit bench faults early signoff
 
 include flow/flow.mk
 include tools/sim.mk
@@ -27,6 +27,10 @@ unit:
 # function checks of the sign-off command, which need only the sources
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/bench
+
+# the project's own checks, each on a copy of the built layout with a planted fault
+faults:
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only faults --out $(BUILD_DIR)/signoff/faults
 
 # constraints and taps on the placed layout
 early: place
