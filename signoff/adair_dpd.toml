@@ -50,7 +50,7 @@ to = ["u_actuator.dac_valid", "u_control.rsp_valid", "u_rstgen.h_count*", "u_rst
 modes = ["func"]
 reason = "rst_n clears dac_valid and rsp_valid and sets the divided domains' reset registers at once, because the divided clocks stop in reset; each is released on its own clock, after the synchronizer, so only the assertion is asynchronous"
 
-# faults planted in the project's own checks, which are run on the damaged copy directly because their make targets depend on the flow's stages
+# own checks on a copy with a planted fault, called as scripts because some of their make targets start the flow
 [[fault]]
 name = "floorplan_macro_moved"
 build = "python3 tests/faults/floorplan_macro_moved.py"

@@ -32,15 +32,14 @@ nets = ["    - fault_delay_net_%d ( %s Y ) ( %s A ) + USE CLOCK ;\n" % (index, n
 nets.append("    - fault_delay_net_%d ( %s Y ) %s + USE CLOCK ;\n" % (stages - 1, names[-1], pin))
 
 
-def grow(section, added, body):
-    global text
+def grow(text, section, added, body):
     header = re.search(r"^%s (\d+) ;$" % section, text, re.M)
     end = text.index("END %s" % section, header.end())
-    text = (text[:header.start()] + "%s %d ;" % (section, int(header.group(1)) + added)
+    return (text[:header.start()] + "%s %d ;" % (section, int(header.group(1)) + added)
             + text[header.end():end] + body + text[end:])
 
 
-grow("COMPONENTS", stages, components)
-grow("NETS", stages, "".join(nets))
+text = grow(text, "COMPONENTS", stages, components)
+text = grow(text, "NETS", stages, "".join(nets))
 write(layout, text)
 print("put %d buffers before the clock pin of %s in %s" % (stages, register, layout))
