@@ -24,7 +24,7 @@ Run
 ---
 
 The run used the signed-off layout of commit 06236db (run signoff-full2)
-and the fault entries of commit ec82f02:
+and the fault entries of commit 01198a8:
 
     signoff run signoff/adair_dpd.toml -j 1 --only faults --out build/signoff/faults
 
@@ -34,11 +34,13 @@ and the scan test's Verilator build, each on four threads, did not overlap.
 
 .. code-block:: text
 
-   PASS  faults       9 of 9 items passed, 649 s
+   PASS  faults       9 of 9 items passed, 618 s
 
-The seven faults other than the clock and scan ones had passed before, in a
-run with four jobs (``PASS  faults  7 of 7 items passed, 30 s``). A release
-run takes no ``--only``, so no fault is kept for releases alone.
+The same nine had passed at commit ec82f02 (649 s), before a change of the
+clock fault script that left its output unchanged. The seven faults other
+than the clock and scan ones had also passed in a run with four jobs
+(``PASS  faults  7 of 7 items passed, 30 s``). A release run takes no
+``--only``, so no fault is kept for releases alone.
 
 Results
 -------
