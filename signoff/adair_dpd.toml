@@ -50,39 +50,46 @@ to = ["u_actuator.dac_valid", "u_control.rsp_valid", "u_rstgen.h_count*", "u_rst
 modes = ["func"]
 reason = "rst_n clears dac_valid and rsp_valid and sets the divided domains' reset registers at once, because the divided clocks stop in reset; each is released on its own clock, after the synchronizer, so only the assertion is asynchronous"
 
-# own checks on a copy with a planted fault, called as scripts because some of their make targets start the flow
+# own checks on a copy with a planted fault, called as scripts because some of their make targets start the flow;
+# needs names the built file that each reads, which a large build folder would otherwise not copy
 [[fault]]
 name = "floorplan_macro_moved"
+needs = ["build/adair_dpd/3_place.def"]
 build = "python3 tests/faults/floorplan_macro_moved.py"
 command = "python3 scripts/check_floorplan.py build/adair_dpd/3_place.def"
 says = "not flush with the north edge"
 
 [[fault]]
 name = "floorplan_macro_turned"
+needs = ["build/adair_dpd/3_place.def"]
 build = "python3 tests/faults/floorplan_macro_turned.py"
 command = "python3 scripts/check_floorplan.py build/adair_dpd/3_place.def"
 says = "is S, wanted FN"
 
 [[fault]]
 name = "floorplan_pin_side"
+needs = ["build/adair_dpd/3_place.def"]
 build = "python3 tests/faults/floorplan_pin_side.py"
 command = "python3 scripts/check_floorplan.py build/adair_dpd/3_place.def"
 says = "port dac_valid is at"
 
 [[fault]]
 name = "utilization_upsized"
+needs = ["build/adair_dpd/3_place.def"]
 build = "python3 tests/faults/utilization_upsized.py"
 command = "python3 scripts/utilization.py --def build/adair_dpd/3_place.def"
 says = "is outside 61.0"
 
 [[fault]]
 name = "vt_slvt_swap"
+needs = ["build/adair_dpd/6_final.def"]
 build = "python3 tests/faults/vt_slvt_swap.py"
 command = "python3 scripts/vt_share.py --def build/adair_dpd/6_final.def"
 says = "SLVT share"
 
 [[fault]]
 name = "m7_reserved_wire"
+needs = ["build/adair_dpd/6_final.def"]
 build = "python3 tests/faults/m7_reserved_wire.py"
 command = "python3 scripts/m7_reservation.py --def build/adair_dpd/6_final.def --flow-dir build/adair_dpd"
 says = "tracks under the routing blockages carry a wire or via"
@@ -95,12 +102,14 @@ says = "rsp_valid is unknown"
 
 [[fault]]
 name = "clock_late_pin"
+needs = ["build/adair_dpd/6_final.def"]
 build = "python3 tests/faults/clock_late_pin.py"
 command = "python3 scripts/clock_report.py --def build/adair_dpd/6_final.def --out-dir build/checks --jobs 1 --case func:slow"
 says = "clk_fs skew"
 
 [[fault]]
 name = "scan_chain_cut"
+needs = ["build/adair_dpd/6_final.v"]
 build = "python3 tests/faults/scan_chain_cut.py"
 command = "bash tests/scan/run.sh build/adair_dpd/6_final.v"
 says = "chain error: chain"
