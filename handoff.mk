@@ -13,7 +13,7 @@ HANDOFF_MODES = func shift
 
 HANDOFF_FILES = $(HANDOFF_DIR)/adair_dpd.gds $(HANDOFF_DIR)/adair_dpd.lef $(HANDOFF_DIR)/adair_dpd.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/adair_dpd_$(corner).lib $(HANDOFF_DIR)/adair_dpd_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/adair_dpd.$(mode).sdc)
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/adair_dpd.$(mode).sdc) $(HANDOFF_DIR)/crossing_endpoints.tsv
 
 .PHONY: handoff gds
 
@@ -77,3 +77,10 @@ $(HANDOFF_DIR)/adair_dpd.v: $(HANDOFF_LAYOUT)/6_final.v
 $(HANDOFF_DIR)/adair_dpd.%.sdc: constraints/adair_dpd.%.sdc
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
+
+# inter-clock endpoints
+$(HANDOFF_DIR)/crossing_endpoints.tsv: $(HANDOFF_LAYOUT)/6_final.def constraints/adair_dpd.func.sdc \
+    scripts/crossing_report.py scripts/crossing_report.tcl scripts/crossing_structures.toml scripts/layout_session.tcl
+	mkdir -p $(HANDOFF_WORK)
+	python3 scripts/crossing_report.py --def $< --out-dir $(HANDOFF_WORK)/crossing --endpoints $@ \
+	  --jobs $(CHECK_JOBS) > $(HANDOFF_WORK)/crossing.log 2>&1 || { tail -20 $(HANDOFF_WORK)/crossing.log; rm -f $@; exit 1; }

@@ -19,8 +19,10 @@ layout-checks: utilization vt-share m7-reservation clock-report crossing-report
 clock-report:
 	python3 scripts/clock_report.py --def $(TIMED_DEF) --out-dir $(CHECKS_DIR) --jobs $(CHECK_JOBS)
 
+# LAYOUT_RUN and LAYOUT_COMMIT name the layout in the report's head
 crossing-report:
-	python3 scripts/crossing_report.py --def $(TIMED_DEF) --out-dir $(CHECKS_DIR) --jobs $(CHECK_JOBS)
+	python3 scripts/crossing_report.py --def $(TIMED_DEF) --out-dir $(CHECKS_DIR) --jobs $(CHECK_JOBS) \
+	  --run "$(LAYOUT_RUN)" --commit "$(LAYOUT_COMMIT)"
 
 utilization:
 	python3 scripts/utilization.py --def $(PLACED_DEF)

@@ -19,7 +19,7 @@ set corner [session_setting CORNER slow]
 set mode [session_setting MODE func]
 set constraints_dir [session_setting CONSTRAINTS_DIR constraints]
 set macro_masters {fakeram_256x64 fakeregfile_64x64 fakeram7_128x64}
-set_thread_count 4
+set_thread_count [session_setting SESSION_THREADS 4]
 
 if {$layout_def eq ""} {
   session_fail "no layout given (LAYOUT_DEF)"

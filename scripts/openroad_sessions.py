@@ -15,7 +15,7 @@ def latest_layout(flow_dir, stages=LAYOUT_STAGES):
     return None
 
 
-def run_session(script, layout, mode, corner, out_dir, prefix, settings):
+def run_session(script, layout, mode, corner, out_dir, prefix, settings, threads):
     name = "%s_%s_%s" % (prefix, mode, corner)
     log_path = os.path.join(out_dir, name + ".log")
     report_path = os.path.join(out_dir, name + ".txt")
@@ -23,9 +23,10 @@ def run_session(script, layout, mode, corner, out_dir, prefix, settings):
         os.remove(report_path)
     env = dict(os.environ)
     env.update({"LAYOUT_DEF": layout, "MODE": mode, "CORNER": corner, "REPORT_FILE": report_path,
-                "CHECKS_DIR": out_dir})
+                "CHECKS_DIR": out_dir, "SESSION_THREADS": str(threads)})
     env.update({key: str(value) for key, value in settings.items()})
-    command = [os.environ.get("OPENROAD_EXE", "openroad"), "-threads", "4", "-exit", "-no_init", "-no_splash", script]
+    command = [os.environ.get("OPENROAD_EXE", "openroad"), "-threads", str(threads), "-exit", "-no_init",
+               "-no_splash", script]
     with open(log_path, "w") as log:
         try:
             code = subprocess.call(command, stdout=log, stderr=subprocess.STDOUT, env=env)
@@ -40,10 +41,11 @@ def run_session(script, layout, mode, corner, out_dir, prefix, settings):
     return {"name": name, "code": code, "report": report, "log": log_path, "errors": failures[-5:]}
 
 
-def run_sessions(script, layout, cases, out_dir, prefix, settings, jobs):
-    """Runs (mode, corner) cases side by side, each openroad on 4 threads."""
+def run_sessions(script, layout, cases, out_dir, prefix, settings, jobs, threads=4):
+    """Runs (mode, corner) cases side by side, each openroad on the given threads."""
     os.makedirs(out_dir, exist_ok=True)
     with ThreadPoolExecutor(max_workers=max(1, jobs)) as pool:
-        futures = [pool.submit(run_session, script, layout, mode, corner, out_dir, prefix, settings)
+        futures = [pool.submit(run_session, script, layout, mode, corner, out_dir, prefix, settings,
+                               threads)
                    for mode, corner in cases]
         return [future.result() for future in futures]
