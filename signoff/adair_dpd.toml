@@ -49,3 +49,10 @@ from = ["rst_n"]
 to = ["u_actuator.dac_valid", "u_control.rsp_valid", "u_rstgen.h_count*", "u_rstgen.h_hold", "u_rstgen.q_count*", "u_rstgen.q_hold"]
 modes = ["func"]
 reason = "rst_n clears dac_valid and rsp_valid and sets the divided domains' reset registers at once, because the divided clocks stop in reset; each is released on its own clock, after the synchronizer, so only the assertion is asynchronous"
+
+# deliberate test bug: a crossing that no structure lists must fail the crossing report
+[[fault]]
+name = "unclassified_crossing"
+patch = "tests/faults/unclassified_crossing.patch"
+command = "python3 scripts/crossing_report.py --def build/adair_dpd/6_final.def --out-dir build/checks/fault --jobs 1"
+says = "FAIL: unclassified crossing"
