@@ -19,6 +19,8 @@ file                        content
 ``adair_dpd.v``             the final netlist
 ``adair_dpd.func.sdc``,     the constraints of both modes, as committed
 ``adair_dpd.shift.sdc``
+``crossing_endpoints.tsv``  every inter-clock endpoint at SS and FF with its
+                            slack, skew and crossing structure
 =========================== ===============================================
 
 The views depend on the flow's final stage, so make first brings the

@@ -62,6 +62,61 @@ corners, each in a session of its own, from constraints without the slow
 library's driving cell. The SRAM macros have typical timing only, so paths
 through them are estimates at the slow and fast corners.
 
+Clock crossings
+---------------
+
+clk_h, clk_q and rsp_clk are gated copies of clk_fs, so every crossing
+between them is timed as an ordinary synchronous path and none has a
+synchronizer. The top sees only the response stream, which is timed against
+rsp_clk at the west pins. ``make crossing-report`` times the block in mode
+func at SS and FF, one session per corner, and lists every endpoint that a
+path from another clock reaches, with its setup and hold slack and the skew
+between the launch and capture registers. Each row is then given to one
+crossing structure by the register names at its two ends. An endpoint that
+no structure or more than one structure takes fails the report, and so do a
+missing corner, an unreadable row and negative slack, which sign-off's own
+slack check also catches.
+
+The full list goes to ``build/checks/crossing_endpoints.tsv``, and ``make
+handoff`` puts a copy beside the views. Its columns are the corner, the
+check, the structure, the launch and capture clocks, the slack, the skew
+(launch minus capture clock arrival, blank at a port) and the endpoint's
+worst slack from any clock, followed by the two pins. The summary is
+committed as ``runs/crossing_report.txt``. On the layout of commit 06236db
+(run signoff-full2) it gave the following worst figures, in ps: setup at
+SS and hold at FF, where each is lowest, and the largest skew in size, with
+its sign.
+
+=================================== ============== ======================================= ====== ===== =====
+structure                           clocks         scheme                                  setup  hold  skew
+=================================== ============== ======================================= ====== ===== =====
+configuration FIFO                  clk_fs, clk_q  16 entries, pointers cross directly     149.2  34.3  -27.0
+commit toggles and coefficient      clk_q, clk_fs  request and acknowledge toggles, shadow 352.6  43.5  -24.1
+swap                                               bank held until the acknowledge
+capture start and done levels       clk_q, clk_fs, arm level and static length in, gap     386.2  27.5  24.9
+                                    clk_h          and done levels back
+capture words                       clk_fs, clk_h  word held two clk_fs cycles, announced  414.6  20.9  16.1
+                                                   by a toggle
+unit start and done levels          clk_q, clk_h   start levels and static settings in,    880.5  18.6  25.3
+                                                   done levels and held results back
+sums read-out                       clk_q, clk_h   four-phase request and acknowledge      868.1  27.7  -21.7
+response stream                     clk_q, rsp_clk packets against the forwarded clock,    651.1  66.4  (port)
+                                                   rsp_ready back
+saturation count                    clk_fs, clk_q  counter sampled every clk_q cycle       395.0  26.3  24.9
+reset crossings                     all three      rst_n at the asynchronous pins, domain  100.8  29.9  26.4
+                                                   and soft resets into other domains
+scan connections                    all three      scan_en and chain links, idle in func   57.3   26.6  21.7
+=================================== ============== ======================================= ====== ===== =====
+
+The saturation count is read into the SAT_COUNT register and the capture
+words are the capture's data path, so both stand as structures of their
+own. Two structures have logic between the registers: the FIFO's full
+flag, from ``read_pointer`` into the write enable of ``entries``, and the
+solver, which takes the sums straight into its multiply-add (``sum_re``
+into ``u_fma.p``). An endpoint reached by a data crossing and by a reset
+crossing counts in both structures, because each row is the endpoint's
+worst path from one launch clock.
+
 Scan
 ----
 
@@ -85,7 +140,5 @@ Views
 -----
 
 ``make handoff`` writes into ``build/handoff/``: the GDS, the LEF abstract,
-Liberty for each corner, SPEF for each corner, the final netlist and the
-constraints for each mode. ``make crossing-report`` writes the crossing
-report, which lists each path group between clk_fs, clk_h, clk_q and
-rsp_clk with its worst slack and the clock skew of its worst path.
+Liberty for each corner, SPEF for each corner, the final netlist, the
+constraints for each mode and the list of inter-clock endpoints.
