@@ -207,6 +207,7 @@ def run(arguments):
                                       row["endpoint_slack"], row["startpoint"], row["endpoint"]]) + "\n")
 
     # summary
+    worst = [row for row in rows if abs(float(row["endpoint_slack"]) - row["slack"]) <= 0.1]
     endpoints = ", ".join("%d at %s" % (len({row["endpoint"] for row in rows if row["corner"] == corner}), label)
                           for corner, label in CORNERS)
     lines = ["Crossing report of %s, written by scripts/crossing_report.py (make crossing-report)" % DESIGN,
@@ -218,6 +219,8 @@ def run(arguments):
              "full list (%s) is the endpoint's worst path from one other clock at" % os.path.basename(list_paths[0]),
              "one check and corner: %d rows over %d endpoints (%s)." % (
                  len(rows), len({row["endpoint"] for row in rows}), endpoints),
+             "In %d rows the path is also the endpoint's worst from any clock (endpoint_slack" % len(worst),
+             "within 0.1 ps of the slack), at %d endpoints." % len({row["endpoint"] for row in worst}),
              "Rows are sorted into structures by the register names at both ends, as",
              "scripts/crossing_structures.toml lists them, so an endpoint reached by a data",
              "and a reset crossing counts in both structures.",

@@ -68,7 +68,7 @@ foreach launch $clocks {
 
 # rows
 # Slack and skew are in ps. The skew is launch minus capture clock arrival and
-# is blank where a port starts or ends the path. The last column is the
+# is blank where a port starts or ends the path. endpoint_slack is the
 # endpoint's worst slack over every clock, its own included.
 set file [open $report_file w]
 puts $file [join {corner launch capture check slack skew endpoint_slack startpoint endpoint} \t]
