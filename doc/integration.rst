@@ -71,9 +71,10 @@ synchronizer. The top sees only the response stream, which is timed against
 rsp_clk at the west pins. ``make crossing-report`` times the block in mode
 func at SS and FF, one session per corner, and lists every endpoint that a
 path from another clock reaches, with its setup and hold slack and the skew
-between the launch and capture registers. Each row is then given to one
-crossing structure by the register names at its two ends. An endpoint that
-no structure or more than one structure takes fails the report, and so do a
+between the launch and capture registers. Each row of the list, an
+endpoint's worst path from one other clock, is then given to one crossing
+structure by the register names at its two ends. A row that no structure
+or more than one structure takes fails the report, and so do a
 missing corner, an unreadable row and negative slack, which sign-off's own
 slack check also catches.
 
@@ -83,9 +84,10 @@ check, the structure, the launch and capture clocks, the slack, the skew
 (launch minus capture clock arrival, blank at a port) and the endpoint's
 worst slack from any clock, followed by the two pins. The summary is
 committed as ``runs/crossing_report.txt``. On the layout of commit 06236db
-(run signoff-full2) it gave the following worst figures, in ps: setup at
-SS and hold at FF, where each is lowest, and the largest skew in size, with
-its sign.
+(run signoff-full2) it found 9,137 inter-clock endpoints and put each of
+their 36,590 rows in one structure, with the following worst figures in ps
+(setup at SS and hold at FF, where each is lowest, and the largest skew in
+size, with its sign):
 
 =================================== ============== ======================================= ====== ===== =====
 structure                           clocks         scheme                                  setup  hold  skew
