@@ -113,3 +113,10 @@ needs = ["build/adair_dpd/6_final.v"]
 build = "python3 tests/faults/scan_chain_cut.py"
 command = "bash tests/scan/run.sh build/adair_dpd/6_final.v"
 says = "chain error: chain"
+
+[[fault]]
+name = "unclassified_crossing"
+needs = ["build/adair_dpd/6_final.def"]
+patch = "tests/faults/unclassified_crossing.patch"
+command = "python3 scripts/crossing_report.py --def build/adair_dpd/6_final.def --out-dir build/checks/fault --jobs 1"
+says = "FAIL: unclassified crossing"
