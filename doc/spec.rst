@@ -118,10 +118,15 @@ launched from clk_fs in each of the four phases is captured in the same
 cycle by RTL and netlist.
 
 Every crossing among clk_fs, clk_h and clk_q is timed as synchronous, with no
-synchronizer. A crossing path starts and ends on a register and has no logic
-between, apart from a mux whose select is static during the transfer. Every
-control signal from clk_fs into a divided domain is a level or a toggle held
-for at least one destination cycle.
+synchronizer. Most crossing paths start and end on a register with no logic
+between, apart from a mux whose select is static during the transfer. Two
+have logic on the way: the configuration FIFO's full flag, which clk_fs
+computes from the clk_q read pointer, and the solver's read of the
+correlation sums, which enter its multiply-add directly while the correlation
+engine holds them. Both are ordinary timed paths between clocks of one root,
+and the crossing report lists them with their slack. Every control signal
+from clk_fs into a divided domain is a level or a toggle held for at least
+one destination cycle.
 
 Modes
 ~~~~~
