@@ -3,9 +3,13 @@
 set layout $::env(HANDOFF_LAYOUT)
 set platform_dir $::env(PLATFORM_DIR)
 set spef $::env(HANDOFF_SPEF)
-set_thread_count $::env(PNR_THREADS)
+set_thread_count $::env(HANDOFF_THREADS)
 
-read_db $layout/6_final.odb
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x64 fakeregfile_64x64 fakeram7_128x64} {
+  read_lef $platform_dir/lef/$lef.lef
+}
+read_def $layout/6_final.def
 
 # The technology LEF gives the cuts no resistance, so the values of the
 # platform's setRC.tcl (kilohms there) are put on the cut layers first.
