@@ -10,70 +10,159 @@ HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
+HANDOFF_VIEWS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_STA ?= openroad
 
 HANDOFF_FILES = $(HANDOFF_DIR)/adair_dpd.gds $(HANDOFF_DIR)/adair_dpd.lef $(HANDOFF_DIR)/adair_dpd.v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/adair_dpd_$(corner).lib $(HANDOFF_DIR)/adair_dpd_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/adair_dpd.$(mode).sdc)
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/adair_dpd_$(corner).spef) \
+  $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/adair_dpd_$(view).sdc $(HANDOFF_DIR)/adair_dpd_$(view).lib)
 
-.PHONY: handoff gds
+handoff_mode = $(word 1,$(subst _, ,$(1)))
+handoff_corner = $(word 2,$(subst _, ,$(1)))
 
-handoff: $(HANDOFF_FILES)
+# $(call handoff_session,script,log): a plain OpenROAD session
+define handoff_session
+$(HANDOFF_STA) -exit -no_splash -threads $(HANDOFF_THREADS) -log $(2) $(1) > /dev/null 2>&1 || { tail -30 $(2); exit 1; }
+endef
 
-gds: $(HANDOFF_LAYOUT)/6_final.gds
+.PHONY: handoff gds handoff-layout handoff-compare
 
-export HANDOFF_LAYOUT PLATFORM_DIR
-$(HANDOFF_FILES) $(HANDOFF_WORK)/adair_dpd.raw.lef $(HANDOFF_WORK)/adair_dpd.spef: PNR_THREADS = $(HANDOFF_THREADS)
+handoff: $(HANDOFF_FILES) $(HANDOFF_DIR)/readback.txt
+
+export PLATFORM_DIR HANDOFF_LIB_DIR
+
+# layout
+# The views are taken from the layout in HANDOFF_LAYOUT as it stands, and
+# make never rebuilds it: its files are no prerequisites, so no flow stage
+# runs. The stamp holds their sha256 and changes only with their content.
+HANDOFF_LAYOUT_FILES = 6_final.odb 6_final.def 6_final.gds 6_final.v
+HANDOFF_STAMP = $(HANDOFF_WORK)/layout.sha256
+
+handoff-layout:
+	@mkdir -p $(HANDOFF_WORK)
+	@cd $(HANDOFF_LAYOUT) && sha256sum $(HANDOFF_LAYOUT_FILES) > $(abspath $(HANDOFF_STAMP)).new \
+	  || { echo "FAIL: $(HANDOFF_LAYOUT) lacks a final layout file"; rm -f $(abspath $(HANDOFF_STAMP)).new; exit 1; }
+	@if cmp -s $(HANDOFF_STAMP).new $(HANDOFF_STAMP); then rm $(HANDOFF_STAMP).new; \
+	  else mv $(HANDOFF_STAMP).new $(HANDOFF_STAMP); echo "handoff: layout of $(HANDOFF_LAYOUT)"; fi
+
+$(HANDOFF_STAMP): handoff-layout ;
 
 # GDS
-# Sign-off reads the stream beside the final DEF, so it is written there and copied.
-$(HANDOFF_LAYOUT)/6_final.gds: $(HANDOFF_LAYOUT)/6_final.def scripts/handoff/stream.py
+# Sign-off reads the stream beside the final DEF, so make gds writes it there.
+gds: $(FLOW_DIR)/6_final.gds
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def scripts/handoff/stream.py
 	mkdir -p $(HANDOFF_WORK)
 	klayout -zz -r scripts/handoff/stream.py -rd def=$< -rd out=$@ -rd platform=$(PLATFORM_DIR) \
 	  > $(HANDOFF_WORK)/stream.log 2>&1 || { tail -20 $(HANDOFF_WORK)/stream.log; rm -f $@; exit 1; }
 
-$(HANDOFF_DIR)/adair_dpd.gds: $(HANDOFF_LAYOUT)/6_final.gds
-	cp $< $@
+$(HANDOFF_DIR)/adair_dpd.gds: $(HANDOFF_STAMP)
+	cp $(HANDOFF_LAYOUT)/6_final.gds $@
+
+# netlist
+$(HANDOFF_DIR)/adair_dpd.v: $(HANDOFF_STAMP)
+	cp $(HANDOFF_LAYOUT)/6_final.v $@
 
 # LEF abstract
+$(HANDOFF_WORK)/adair_dpd.raw.lef: export HANDOFF_LAYOUT := $(HANDOFF_LAYOUT)
 $(HANDOFF_WORK)/adair_dpd.raw.lef: export HANDOFF_RAW_LEF = $@
-$(HANDOFF_WORK)/adair_dpd.raw.lef: $(HANDOFF_LAYOUT)/6_final.odb scripts/handoff/abstract.tcl
+$(HANDOFF_WORK)/adair_dpd.raw.lef: PNR_THREADS = $(HANDOFF_THREADS)
+$(HANDOFF_WORK)/adair_dpd.raw.lef: $(HANDOFF_STAMP) scripts/handoff/abstract.tcl
 	$(call run_pnr,scripts/handoff/abstract.tcl,$(HANDOFF_WORK)/abstract.log)
 
-$(HANDOFF_DIR)/adair_dpd.lef: $(HANDOFF_WORK)/adair_dpd.raw.lef $(HANDOFF_LAYOUT)/6_final.def scripts/handoff/abstract_lef.py
+$(HANDOFF_DIR)/adair_dpd.lef: $(HANDOFF_WORK)/adair_dpd.raw.lef $(HANDOFF_STAMP) scripts/handoff/abstract_lef.py
 	python3 scripts/handoff/abstract_lef.py --raw $< --def $(HANDOFF_LAYOUT)/6_final.def --out $@ \
 	  || { rm -f $@; exit 1; }
 
 # parasitics
 # The platform's rules hold one model, so the corners share one extraction.
-$(HANDOFF_WORK)/adair_dpd.spef: export HANDOFF_SPEF = $@
-$(HANDOFF_WORK)/adair_dpd.spef: $(HANDOFF_LAYOUT)/6_final.odb scripts/handoff/parasitics.tcl
-	$(call run_pnr,scripts/handoff/parasitics.tcl,$(HANDOFF_WORK)/parasitics.log)
+$(HANDOFF_WORK)/adair_dpd.spef: $(HANDOFF_STAMP) scripts/handoff/parasitics.tcl
+	HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) HANDOFF_SPEF=$@ HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	  $(call handoff_session,scripts/handoff/parasitics.tcl,$(HANDOFF_WORK)/parasitics.log)
 
 $(HANDOFF_DIR)/adair_dpd_%.spef: $(HANDOFF_WORK)/adair_dpd.spef
 	cp $< $@
 
+# Liberty of the sequential cells
+# The kit puts a when condition on the clock gate's falling arc, which the
+# timer does not follow once scan_mode ties the test enable to 1: shift hold
+# then reads -55.5 ps at SS. Sign-off reads copies without the condition,
+# and so does every session here.
+HANDOFF_LIB_DIR = $(HANDOFF_WORK)/lib
+HANDOFF_SEQ_LIBS = $(foreach flavour,LVT SLVT,$(foreach corner,SS TT FF,\
+  $(HANDOFF_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))
+
+$(HANDOFF_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	mkdir -p $(@D)
+	perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< > $@
+	perl -0ne 'exit(/combinational_fall;\s*when : "\(ENA\)/ ? 0 : 1)' $< \
+	  && perl -0ne 'exit(/combinational_fall;\s*when : "\(ENA\)/ ? 1 : 0)' $@ || { rm -f $@; exit 1; }
+
+# constraints
+# One file for each mode and corner, because the register nearest to the
+# mean clock arrival differs between corners.
+HANDOFF_SESSION_FILES = scripts/handoff/block_session.tcl $(HANDOFF_DIR)/adair_dpd.v $(HANDOFF_SEQ_LIBS) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/adair_dpd_$(corner).spef)
+
+$(HANDOFF_DIR)/adair_dpd_%.sdc: constraints/adair_dpd.func.sdc constraints/adair_dpd.shift.sdc \
+    scripts/handoff/constraints.tcl $(HANDOFF_SESSION_FILES)
+	HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
+	  HANDOFF_NETLIST=$(HANDOFF_DIR)/adair_dpd.v HANDOFF_SPEF=$(HANDOFF_DIR)/adair_dpd_$(call handoff_corner,$*).spef \
+	  HANDOFF_SOURCE_SDC=constraints/adair_dpd.$(call handoff_mode,$*).sdc HANDOFF_OUT=$@ \
+	  $(call handoff_session,scripts/handoff/constraints.tcl,$(HANDOFF_WORK)/constraints_$*.log)
+
 # timing views
 # The driving cell of the inputs would be counted into every arc of the
-# model, so the views are written from the functional SDC without it.
-$(HANDOFF_WORK)/adair_dpd.views.sdc: constraints/adair_dpd.func.sdc
-	mkdir -p $(HANDOFF_WORK)
+# model, so the views are written from the hand-off SDC without it.
+$(HANDOFF_WORK)/%.views.sdc: $(HANDOFF_DIR)/adair_dpd_%.sdc
 	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
 	! grep -n set_driving_cell $@
 
-$(HANDOFF_DIR)/adair_dpd_%.lib: export HANDOFF_CORNER = $*
+$(HANDOFF_DIR)/adair_dpd_%.lib: export HANDOFF_LAYOUT := $(HANDOFF_LAYOUT)
+$(HANDOFF_DIR)/adair_dpd_%.lib: export HANDOFF_MODE = $(call handoff_mode,$*)
+$(HANDOFF_DIR)/adair_dpd_%.lib: export HANDOFF_CORNER = $(call handoff_corner,$*)
 $(HANDOFF_DIR)/adair_dpd_%.lib: export HANDOFF_VIEW = $@
-$(HANDOFF_DIR)/adair_dpd_%.lib: export HANDOFF_SPEF = $(HANDOFF_WORK)/adair_dpd.spef
-$(HANDOFF_DIR)/adair_dpd_%.lib: export HANDOFF_SDC = $(HANDOFF_WORK)/adair_dpd.views.sdc
-$(HANDOFF_DIR)/adair_dpd_%.lib: $(HANDOFF_LAYOUT)/6_final.odb $(HANDOFF_WORK)/adair_dpd.spef \
-    $(HANDOFF_WORK)/adair_dpd.views.sdc scripts/handoff/timing_view.tcl
+$(HANDOFF_DIR)/adair_dpd_%.lib: export HANDOFF_SPEF = $(HANDOFF_DIR)/adair_dpd_$(call handoff_corner,$*).spef
+$(HANDOFF_DIR)/adair_dpd_%.lib: export HANDOFF_SDC = $(HANDOFF_WORK)/$*.views.sdc
+$(HANDOFF_DIR)/adair_dpd_%.lib: PNR_THREADS = $(HANDOFF_THREADS)
+$(HANDOFF_DIR)/adair_dpd_%.lib: $(HANDOFF_WORK)/%.views.sdc $(HANDOFF_STAMP) scripts/handoff/timing_view.tcl $(HANDOFF_SEQ_LIBS) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/adair_dpd_$(corner).spef)
 	$(call run_pnr,scripts/handoff/timing_view.tcl,$(HANDOFF_WORK)/timing_$*.log)
 	test -s $@
 
-# netlist and constraints
-$(HANDOFF_DIR)/adair_dpd.v: $(HANDOFF_LAYOUT)/6_final.v
-	mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+# read-back
+# Each hand-off SDC is read in a plain session of the netlist and its
+# corner's SPEF, which fails on any warning, and times the block flat.
+$(HANDOFF_WORK)/check_%.tsv: $(HANDOFF_DIR)/adair_dpd_%.sdc scripts/handoff/sdc_check.tcl \
+    scripts/handoff/port_slacks.tcl $(HANDOFF_SESSION_FILES)
+	HANDOFF_CORNER=$(call handoff_corner,$*) HANDOFF_NETLIST=$(HANDOFF_DIR)/adair_dpd.v \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/adair_dpd_$(call handoff_corner,$*).spef HANDOFF_SDC=$< HANDOFF_OUT=$@ \
+	  $(call handoff_session,scripts/handoff/sdc_check.tcl,$(HANDOFF_WORK)/check_$*.log)
 
-$(HANDOFF_DIR)/adair_dpd.%.sdc: constraints/adair_dpd.%.sdc
-	mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+# Each view is the cell of a small top, timed with the same budgets.
+$(HANDOFF_WORK)/wrapper_%.sdc: $(HANDOFF_WORK)/check_%.tsv $(HANDOFF_DIR)/adair_dpd.v scripts/handoff/wrapper.py
+	python3 scripts/handoff/wrapper.py --netlist $(HANDOFF_DIR)/adair_dpd.v --effective $(HANDOFF_WORK)/check_$*.effective.sdc \
+	  --check $< --verilog $(HANDOFF_WORK)/wrapper_$*.v --sdc $@
+
+$(HANDOFF_WORK)/view_%.tsv: $(HANDOFF_DIR)/adair_dpd_%.lib $(HANDOFF_WORK)/wrapper_%.sdc $(HANDOFF_DIR)/adair_dpd.lef \
+    scripts/handoff/view_check.tcl scripts/handoff/port_slacks.tcl
+	HANDOFF_CORNER=$(call handoff_corner,$*) HANDOFF_VIEW=$< HANDOFF_ABSTRACT=$(HANDOFF_DIR)/adair_dpd.lef \
+	  HANDOFF_WRAPPER=$(HANDOFF_WORK)/wrapper_$*.v HANDOFF_WRAPPER_SDC=$(HANDOFF_WORK)/wrapper_$*.sdc HANDOFF_OUT=$@ \
+	  $(call handoff_session,scripts/handoff/view_check.tcl,$(HANDOFF_WORK)/view_$*.log)
+
+# Pins by name, layer and rectangle in the abstract, the final DEF and the stream.
+$(HANDOFF_WORK)/pin_check.txt: $(HANDOFF_DIR)/adair_dpd.lef $(HANDOFF_DIR)/adair_dpd.gds scripts/handoff/pin_check.py
+	python3 scripts/handoff/pin_check.py --lef $(HANDOFF_DIR)/adair_dpd.lef --def $(HANDOFF_LAYOUT)/6_final.def \
+	  --gds $(HANDOFF_DIR)/adair_dpd.gds --out $@
+
+$(HANDOFF_DIR)/readback.txt: $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_WORK)/check_$(view).tsv $(HANDOFF_WORK)/view_$(view).tsv) \
+    $(HANDOFF_WORK)/pin_check.txt scripts/handoff/readback.py
+	python3 scripts/handoff/readback.py --work $(HANDOFF_WORK) --views "$(HANDOFF_VIEWS)" --out $@ || { rm -f $@; exit 1; }
+
+.SECONDARY: $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_WORK)/$(view).views.sdc $(HANDOFF_WORK)/wrapper_$(view).sdc)
+
+# worst slacks of the hand-off SDC against a sign-off run of the same layout
+SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/adair_dpd
+
+handoff-compare: $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_WORK)/check_$(view).tsv)
+	python3 scripts/handoff/signoff_compare.py --work $(HANDOFF_WORK) --signoff $(SIGNOFF_DIR) --views "$(HANDOFF_VIEWS)"

@@ -1,0 +1,145 @@
+#!/usr/bin/env python3
+"""Writes a top that holds adair_dpd as its Liberty cell, and the port budgets of one mode for it."""
+
+import argparse
+import re
+import sys
+
+
+def fail(text):
+    print("FAIL: wrapper: %s" % text)
+    sys.exit(1)
+
+
+def block_ports(netlist):
+    """(direction, range, name) of each port, from the module header of the netlist"""
+    ports = []
+    with open(netlist) as file:
+        for line in file:
+            match = re.match(r"\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;", line)
+            if match:
+                ports.append((match.group(1), (match.group(2) or "").strip(), match.group(3)))
+            elif ports and re.match(r"\s*(wire|\w+\s+\\?\S+\s*\()", line):
+                break
+    if not ports:
+        fail("no ports in %s" % netlist)
+    return ports
+
+
+def write_netlist(ports, path):
+    lines = ["// Top for reading back the Liberty view of adair_dpd, written by scripts/handoff/wrapper.py",
+             "module adair_dpd_wrapper (%s);" % ", ".join(name for _, _, name in ports)]
+    for direction, width, name in ports:
+        lines.append("  %s %s%s;" % (direction, width + " " if width else "", name))
+    connections = ",\n    ".join(".%s(%s)" % (name, name) for _, _, name in ports)
+    lines += ["  adair_dpd u_block (", "    " + connections, "  );", "endmodule", ""]
+    with open(path, "w") as file:
+        file.write("\n".join(lines))
+
+
+def read_references(path):
+    """{(clock, pin): (early, late)} of the reference pins, from the flat check"""
+    found = {}
+    with open(path) as file:
+        for line in file:
+            words = line.rstrip("\n").split("\t")
+            if words[0] == "reference":
+                found[(words[1], words[2])] = (float(words[3]), float(words[4]))
+    return found
+
+
+def statements(path):
+    """The commands of a write_sdc file, continuation lines joined"""
+    text = open(path).read().replace("\\\n", " ")
+    return [line.strip() for line in text.splitlines() if line.strip() and not line.startswith("#")]
+
+
+def translate(commands, references):
+    """The block's budgets as seen at the wrapper's ports."""
+    inner = {}
+    inner_clocks = set()
+    kept = []
+    multicycles = []
+    for command in commands:
+        if command.startswith(("current_design", "set_timing_derate")):
+            continue
+
+        # clocks
+        # A clock made on an inner pin is left out, and a port clock made
+        # from it takes its definition instead.
+        if command.startswith("create_generated_clock"):
+            name = re.search(r"-name (\S+)", command).group(1)
+            target = re.search(r"\[get_(pins|ports) \{([^}]+)\}\]$", command)
+            if target.group(1) == "pins":
+                inner[target.group(2)] = re.search(r"(-source .*?) \[get_pins \{[^}]+\}\]$", command).group(1)
+                inner_clocks.add(name)
+                continue
+            source = re.search(r"-source \[get_pins \{([^}]+)\}\]", command)
+            if source:
+                if source.group(1) not in inner or not re.search(r"-divide_by 1\b", command):
+                    fail("cannot move the clock to a port: %s" % command)
+                command = "create_generated_clock -name %s %s %s" % (name, inner[source.group(1)], target.group(0))
+                edges = re.search(r"-edges \{1 2 (\d+)\}", command)
+                master = re.search(r"-master_clock \[get_clocks \{([^}]+)\}\]", command).group(1)
+                if edges and int(edges.group(1)) > 3:
+                    ratio = (int(edges.group(1)) - 1) // 2
+                    multicycles += [
+                        "# The view relates the ports of %s to %s, whose registers inside run at" % (name, master),
+                        "# 1/%d of its rate, so those paths get %d cycles for setup and %d for hold." % (ratio, ratio, ratio - 1),
+                        "set_multicycle_path -setup -start %d -from [get_clocks {%s}] -to [get_clocks {%s}]" % (ratio, master, name),
+                        "set_multicycle_path -hold -start %d -from [get_clocks {%s}] -to [get_clocks {%s}]" % (ratio - 1, master, name),
+                        "set_multicycle_path -setup -end %d -from [get_clocks {%s}] -to [get_clocks {%s}]" % (ratio, name, master),
+                        "set_multicycle_path -hold -end %d -from [get_clocks {%s}] -to [get_clocks {%s}]" % (ratio - 1, name, master)]
+            kept.append(command)
+            continue
+        if command.startswith(("set_clock_uncertainty", "set_propagated_clock")):
+            if re.search(r"\{?(\w+)\}?\]?$", command).group(1) not in inner_clocks:
+                kept.append(command)
+            continue
+
+        # port delays
+        reference = re.search(r" -reference_pin \[get_pins \{([^}]+)\}\]", command)
+        if reference:
+            clock = re.search(r"-clock \[get_clocks \{([^}]+)\}\]", command).group(1)
+            if (clock, reference.group(1)) not in references:
+                fail("no arrival of %s at %s" % (clock, reference.group(1)))
+            early, late = references[(clock, reference.group(1))]
+            value = re.match(r"(set_\w+_delay) (-?[\d.]+) ", command)
+            late_side = " -max " in command
+            # An input counts from the pin's late arrival for setup and its
+            # early one for hold. An output counts from the middle of the two,
+            # which is what the flat timing of the block gave.
+            if value.group(1) == "set_input_delay":
+                shift = late if late_side else early
+            else:
+                shift = -(early + late) / 2
+            rest = command[value.end():].replace(reference.group(0), "")
+            kept.append("%s %.6f %s" % (value.group(1), float(value.group(2)) + shift, rest))
+            continue
+        if "[get_pins" in command:
+            fail("cannot move to the wrapper: %s" % command)
+        kept.append(command)
+    return kept + multicycles
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True, help="final netlist, for the port list")
+    parser.add_argument("--effective", required=True, help="the hand-off SDC as the flat check wrote it back")
+    parser.add_argument("--check", required=True, help="the flat check's table, for the reference pins")
+    parser.add_argument("--verilog", required=True)
+    parser.add_argument("--sdc", required=True)
+    arguments = parser.parse_args()
+
+    write_netlist(block_ports(arguments.netlist), arguments.verilog)
+    commands = translate(statements(arguments.effective), read_references(arguments.check))
+    with open(arguments.sdc, "w") as file:
+        file.write("# Budgets of the block at the wrapper's ports, written by scripts/handoff/wrapper.py.\n")
+        file.write("# Each delay that counted from a reference pin counts from the clock port, shifted\n")
+        file.write("# by that pin's clock arrival, early or late as the check takes it.\n")
+        file.write("\n".join(commands) + "\n")
+    print("wrapper: %s and %s, %d commands" % (arguments.verilog, arguments.sdc, len(commands)))
+
+
+if __name__ == "__main__":
+    main()
