@@ -57,9 +57,9 @@ every timed port in shift     scan_clk                       2 ns in and out
 ============================= ============================== ===========
 
 Every input is assumed driven by a BUFx4_ASAP7_75t_L and every output to
-drive 10 fF. The timing views are written for the slow, typical and fast
-corners, each in a session of its own, from constraints without the slow
-library's driving cell. The SRAM macros have typical timing only, so paths
+drive 10 fF. The timing views are written for both modes at the slow,
+typical and fast corners, each in a session of its own, from the hand-off
+constraints without the driving cell. The SRAM macros have typical timing only, so paths
 through them are estimates at the slow and fast corners.
 
 Scan
@@ -85,7 +85,7 @@ Views
 -----
 
 ``make handoff`` writes into ``build/handoff/``: the GDS, the LEF abstract,
-Liberty for each corner, SPEF for each corner, the final netlist and the
-constraints for each mode. ``make crossing-report`` writes the crossing
+the final netlist, SPEF for each corner, and constraints and Liberty for
+each mode and corner, and reads each of them back. ``make crossing-report`` writes the crossing
 report, which lists each path group between clk_fs, clk_h, clk_q and
 rsp_clk with its worst slack and the clock skew of its worst path.
