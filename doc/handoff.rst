@@ -224,8 +224,10 @@ The data and scan ports agree within 6.2 ps, except for three groups:
 - ``rsp_data`` and ``rsp_valid`` read 14 to 43 ps better in the view than
   flat, in setup and hold and in both modes, and ``rsp_ready`` 54 to 60 ps
   better in func setup (within 9 ps otherwise). At the slow corner the
-  view's clock-to-output of ``rsp_valid`` is 36 ps shorter than the flat
-  path from clk_fs. The cause was not found, so the top should keep that
+  view's clock-to-output of ``rsp_valid`` is 717.4 ps, where the flat path
+  from clk_fs takes 753.6 ps. That is the flat path without its 5% late
+  derate (753.6 / 1.05 = 717.7 ps), so the view seems to carry no derate on
+  the arcs of the response ports. The top should keep 5% of those arcs as
   margin on the response stream, whose budgets leave more than 650 ps of
   setup slack and 66 ps of hold slack flat.
 - ``rst_n`` has a bound of one clk_fs period that ignores clock latency.

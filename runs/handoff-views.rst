@@ -78,9 +78,10 @@ shift_fast     3.9        19.7       \-         \-
 ============== ========== ========== ========== ===========
 
 The three larger groups read better in the view than flat, and the
-hand-off document gives the reasons that were found. The cause for the
-response ports was not found: at SS the view's clock-to-output of
-``rsp_valid`` is 36 ps shorter than the flat path. In shift, ``scan_en``
+hand-off document gives the reasons. For the response ports the reason is
+an inference: at SS the view's clock-to-output of ``rsp_valid`` is 717.4
+ps and the flat path from clk_fs 753.6 ps, which is 717.7 ps without the
+5% late derate. In shift, ``scan_en``
 and ``scan_mode`` are held by case analysis and ``rst_n`` is not timed,
 so they have no figure.
 
@@ -107,5 +108,6 @@ Not checked
 The stream was not judged again by drc or lvs here: it is the same file
 that run signoff-full2 judged. The views were read in OpenROAD only, not in
 another timer. The wrapper compared port slacks only, not the views' clock
-tree path arcs, pulse width or pin capacitance. The cause of the response
-ports' difference is open.
+tree path arcs, pulse width or pin capacitance. Why the view leaves the
+derate out of the response ports' arcs, and only there, was not looked
+into.
