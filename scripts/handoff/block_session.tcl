@@ -43,10 +43,16 @@ foreach file $lib_files {
 read_verilog $netlist
 link_design adair_dpd
 
-# Every driven net must be annotated, or its paths read too fast.
+# A net without parasitics reads too fast. Drivers with no load (spare adder
+# outputs) have none after extraction either, so the session stops only
+# beyond 0.5% of the nets.
 read_spef $spef
 with_output_to_variable annotation { report_parasitic_annotation }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   handoff_fail "cannot read the parasitic annotation report"
+}
+set net_count [llength [[ord::get_db_block] getNets]]
+if {$unannotated > 0.005 * $net_count} {
+  handoff_fail "$spef leaves $unannotated of $net_count nets without parasitics"
 }
 set ::clock_tree_built 1
