@@ -106,7 +106,7 @@ HANDOFF_SESSION_FILES = scripts/handoff/block_session.tcl $(HANDOFF_DIR)/adair_d
 
 $(HANDOFF_DIR)/adair_dpd_%.sdc: constraints/adair_dpd.func.sdc constraints/adair_dpd.shift.sdc \
     scripts/handoff/constraints.tcl $(HANDOFF_SESSION_FILES)
-	HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
+	HANDOFF_CORNER=$(call handoff_corner,$*) \
 	  HANDOFF_NETLIST=$(HANDOFF_DIR)/adair_dpd.v HANDOFF_SPEF=$(HANDOFF_DIR)/adair_dpd_$(call handoff_corner,$*).spef \
 	  HANDOFF_SOURCE_SDC=constraints/adair_dpd.$(call handoff_mode,$*).sdc HANDOFF_OUT=$@ \
 	  $(call handoff_session,scripts/handoff/constraints.tcl,$(HANDOFF_WORK)/constraints_$*.log)

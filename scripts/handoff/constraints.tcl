@@ -1,7 +1,6 @@
 # Hand-off SDC of one mode and corner: the committed SDC with its port delays resolved on the final layout
 
 source [file dirname [info script]]/block_session.tcl
-set mode $::env(HANDOFF_MODE)
 set source_sdc $::env(HANDOFF_SOURCE_SDC)
 set out $::env(HANDOFF_OUT)
 
