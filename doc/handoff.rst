@@ -255,13 +255,13 @@ GDS            KLayout                      pin shapes and labels against the
                                             DEF and the abstract
 LEF abstract   OpenROAD, and the pin check  the wrapper links to it, pins
                                             against the DEF and the GDS
-netlist, SPEF  OpenROAD                     every loaded net annotated (199
-                                            drivers without a load, spare
-                                            adder outputs among them, have
-                                            no parasitics)
+netlist, SPEF  OpenROAD                     fails beyond 0.5% of the nets
+                                            without parasitics (199 drivers
+                                            without a load, spare adder
+                                            outputs among them, have none)
 SDC            OpenROAD                     no warning, worst slacks
 Liberty        OpenROAD                     read without a warning, and the
                                             wrapper times every port
 ============== ============================ ==================================
 
-The whole target took 613 s on four threads in run handoff-views.
+The whole target took 613 to 697 s on four threads in run handoff-views.

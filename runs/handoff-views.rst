@@ -2,7 +2,7 @@ Hand-off views of the signed-off layout
 =======================================
 
 The hand-off views were written from the layout of commit 06236db, the one
-that run signoff-full2 signed off, with the scripts of commit 7a3af93. The
+that run signoff-full2 signed off, with the scripts of commit 9eba98c. The
 layout was a copy of that release (``6_final.odb``, ``.def``, ``.gds`` and
 ``.v``, whose sha256 equal those of the release folder that sign-off read),
 and the whole target ran once from an empty ``build/handoff``:
@@ -10,8 +10,10 @@ and the whole target ran once from an empty ``build/handoff``:
     make -j2 handoff HANDOFF_THREADS=2
     make handoff-compare SIGNOFF_DIR=<output folder of run signoff-full2>
 
-It took 613 s of wall time on four threads, with 2.0 GB at most in one
-session, and ended with ``readback: pass``. ``make -n -B handoff`` lists no
+It took 697 s of wall time on four threads, with 2.0 GB at most in one
+session, and ended with ``readback: pass``. An earlier run of the same
+target at commit 7a3af93, before the SPEF annotation limit, took 613 s and
+gave the same figures. ``make -n -B handoff`` lists no
 flow stage and no stream merge.
 
 Three faults of the earlier target showed up on the way:
@@ -55,7 +57,9 @@ The reference pins were sign-off's at every corner
 (``sat_count[28]`` at SS, ``coef_re[4][13]`` at TT and ``coef_re[1][13]``
 at FF, all in ``u_actuator``). A copy of ``adair_dpd_func_fast.sdc`` that
 named an extra port (``dac_ready``) gave ``STA-0366 port 'dac_ready' not
-found`` and failed the read with exit 1.
+found`` and failed the read with exit 1. A copy of the fast SPEF without
+every 50th net left 2,372 of 108,840 nets without parasitics and stopped
+the session with exit 1.
 
 Timing views
 ------------
