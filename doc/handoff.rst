@@ -118,13 +118,14 @@ Constraints
 -----------
 
 The committed SDC files count the port budgets from the mean clock arrival
-at the block's registers, through the sign-off helper ``at_mean_arrival``.
-A copy of them can't be read without that helper, and its answer depends on
-the layout and the corner. ``scripts/handoff/constraints.tcl`` therefore
-reads the final netlist and the corner's SPEF, runs the committed SDC with
-the helper and keeps each answer. The hand-off SDC is the committed one with
-the ``source`` line gone and each answer written out, for example at the
-slow corner:
+at the block's registers, through sign-off's procedure ``at_mean_arrival``
+(in its ``sdc.tcl``). A copy of them can't be read without that file, and
+the procedure's answer depends on the layout and the corner.
+``scripts/handoff/constraints.tcl`` therefore reads the final netlist and
+the corner's SPEF, runs the committed SDC with sign-off's ``sdc.tcl`` and
+keeps each answer. The hand-off SDC is the committed one with the
+``source`` line gone and each answer written out, for example at the slow
+corner:
 
 .. code-block:: tcl
 

@@ -24,11 +24,12 @@ Three faults of the earlier target showed up on the way:
   sign-off's 33.6 ps. The
   extraction now runs in OpenROAD on the final DEF, and its SPEF equals
   sign-off's ``SS.spef`` on all 108,678 nets.
-- The committed SDC files could not be read without the sign-off helper.
-  The hand-off SDC now names the reference pin that the helper chose, and
-  in the layout tool the helper took another branch and chose another pin
-  at SS (``u_actuator.rr_low[5][1]$_SDFF_PP0_/CLK``), so the files are
-  written in OpenROAD, where it chose sign-off's.
+- The committed SDC files could not be read without sign-off's
+  ``sdc.tcl``. The hand-off SDC now names the reference pin that its
+  ``at_mean_arrival`` chose. In the layout tool that procedure took another
+  branch and chose another pin at SS
+  (``u_actuator.rr_low[5][1]$_SDFF_PP0_/CLK``), so the files are written in
+  OpenROAD, where it chose sign-off's.
 - With the kit's own sequential Liberty, the first read-back gave a shift
   hold slack of -55.5 ps at SS, -39.5 at TT and -31.7 at FF, against
   sign-off's +27.4, +15.6 and +9.0. Sign-off reads the clock gate's falling

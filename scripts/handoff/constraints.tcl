@@ -7,15 +7,15 @@ set out $::env(HANDOFF_OUT)
 set file [open $source_sdc]
 set text [read $file]
 close $file
-if {![regexp -line {^source\s+(\S+)\s*$} $text line helper]} {
-  handoff_fail "$source_sdc sources no helper"
+if {![regexp -line {^source\s+(\S+)\s*$} $text line procedures]} {
+  handoff_fail "$source_sdc sources no procedures"
 }
 
 # mean clock arrivals
-# The committed SDC is run here with the helper that it sources, and each
-# answer of at_mean_arrival is kept: the clock and the register chosen as
-# the reference pin, which can differ from corner to corner.
-uplevel #0 [list source $helper]
+# The committed SDC is run here with sign-off's procedures that it sources,
+# and each answer of at_mean_arrival is kept: the clock and the register
+# chosen as the reference pin, which can differ from corner to corner.
+uplevel #0 [list source $procedures]
 rename ::at_mean_arrival ::handoff_at_mean_arrival
 set arrivals {}
 proc ::at_mean_arrival {clock} {
