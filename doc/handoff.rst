@@ -91,8 +91,8 @@ The blockages cover 33.51% of the tracks over the die.
 Pins
 ----
 
-The top connects to the abstract's pins and the foundry merge sees the
-stream's, so the two must agree with the layout. ``pin_check.py`` reads the
+The top connects to the abstract's pins and the chip's stream merge sees
+the stream's, so the two must agree with the layout. ``pin_check.py`` reads the
 PINS section of the final DEF, the pins of the abstract and the pin shapes
 (datatype 251) and labels (datatype 2) of the stream, and compares them by
 pin name, layer and rectangle in DEF units from the die's corner. It fails
@@ -217,8 +217,7 @@ rst_n        548.9     834.6     \-       \-       286
 
 The last column is the largest difference, either way, of the group's
 signals (for example ``dac_valid`` beside ``dac_data``) over all six views
-and both checks.
-``readback.txt`` lists every view.
+and both checks. ``readback.txt`` lists every view.
 
 The data and scan ports agree within 6.2 ps, except for three groups:
 
@@ -236,10 +235,11 @@ The data and scan ports agree within 6.2 ps, except for three groups:
   to 286 ps better there. The release of ``rst_n`` is synchronized inside
   the block and judged by sign-off, so the top treats the pin as
   asynchronous.
-- ``scan_en`` setup in func, and ``scan_in`` setup at the typical and fast
-  corners, read 15 to 40 ps better in the view. Both fan out to thousands
-  of scan flops, and the view drives them from its pin capacitance where
-  the flat block sees the driving cell on the routed input net.
+- ``scan_en`` setup in func reads 32 to 40 ps better in the view. It fans
+  out to every scan flop, and the view likely loses the slew that the
+  driving cell gives on that routed net. ``scan_in`` setup in func reads 16
+  and 31 ps better at the typical and fast corners, for a reason not found.
+  Flat, both keep more than 57 ps of setup slack.
 
 Read-back
 ---------
@@ -265,4 +265,5 @@ Liberty        OpenROAD                     read without a warning, and the
                                             wrapper times every port
 ============== ============================ ==================================
 
-The whole target took 613 to 697 s on four threads in run handoff-views.
+The whole target took 613 to 697 s on four threads in the three runs of
+run handoff-views.

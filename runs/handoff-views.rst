@@ -2,7 +2,7 @@ Hand-off views of the signed-off layout
 =======================================
 
 The hand-off views were written from the layout of commit 06236db, the one
-that run signoff-full2 signed off, with the scripts of commit 9eba98c. The
+that run signoff-full2 signed off, with the scripts of commit 1585942. The
 layout was a copy of that release (``6_final.odb``, ``.def``, ``.gds`` and
 ``.v``, whose sha256 equal those of the release folder that sign-off read),
 and the whole target ran once from an empty ``build/handoff``:
@@ -10,10 +10,10 @@ and the whole target ran once from an empty ``build/handoff``:
     make -j2 handoff HANDOFF_THREADS=2
     make handoff-compare SIGNOFF_DIR=<output folder of run signoff-full2>
 
-It took 697 s of wall time on four threads, with 2.0 GB at most in one
-session, and ended with ``readback: pass``. An earlier run of the same
-target at commit 7a3af93, before the SPEF annotation limit, took 613 s and
-gave the same figures. ``make -n -B handoff`` lists no
+It took 635 s of wall time on four threads, with 2.0 GB at most in one
+session, and ended with ``readback: pass``. Two earlier runs of the same
+target, at commit 7a3af93 (before the SPEF annotation limit) and at commit
+9eba98c, took 613 s and 697 s and gave the same figures. ``make -n -B handoff`` lists no
 flow stage and no stream merge.
 
 Three faults of the earlier target showed up on the way:
@@ -83,12 +83,12 @@ shift_fast     3.9        19.7       \-         \-
 ============== ========== ========== ========== ===========
 
 The three larger groups read better in the view than flat, and the
-hand-off document gives the reasons. For the response ports the reason is
-an inference: at SS the view's clock-to-output of ``rsp_valid`` is 717.4
-ps and the flat path from clk_fs 753.6 ps, which is 717.7 ps without the
-5% late derate. In shift, ``scan_en``
-and ``scan_mode`` are held by case analysis and ``rst_n`` is not timed,
-so they have no figure.
+hand-off document gives what was found of the reasons. For the response
+ports it is an inference: at SS the view's clock-to-output of
+``rsp_valid`` is 717.4 ps and the flat path from clk_fs 753.6 ps, which is
+717.7 ps without the 5% late derate. In shift, ``scan_en`` and
+``scan_mode`` are held by case analysis and ``rst_n`` is not timed, so they
+have no figure.
 
 Every port timed flat was timed in the view and the other way round. A
 table with ``smp_tag`` left out of one view's ports failed the summary with
@@ -115,4 +115,5 @@ that run signoff-full2 judged. The views were read in OpenROAD only, not in
 another timer. The wrapper compared port slacks only, not the views' clock
 tree path arcs, pulse width or pin capacitance. Why the view leaves the
 derate out of the response ports' arcs, and only there, was not looked
-into.
+into, and neither was the cause of the ``scan_in`` setup difference in
+func at TT and FF.
