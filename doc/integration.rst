@@ -388,6 +388,9 @@ Views
 -----
 
 ``make handoff`` writes into ``build/handoff/``: the GDS, the LEF abstract,
-Liberty for each corner, SPEF for each corner, the final netlist, the
-constraints for each mode and the list of inter-clock endpoints. How each is
-made and checked is in the hand-off document (Adair-DPD hand-off views).
+the final netlist, SPEF for each corner, constraints and Liberty for each
+mode (func and shift) and corner, and the list of inter-clock endpoints. It
+then reads each of them back. The timing views are written one mode and
+corner to a session, from the hand-off constraints without the driving
+cell. How each is made and checked, and where a view reads better than the
+flat block, is in the hand-off document (Adair-DPD hand-off views).
