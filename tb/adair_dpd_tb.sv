@@ -20,6 +20,19 @@ module adair_dpd_tb;
   // on the RTL. It must not move between RTL and netlist simulation.
   localparam int RSP_CLK_START = 6;
 
+  // First slots taken after the rst_n release, counted from the cycle in
+  // which rst_n rises. rst_fs falls two synchronizer stages and 4 cycles
+  // later, so slot 6 is the first sample. A READ also needs rst_q, which
+  // falls on the fourth rsp_clk edge, and the first READ taken is the one
+  // that this edge captures, as after a soft reset of clk_q.
+  localparam int SAMPLE_FIRST = 6;
+  localparam int READ_FIRST = RSP_CLK_START + 11;
+
+  // Resets are placed in every cycle from a READ to its response and from a
+  // COMMIT to the marker distance that swaps with an empty FIFO
+  localparam int READ_SPAN = 16;
+  localparam int COMMIT_SPAN = 4 * (0 + 1) + 24;
+
   // packet opcodes
   localparam logic [3:0] OP_MARKER  = 4'h1;
   localparam logic [3:0] OP_WRITE   = 4'h2;
@@ -892,6 +905,22 @@ module adair_dpd_tb;
   // ------------------------------------------------------------------
   // resets
 
+  // rst_n has been low since 0.1 ns. The resets run releases it after exactly
+  // its minimum of 2 ns, from the start state that the simulator drew.
+  task automatic short_power_on_reset();
+    fork
+      begin
+        #(2.1 - $realtime);
+        rst_n = 1'b1;
+      end
+    join_none
+    idle(1);
+    while (rst_n !== 1'b1) idle(1);
+    rst_drop_until = cycle + 64;
+    dac_watch = 1'b1;
+    after_reset_release(cycle);
+  endtask
+
   task automatic power_on_reset();
     rst_n = 1'b0;
     idle(24);
@@ -908,7 +937,8 @@ module adair_dpd_tb;
     after_reset_release(cycle);
   endtask
 
-  task automatic after_reset_release(input int unsigned release_tick);
+  task automatic after_reset_release(input int unsigned release_tick, input bit access = 1'b0,
+                                     input bit access_marker = 1'b0);
     release_cycle = release_tick;
     rsp_edge_count = 0;
     rsp_edges_seen = rsp_edges;
@@ -916,7 +946,13 @@ module adair_dpd_tb;
     previous_data = rsp_data;
     rsp_watch = 1'b1;
     if (rsp_valid !== 1'b0) fail("rsp_valid set at the rst_n release");
-    idle(64 - (cycle - release_tick));
+    while (cycle - release_tick < 64) begin
+      if (access && cycle + 1 == release_tick + SAMPLE_FIRST && access_marker) marker();
+      else if (access && cycle + 1 == release_tick + READ_FIRST - 1) send_read(REG_PEAK_MIN, 1'b1);
+      else if (access && cycle + 1 == release_tick + READ_FIRST) send_read(REG_MIN_SAMPLES);
+      else if (access) background(1);
+      else idle(1);
+    end
     if (rsp_edge_count == 0) fail("rsp_clk did not start after reset");
     else note($sformatf("first rsp_clk edge %0d cycles after rst_n release", first_rsp_edge - release_cycle));
     if (first_rsp_edge - release_cycle != RSP_CLK_START)
@@ -925,13 +961,16 @@ module adair_dpd_tb;
   endtask
 
   // rst_n low for 'width' ns from 0.1 ns after the next falling clk_fs edge,
-  // while the slots go on; the release is then checked as at power-on
-  task automatic reset_pulse(input real width);
+  // while the slots go on; the release is then checked as at power-on. With
+  // 'access' the samples go on through the reset and the first slots that
+  // the block must take after it carry a sample or a marker and a READ.
+  task automatic reset_pulse(input real width, input bit access = 1'b0, input bit access_marker = 1'b0);
     int unsigned at;
     bit saved_source;
     at = cycle + 1;
     saved_source = source_on;
-    source_on = 1'b0;
+    if (access) rst_drop_until = at + 1000;
+    else source_on = 1'b0;
     for (int unsigned c = at + 1; c <= at + LATENCY + 1; c++) set_expect(c, 1'b0, 32'h0, c > at + 3);
     rsp_watch = 1'b0;
     rsp_hold_exempt = 1'b1;
@@ -946,15 +985,17 @@ module adair_dpd_tb;
         rst_n = 1'b1;
       end
     join_none
-    idle(1);
+    if (access) background(1);
+    else idle(1);
     while (rst_n !== 1'b1) begin
       if (rsp_valid !== 1'b0) fail("rsp_valid not cleared by rst_n");
-      idle(1);
+      if (access) background(1);
+      else idle(1);
     end
     reset_model();
-    rst_drop_until = cycle + 64;
+    rst_drop_until = cycle + (access ? SAMPLE_FIRST : 64);
     forget_reads();
-    after_reset_release(cycle);
+    after_reset_release(cycle, access, access_marker);
     dac_data_exempt = 1'b0;
     rsp_hold_exempt = 1'b0;
     source_on = saved_source;
@@ -1468,6 +1509,7 @@ module adair_dpd_tb;
 
   task automatic soft_reset_case(input logic [2:0] domains, input int offset, input bit commit_case);
     int unsigned at, access, id_first, id_after, id_last;
+    string outcome;
     logic [31:0] status;
     background(60);
     if (commit_case) begin
@@ -1520,6 +1562,8 @@ module adair_dpd_tb;
       if (offset % 2 == 1 && read_values[id_after] != 32'd24)
         fail($sformatf("READ right after a reset of %b returned %h", domains, read_values[id_after]));
       if (domains == DOMAIN_FS) begin
+        outcome = (read_values[id_first] == 32'hDEAD_DEAD) ? "dropped" : "answered";
+        note($sformatf("READ %0d cycles before a clk_fs reset %s", offset, outcome));
         read_register(REG_STATUS, status);
         if (status[ST_DROPPED] != (read_values[id_first] == 32'hDEAD_DEAD))
           fail($sformatf("READ %0d cycles before a clk_fs reset %s, TRANSFER_DROPPED %b", offset,
@@ -1534,6 +1578,52 @@ module adair_dpd_tb;
       if (domains[2]) check_coefficients(shadow_model);
     end
     command(CMD_CLEAR);
+    background(20);
+  endtask
+
+  // rst_n for its minimum of 2 ns, 'offset' cycles after a READ or a COMMIT,
+  // with samples going on and an access in the first slots taken after it.
+  // rst_n drops every transfer and puts every register back to its reset
+  // value, so STATUS reads 0 and the next marker does not swap.
+  task automatic hard_reset_case(input int offset, input bit commit_case);
+    int unsigned id_first, id_last, id_after, events;
+    string outcome, kind;
+    logic [31:0] status;
+    kind = commit_case ? "COMMIT" : "READ";
+    background(60);
+    if (commit_case) begin
+      random_load();
+      background(100);
+      command(CMD_COMMIT);
+    end else begin
+      id_first = reads_sent;
+      send_read(REG_ID, 1'b1);
+    end
+    if (offset > 1) background(offset - 1);
+    events = learn_events.size();
+    id_last = reads_sent;
+    id_after = reads_sent + 1;
+    reset_pulse(2.0, 1'b1, commit_case);
+    background(60);
+    if (reads_answered < reads_sent) begin
+      fail($sformatf("READ after rst_n %0d cycles after a %s not answered", offset, kind));
+      forget_reads();
+    end
+    if (read_values[id_last] != 32'hDEAD_DEAD)
+      fail($sformatf("READ one slot before the first taken after rst_n answered with %h", read_values[id_last]));
+    if (read_values[id_after] != 32'd24)
+      fail($sformatf("READ in the first slot after rst_n returned %h", read_values[id_after]));
+    if (!commit_case) begin
+      if (read_values[id_first] != ID_VALUE && read_values[id_first] != 32'hDEAD_DEAD)
+        fail($sformatf("READ %0d cycles before rst_n returned %h", offset, read_values[id_first]));
+      outcome = (read_values[id_first] == 32'hDEAD_DEAD) ? "dropped" : "answered";
+      note($sformatf("READ %0d cycles before rst_n %s", offset, outcome));
+    end
+    read_register(REG_STATUS, status);
+    if ((status & STATUS_MASK) != 32'h0)
+      fail($sformatf("rst_n %0d cycles after a %s: STATUS %h", offset, kind, status));
+    if (learn_events.size() != events) fail("learn event after rst_n with no LEARN");
+    if (commit_case) check_coefficients(shadow_model);
     background(20);
   endtask
 
@@ -1602,6 +1692,14 @@ module adair_dpd_tb;
     check_register(REG_ID, ID_VALUE);
     check_register(REG_CONTROL, 32'h1);
 
+    // rst_n in each cycle of a FIFO transfer and of a commit
+    for (int offset = 1; offset <= READ_SPAN; offset++) hard_reset_case(offset, 1'b0);
+    for (int offset = 1; offset <= COMMIT_SPAN; offset++) hard_reset_case(offset, 1'b1);
+    check_register(REG_DELAY_MAX, 32'd32);
+    check_register(REG_DELAY_RESULT, 32'h0);
+    check_register(REG_GAIN_RESULT, 32'h0);
+    check_register(REG_CORR_CYCLES, 32'h0);
+
     // soft resets alone and together, in each cycle of a FIFO transfer and of a commit
     write_register(REG_DELAY_MAX, 32'd40);
     background(8);
@@ -1609,14 +1707,13 @@ module adair_dpd_tb;
     auto_commit_model = 1'b0;
     domain_list = '{DOMAIN_FS, DOMAIN_H, DOMAIN_Q, DOMAIN_FS | DOMAIN_H | DOMAIN_Q};
     foreach (domain_list[d]) begin
-      for (int offset = 1; offset <= 8; offset++) soft_reset_case(domain_list[d], offset, 1'b0);
+      for (int offset = 1; offset <= READ_SPAN; offset++) soft_reset_case(domain_list[d], offset, 1'b0);
       check_register(REG_DELAY_MAX, domain_list[d][2] ? 32'd32 : 32'd40);
       check_register(REG_CONTROL, domain_list[d][2] ? 32'h1 : 32'h0);
       write_register(REG_DELAY_MAX, 32'd40);
       background(8);
       write_register(REG_CONTROL, 32'h0);
-      for (int offset = 1; offset <= 16; offset += (offset < 8) ? 1 : 4)
-        soft_reset_case(domain_list[d], offset, 1'b1);
+      for (int offset = 1; offset <= COMMIT_SPAN; offset++) soft_reset_case(domain_list[d], offset, 1'b1);
       write_register(REG_DELAY_MAX, 32'd40);
       background(8);
       write_register(REG_CONTROL, 32'h0);
@@ -2245,6 +2342,8 @@ module adair_dpd_tb;
   // ------------------------------------------------------------------
   // run
 
+  logic [32:0] start_outputs;
+
   initial begin
     logic [31:0] seed;
     running = 1'b0;
@@ -2253,7 +2352,9 @@ module adair_dpd_tb;
     ID_VALUE = {ID_UPPER, 8'd3};
     // a falling rst_n edge, so that the asynchronous resets act from any start state
     rst_n = 1'b1;
-    #0.1;
+    #0.05;
+    start_outputs = {dac_valid, dac_data};
+    #0.05;
     rst_n = 1'b0;
     scan_mode = 1'b0;
     scan_en = 1'b0;
@@ -2323,7 +2424,11 @@ module adair_dpd_tb;
     slot_given = 1'b0;
     running = 1'b1;
     @(posedge clk_fs);
-    power_on_reset();
+    if (test_name == "resets") begin
+      note($sformatf("dac_valid and dac_data before rst_n: %h", start_outputs));
+      short_power_on_reset();
+    end
+    else power_on_reset();
     read_register(REG_ID, seed);
     if (seed[31:8] !== ID_UPPER || seed[7:0] < 2 || seed[7:0] > MAX_TAPS) begin
       fail($sformatf("ID reads %h", seed));

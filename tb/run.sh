@@ -21,7 +21,7 @@ runs=(
   "+test=workload"
   "+test=swap"
   "+test=phases"
-  "+test=resets"
+  "+test=resets +verilator+rand+reset+2"
   "+test=learning +delay=19.7"
   "+test=learning +delay=20.3"
   "+test=errors"
