@@ -33,14 +33,21 @@ their plusargs (``test=NAME``) in ``tb/adair_dpd_tb.sv``.
      - high
      - Structures that span two domains reset by the OR of both resets;
        soft resets are decoded in the ingress and run by dpd_rstgen.
-     - ``test=resets``
+     - ``test=resets``: soft resets of each domain alone and of all three
+       together, in every cycle from a READ to its response (1 to 16 cycles
+       after it) and from a COMMIT to the swap distance (1 to 28 cycles
+       after it), each followed by an access in the first slot taken after
+       the reset and a READ in the slot before it that must be dropped
    * - R3
      - rsp_valid, a synchronously reset register, stays 1 with a stale word
        while clk_q is stopped in reset.
      - medium
      - dac_valid and rsp_valid clear asynchronously on rst_n; rsp_clk stops
        low in reset.
-     - ``test=resets``; four-state reset simulation
+     - ``test=resets``: rst_n low for its minimum of 2 ns with words held
+       under back-pressure, and in every cycle of a READ and of a COMMIT as
+       for R2, with samples going on and a sample, a marker and READs in the
+       first slots taken after the release; four-state reset simulation
    * - R4
      - A capture started at the parser's marker decode records samples from
        before the marker and always ends on the marker's bubble; a very short
@@ -127,11 +134,15 @@ their plusargs (``test=NAME``) in ``tb/adair_dpd_tb.sv``.
      - high
      - rst_h and rst_q are set asynchronously by rst_n and released on their
        own clocks.
-     - ``test=resets``
+     - ``test=resets``: power-on from a random start state (the simulator's
+       random initialisation) with rst_n low for 2 ns, and the rst_n cases of
+       R3; gate-level simulation repeats every run from three random starts
+       and from all ones
    * - S5
      - A soft reset of clk_fs holds the dividers, so the other half of each
        crossing gets no clock edge in reset.
      - high
      - Only the synchronized rst_n holds the dividers; soft resets last 32
        clk_fs cycles, 8 of clk_q.
-     - ``test=resets``
+     - ``test=resets``: every soft reset case of R2, with rsp_clk checked to
+       rise every 4 clk_fs cycles through each window
