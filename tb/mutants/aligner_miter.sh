@@ -41,8 +41,8 @@ design() {
 } > "$work/miter.ys"
 yosys -q -l "$work/yosys.log" -s "$work/miter.ys"
 
-# Every register powers up at 0, which is the reset state of both designs,
-# and rst_h_q is a free input, so the property covers every run from a reset.
+# Every register powers up at 0, the reset state of the unchanged aligner.
+# rst_h_q is a free input, so the check also covers every run after a reset.
 status=0
 timeout $((seconds + 60)) yosys-abc -c "read_aiger $work/miter.aig; print_stats; dprove -v -T $seconds" \
   > "$work/abc.log" 2>&1 || status=$?
