@@ -1,0 +1,179 @@
+Surviving mutants and the reset runs
+====================================
+
+The whole sign-off of commit 06236db (run signoff-full2) left two control
+mutants alive. We re-ran the check on commit 11f9773 with the bench as it
+stood, to see them again:
+
+    signoff run signoff/adair_dpd.toml -j 4 --only bench,coverage,mutants --out build/signoff/base
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 131 s
+   PASS  bench        14 of 14 items passed, 132 s
+   PASS  mutants      2 of 2 items passed, 593 s
+           note: survivor 90 (control): rtl/dpd_aligner.sv:97: bit 0 of a constant inverted in 'if (rst_h_q) begin', in the logic of u_aligner.start_q
+           note: survivor 97 (control): rtl/dpd_rstgen.sv:100: '~scan_mode' stuck at 1, in the logic of u_actuator.rst_fs
+
+Neither mutant can change a port in a mode that the specification allows,
+so no test can kill them. Mutant 97 is proved equal in function. For mutant
+90 we give the argument below, but neither proof that we tried came to an
+answer, so it stays an unproved survivor. Both remain survivors of the
+sign-off check, which the control bar (14 of 20) allows.
+
+Mutant 97, the scan_mode term of rst_fs
+---------------------------------------
+
+The mutant drops ``& ~scan_mode`` from ``rst_fs``. In function
+``scan_mode`` is 0 and the two are the same logic. In shift the mutant holds
+the clk_fs domain in reset while a release sequence or a clk_fs soft reset
+is still counting, where the RTL holds it free. The specification defines
+only the clocks and the chains in shift (rsp_clk at the scan clock, the
+chains from scan_in to scan_out), and rst_fs reaches neither: it goes to the
+ingress, the actuator, the capture and the control unit, not to dpd_clkgen,
+and the RTL ties scan_out low. Everything else that the mutant changes in
+shift is what the clk_fs registers capture, which the netlist replaces with
+chain data in shift and which the specification leaves undefined. We
+therefore prove it equal in function only.
+
+    make mutant-equiv-scan EQUIV_NETLIST=/var/cache/adair_dpd/rel/build/adair_dpd/6_final.v \
+      EQUIV_STAGES=/var/cache/adair_dpd/rel/build/adair_dpd/synth/stages
+
+.. code-block:: text
+
+   patch tb/mutants/rst_fs_scan_mode.patch
+   netlist /var/cache/adair_dpd/rel/build/adair_dpd/6_final.v, physical-only cells left out 124624
+   mode replace, constants scan_mode=0,scan_en=0
+   golden_x dont_care (findings: full_case, x)
+   reference 0 s, check 50 s
+   exit 0
+   mutant_equiv: PASS
+
+The exit status 0 is the only pass. The checker's verdict lines of this and
+the next two jobs are quoted in the tools document, section Surviving
+mutants.
+
+Mutant 90, the reset value of the aligner's start_q
+---------------------------------------------------
+
+With ``start_q`` reset to 1 the aligner leaves IDLE for LAUNCH on the first
+clk_h edge after ``rst_h_q`` falls, when ``start`` is 0. On the next edge
+``start_q`` is 0 again and the sequencer returns to IDLE, having set only
+``d_pass`` to 1. LAUNCH issues no bank access and no multiplier operation.
+``d_pass[0]`` does steer the operands that the multipliers take in every
+cycle, so the products differ while the aligner is idle, but nothing takes
+a result from them before a run starts, and every run sets ``d_pass`` again
+when it leaves IDLE. So nothing reaches the aligner's outputs. The case that would show it, a start in the first
+clk_h cycle after the reset, cannot occur: ``align_start`` is a clk_q
+register that rst_q clears, and a clk_h reset drops it through RESET_ABORT
+two clk_q cycles into its window of 16 clk_h cycles. The bench checks what
+the specification gives for this case in every reset of ``test=resets``:
+STATUS.LEARN_BUSY stays 0, no learn event arrives, and DELAY_RESULT,
+GAIN_RESULT and CORR_CYCLES read 0.
+
+A proof at the ports of the whole block, from reset, ran out of its budget.
+It was run before the targets existed, as ``make mutant-equiv-aligner``
+now runs it with ``EQUIV_BUDGET=1200``:
+
+    python3 tools/mutant_equiv.py --patch tb/mutants/aligner_start_reset.patch \
+      --netlist /var/cache/adair_dpd/rel/build/adair_dpd/6_final.v \
+      --stages /var/cache/adair_dpd/rel/build/adair_dpd/synth/stages \
+      --out build/mutant_equiv/aligner_start_reset --budget 1200
+
+.. code-block:: text
+
+   constants scan_mode=0,scan_en=0, reset rst_n=0 for 8 cycles
+   golden_x dont_care (findings: full_case, x)
+   reference 1 s, check 942 s
+   exit 2
+
+No answer is a failure. The points that it left open lie in the actuator's
+output registers, far from the aligner, so it is the comparison of the
+whole block from reset that did not settle. We did not run the unchanged
+RTL in that mode to confirm this. We then compared the aligner alone, in a wrapper
+(``tb/mutants/aligner_env.sv``) that gives it the start of the control unit
+(0 at the first clk_h edge after ``rst_h_q`` falls) and leaves every other
+input free, by a sequential miter in Yosys and ABC:
+
+    tb/mutants/aligner_miter.sh tb/mutants/aligner_start_reset.patch 1200
+
+.. code-block:: text
+
+   miter: i/o =  203/    1  lat = 2599  and = 103473  lev = 70       (path shortened)
+   No output failed in 19 frames.  Time =    20.89 sec
+   Reached limit on the number of timeframes (20).
+   aligner_miter: FAIL, ABC exit 124
+
+The bounded check found no difference in 20 clk_h cycles, which is not a
+proof, and the unbounded engines were still at work when the time limit
+stopped them after 21 minutes.
+Because the idle products differ, the two designs differ in many
+registers while idle, and the equality of the outputs rests on an
+invariant that ties those registers to the state. The solvers have to find
+it over 2,599 latches, eight 17 x 17 multipliers among them. A proof by
+hand-written invariants was not attempted.
+
+The second try ran ABC by hand on the same miter:
+
+    timeout 1500 yosys-abc -c "read_aiger build/aligner_miter/aligner_start_reset/miter.aig; print_stats; scorr -F 2 -v; print_stats; pdr -T 1200; print_stats"
+
+The signal correspondence printed nothing in 25 minutes and the time limit
+ended it, so property-directed reachability never started. Mutant 90 is
+therefore not proved, and no further proof was tried.
+
+Checks seen to fail
+-------------------
+
+Each of the new checks was run once on an input that must fail:
+
+============================================== ================================================
+input                                          outcome
+============================================== ================================================
+bench with the first sample after rst_n        BENCH FAIL cycle 497: dac_valid 0, expected 1
+expected in slot 5
+bench with the first READ after rst_n          BENCH FAIL cycle 601: READ in the first slot
+expected in slot 16                            after rst_n returned deaddead
+miter on a mutant that holds start_q at 0      bmc2: output 0 asserted in frame 4, "Networks
+(``tb/mutants/control``)                       are not equivalent", aligner_miter: FAIL
+``tb/mutants/control/rst_fs_release.patch``     different, first at dac_valid, exit 1,
+through ``make mutant-equiv-control``          ``mutant_equiv: FAIL``
+============================================== ================================================
+
+Bench after the change
+----------------------
+
+``test=resets`` now starts from a random state with rst_n low for 2 ns,
+places rst_n and the four soft reset sets in every cycle from a READ to its
+response (1 to 16 cycles) and from a COMMIT to the swap distance (1 to 28),
+and makes an access in the first slots taken after each reset. It passes on
+the RTL. On the RTL a clk_fs soft reset drops a READ sent 1 to 10 cycles
+before it and lets one sent 11 or more cycles before it through, and rst_n
+drops it at every distance up to 16. The sign-off check, run on commit
+7f9d26d, which holds the bench as it is now:
+
+    signoff run signoff/adair_dpd.toml -j 3 --only bench,coverage,mutants --out build/signoff/bench
+
+.. code-block:: text
+
+   PASS  bench        14 of 14 items passed, 171 s
+   PASS  coverage     3 of 3 items passed, 234 s
+   PASS  mutants      2 of 2 items passed, 748 s
+           note: survivor 90 (control): rtl/dpd_aligner.sv:97: bit 0 of a constant inverted in 'if (rst_h_q) begin', in the logic of u_aligner.start_q
+           note: survivor 97 (control): rtl/dpd_rstgen.sv:100: '~scan_mode' stuck at 1, in the logic of u_actuator.rst_fs
+
+============================== ======================= =======================
+figure                         before (commit 11f9773) after (commit 7f9d26d)
+============================== ======================= =======================
+runs                           10                      10
+RTL simulation, all runs       10.4 s                  12.4 s
+lines covered                  100% (1690 of 1690)     100% (1690 of 1690)
+branches covered               100% (672 of 672)       100% (672 of 672)
+mutants caught, all            30 of 30 (1 proved      30 of 30 (1 proved
+                               equivalent)             equivalent)
+mutants caught, control        18 of 20 (1 proved      18 of 20 (1 proved
+                               equivalent)             equivalent)
+============================== ======================= =======================
+
+The resets run itself takes about 0.4 s of the 12.4 s. Gate-level
+simulation of the new run was not done here. It runs in the whole sign-off,
+from the simulator's own starts.
