@@ -149,7 +149,7 @@ and makes an access in the first slots taken after each reset. It passes on
 the RTL. On the RTL a clk_fs soft reset drops a READ sent 1 to 10 cycles
 before it and lets one sent 11 or more cycles before it through, and rst_n
 drops it at every distance up to 16. The sign-off check, run on commit
-7f9d26d, which holds the bench as it is now:
+596644d, which holds the bench as it is now:
 
     signoff run signoff/adair_dpd.toml -j 3 --only bench,coverage,mutants --out build/signoff/bench
 
@@ -162,7 +162,7 @@ drops it at every distance up to 16. The sign-off check, run on commit
            note: survivor 97 (control): rtl/dpd_rstgen.sv:100: '~scan_mode' stuck at 1, in the logic of u_actuator.rst_fs
 
 ============================== ======================= =======================
-figure                         before (commit 11f9773) after (commit 7f9d26d)
+figure                         before (commit 11f9773) after (commit 596644d)
 ============================== ======================= =======================
 runs                           10                      10
 RTL simulation, all runs       10.4 s                  12.4 s
