@@ -21,7 +21,7 @@ b3          ``(I*m2) >> 17``, ``(Q*m2) >> 17`` 16        Q3.13
 b5          ``(I*m4) >> 18``, ``(Q*m4) >> 18`` 16        Q4.12
 =========== ================================== ========= ===========
 
-These bounds hold for every 16-bit input, up to |x| of the square root of 2
+These bounds hold for every 16-bit input, up to \|x\| of the square root of 2
 of full scale (a corner input, I = Q = -32,768): m2 = 65,536, m4 = 131,072,
 b3 = -16,384 and b5 = -16,384.
 

@@ -47,10 +47,10 @@ Both energies are taken over the window, y at the delay D found:
 
 Each sum is at most 2^41, so E_x and E_y fit in 32 bits unsigned, the width
 of ENERGY_MIN. The run ends with LOW_ENERGY when E_x or E_y is below
-ENERGY_MIN. The reset value 0x00010000 asks for a mean |x|^2 of at least
+ENERGY_MIN. The reset value 0x00010000 asks for a mean \|x\|^2 of at least
 2^16 over a full window of 1,024 samples, an rms level of 256 (-42 dBFS).
 
-The peak check compares M(D), which is |C(D)|^2 / 2^20, with PEAK_MIN
+The peak check compares M(D), which is \|C(D)\|^2 / 2^20, with PEAK_MIN
 (unsigned Q0.16, p below) times the product of the energies, which is
 E_x E_y / 2^20 as well. The product is formed in two steps:
 
@@ -59,7 +59,7 @@ E_x E_y / 2^20 as well. The product is formed in two steps:
    T = \big((E_x \cdot p) \gg 16\big) \cdot E_y
 
 and the run ends with LOW_PEAK when M(D) < T. T fits in 64 bits. Since
-|C|^2 <= E_x E_y, PEAK_MIN is the least normalized correlation, and the
+\|C\|^2 <= E_x E_y, PEAK_MIN is the least normalized correlation, and the
 reset value 0x8000 asks for half. Then the run ends with DELAY_AT_LIMIT when D
 is 1 or DELAY_MAX. The checks are made in this order, and the first that
 fails gives the error.
@@ -125,7 +125,7 @@ step is one LSB. With ALIGN_ITERATIONS = 0, mu stays at 1/2.
 
 Because the measure looks for the largest correlation, the interpolator's
 loss of gain between samples pulls mu slightly towards whole samples. With
-a signal band of |f| < 0.1 of the sample rate the model recovers 19.7 and
+a signal band of \|f\| < 0.1 of the sample rate the model recovers 19.7 and
 20.3 within 0.025 samples, and the bias shrinks with the band.
 
 Gain

@@ -269,21 +269,21 @@ banks.
 1. Integer search. For each D from 1 to DELAY_MAX it forms the
    cross-correlation C(D) = sum of x(n) conj(y(n + D)) over the search window
    of W = min(1024, L - DELAY_MAX - 3) samples from n = 0, and takes the D
-   of largest |C(D)|, the first on a tie.
+   of largest \|C(D)\|, the first on a tie.
 2. Checks. Learning ends with an error when the energy of x or of y over the
-   window is below ENERGY_MIN (LOW_ENERGY), when |C(D)|^2 is below PEAK_MIN
+   window is below ENERGY_MIN (LOW_ENERGY), when \|C(D)\|^2 is below PEAK_MIN
    times the product of the two energies (LOW_PEAK), or when D is 1 or
    DELAY_MAX (DELAY_AT_LIMIT).
 3. Fractional search. A cubic Farrow interpolator forms y at n + D + mu from
    the window y(n + D - 1) to y(n + D + 2), with mu in [0, 1). The search
-   first picks the unit interval: when |C(D - 1)| is larger than |C(D + 1)|
+   first picks the unit interval: when \|C(D - 1)\| is larger than \|C(D + 1)\|
    the delay lies between D - 1 and D, and D becomes D - 1. Starting at
    mu = 1/2 with a step of 1/4, each of ALIGN_ITERATIONS iterations then
-   evaluates |C| at mu - step and mu + step over the window, moves to the
+   evaluates \|C\| at mu - step and mu + step over the window, moves to the
    largest of the three, and halves the step. The steps add up to less than
    1/2, so mu stays inside the interval and D does not change again.
 4. Gain. Over the correlation range the aligner forms the least-squares gain
-   g = sum x(n) conj(z0(n)) / sum |z0(n)|^2 of the interpolated feedback z0,
+   g = sum x(n) conj(z0(n)) / sum \|z0(n)\|^2 of the interpolated feedback z0,
    and ends with ZERO_GAIN when the denominator is zero.
 5. Write-back. The aligned feedback z(n) = g z0(n), rounded and saturated to
    16 bits, is written over feedback sample n for n from 0 to L - 3 - D. The

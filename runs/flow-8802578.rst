@@ -1,5 +1,5 @@
 Flow run at commit 8802578: hold repaired before setup on the global routes
-==========================================================================
+===========================================================================
 
 The first whole sign-off (run signoff-full1) had +1.2 ps of setup slack on
 an input port path into ``u_ingress.in_data``. Hold repair on the global

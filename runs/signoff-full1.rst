@@ -10,6 +10,8 @@ whole sign-off:
 It took 59 minutes at four cores. 26 checks passed, 5 had nothing to judge
 (frozen, antenna, rebuilt, levels, faults) and 3 failed:
 
+.. code-block:: text
+
     FAIL  crossings    fail unlisted/func: 10 crossings with no [[crossing]] entry:
                        rst_n (asynchronous) to u_rstgen.u_sync.stages[1] (clk_fs)
     FAIL  ir           fail drop/VDD: 3.1637 % (at most 3), 22.1 mV at

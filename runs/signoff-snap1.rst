@@ -11,6 +11,8 @@ with the checks that need no GDS and no simulation:
 Twelve checks passed, among them slack (setup +1.2 ps, hold +3.1 ps at
 the worst corner), clocks, electrical, routing and sdc. Three failed:
 
+.. code-block:: text
+
     ERROR structure    yosys exited with 1: final.v:150747: ERROR: Cannot add cell
                        `\scan_en_tree_0_103' because a signal with the same name was already created
     ERROR crossings    (the same)
