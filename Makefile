@@ -52,7 +52,9 @@ signoff: final gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) -k xprop scan-shift layout-checks power-split path-report
 
-# a release: the whole sign-off with the release bars and its record, then the hand-off views
+# a release: the whole sign-off with the release bars, then the hand-off views
+# A release compares its figures with runs/signoff.csv, which a run of its own
+# writes (make signoff SIGNOFF_FLAGS=--record); the two flags don't combine.
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	$(MAKE) handoff
