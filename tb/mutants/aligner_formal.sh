@@ -26,8 +26,13 @@ cp rtl/dpd_pkg.sv rtl/dpd_aligner_divider.sv rtl/dpd_aligner.sv \
 status=0
 (cd "$work" && timeout 3600 sby -f aligner_formal.sby "$task") > "$work/sby.log" 2>&1 || status=$?
 grep -E "summary|DONE|Status|failed|Assert|Induction|induction step|base case" "$work/sby.log" | tail -40 || true
+# only the unbounded task proves anything
 if [ $status -eq 0 ] && grep -q "DONE (PASS" "$work/sby.log"; then
-  echo "aligner_formal: PASS"
+  if [ "$task" = prove ]; then
+    echo "aligner_formal: PASS"
+  else
+    echo "aligner_formal: no difference within the $task depth, not a proof"
+  fi
 else
   echo "aligner_formal: FAIL, sby exit $status"
   exit 1
