@@ -121,6 +121,87 @@ The signal correspondence printed nothing in 25 minutes and the time limit
 ended it, so property-directed reachability never started. Mutant 90 is
 therefore not proved, and no further proof was tried.
 
+Mutant 90 by induction with invariants
+--------------------------------------
+
+The third try is a k-induction in SymbiYosys with invariants written by
+hand. The harness (``tb/mutants/aligner_formal.sv``) holds the aligner and
+the mutant side by side with the inputs of ``aligner_env.sv``: one start,
+gated to 0 in the first clk_h cycle after a reset, and the same free
+configuration and bank read data for both. Every register powers up at 0,
+which is the reset state, and ``rst_h_q`` is free in every cycle. The
+property compares every output in every cycle. The invariants say that
+``start_q`` differs only in the cycle after a reset, the state only in
+the cycle after that (IDLE against LAUNCH), ``d_pass`` only while both
+copies are idle with no multiplier operation, and the products only while
+``op`` and ``pop`` are OP_NONE. Every other register of the aligner and its
+divider is equal in every cycle. The operands of the eight multipliers are
+also compared whenever ``d_pass`` agrees. The script patches a copy of the
+RTL in the build folder and renames its modules so that both copies can be
+read into one design:
+
+    tb/mutants/aligner_formal.sh tb/mutants/aligner_start_reset.patch prove
+
+With these invariants the induction is 1-inductive on paper, and the
+base case (the power-up state at depth 1) passes. The solvers did not
+finish the induction step. It needs the two sets of eight 17 x 17 products to be equal wherever
+their operands are, and neither solver settles that bit by bit. The runs:
+
+=========================================== ======================================================
+run                                         outcome
+=========================================== ======================================================
+prove, depth 3, yices, first invariants,    base case passed in 1 s, induction step still open
+free start with a reset in cycle 0          after 30 minutes, stopped
+prove, depth 1, yices, first invariants     induction failed in 44 s: nothing kept "in reset"
+                                            and "one cycle after reset" apart, so the state
+                                            invariant could fail. The harness now asserts that
+                                            the two never hold together.
+prove, depth 1, yices, after that fix       induction step open after 30 minutes, stopped
+prove, depth 1, yices and z3, registers     induction step open after 6 minutes in both,
+starting at 0                               stopped
+prove, depth 1, yices, with the operand     induction step open after 6 minutes, stopped
+invariant
+prove, depth 1, z3, with the operand        base case passed, induction step open after
+invariant (the committed harness)           30 minutes, stopped
+bmc, depth 8, yices                         no assertion failed in 8 cycles (4 s)
+bmc, depth 24, yices                        step 9 still open after 15 minutes, stopped
+=========================================== ======================================================
+
+The prove runs were made with sby by hand in a separate build folder, on
+the files that the script copies and the prove task of the committed
+``.sby``. The script itself ran only the bounded task. The harness is that
+of commit ca23b94.
+
+The status lines of the last prove run:
+
+.. code-block:: text
+
+   engine_0.basecase: Status returned by engine for basecase: pass
+   engine_0.induction: ##   0:00:00  Trying induction in step 0..
+   engine_0.induction: ##   0:30:00  waiting for solver (30 minutes)
+
+So mutant 90 is still not proved. The induction did not fail on any
+assertion with the current invariants, but it did not pass either, and a
+solver that does not answer is not a pass. A proof would likely need the
+multipliers replaced by one uninterpreted function shared by both copies,
+which the harness does not do.
+
+To see that the harness can fail, we ran its bounded task on the mutant
+that holds ``start_q`` at 0 (``tb/mutants/control/aligner_start_stuck.patch``):
+
+    tb/mutants/aligner_formal.sh tb/mutants/control/aligner_start_stuck.patch bmc
+
+.. code-block:: text
+
+   failed assertion aligner_formal._witness_.check_1766 at aligner_formal.sv:140.7-140.31 step 1
+   failed assertion aligner_formal._witness_.check_1665 at aligner_formal.sv:116.5-116.33 step 4
+   DONE (FAIL, rc=2)
+   aligner_formal: FAIL, sby exit 2
+
+The ``start_q`` invariant fails in step 1, and the output property itself
+(``y_rd`` and ``x_addr`` as the first search pass starts) in step 4.
+The run took 7 s.
+
 Checks seen to fail
 -------------------
 
