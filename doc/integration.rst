@@ -9,7 +9,9 @@ routes on M1 to M7 and puts nothing above M7, and its supply pins are its
 M7 straps.
 
 Unless a figure says otherwise, it comes from the signed-off layout of
-commit 06236db and its whole sign-off, run signoff-full2. Positions are in
+commit 06236db and its whole sign-off, run signoff-full2. Release 1.0
+(commit 8dfd4bc, run release-1.0) has this same layout, and its run gave
+the same figures. Positions are in
 um from the south-west corner of the block in its own orientation (R0).
 
 Placement

@@ -6,8 +6,8 @@ the floorplan and scan targets of the placed layout, utilization, the SLVT
 share, the M7 reservation, the clock report, the scan shift and the
 four-state reset check. Each of them now has at least one ``[[fault]]``
 entry in the sign-off configuration, so we know it fails on a layout or RTL
-it must reject. The crossing report has none yet, because it is being
-rewritten.
+it must reject. The crossing report got its entry when it was rewritten
+(below).
 
 The sign-off's faults check copies the project and its build, plants the
 fault and runs the check's own command in the copy. It also runs the same
@@ -89,6 +89,23 @@ Each fault was first run by hand on copies of the DEF and netlist, with the
 same messages. The clean clock report at func and SS took 3 min 28 s and
 2.5 GB, and the damaged scan test 1 min 39 s and 2.3 GB.
 
+Crossing report and the release run
+-----------------------------------
+
+The crossing report, rewritten to list every inter-clock endpoint by
+crossing structure, has the entry ``unclassified_crossing``. Its patch
+(``tests/faults/unclassified_crossing.patch``) drops the saturation count
+from the structure list, and the report then printed 128 lines of
+``FAIL: unclassified crossing`` and exited 1, while the clean copy passed.
+
+Every entry ran again in the whole release sign-off of commit 8dfd4bc (run
+release-1.0), in a build folder of about 4 GB, where each entry's ``needs``
+names the built file that its check reads:
+
+.. code-block:: text
+
+   PASS  faults       10 of 10 items passed, 903 s
+
 Changes to the checks
 ---------------------
 
@@ -103,4 +120,5 @@ The clock report's fault is judged at func and SS only, so the shift mode,
 the FF corner and the crossing arrival limit are not exercised by a fault.
 The floorplan check's scan-chain trace and the M7 check's reading of a LEF
 abstract have no fault of their own, and there is no LEF abstract in the
-flow folder for the latter to read. The crossing report is left out.
+flow folder for the latter to read. The crossing report's fault drops one structure
+from its list, so it does not exercise a missing corner or an unparsed row.

@@ -2,25 +2,37 @@ Adair-DPD runs
 ==============
 
 Each row is a run that decided something; its record is beside this table,
-in the file of the run's name.
+in the file of   the run's name.
 Slacks are the worst at any corner, in ps, from the sign-off command where
 it ran and from the flow's own report otherwise. Overflow is the global
 router's, DRC the detailed router's violations.
 
-============== ======= ============ ======== ====== ====== ======== ===== ================================
-run            commit  stage        setup    TNS    hold   overflow DRC   area and cells
-============== ======= ============ ======== ====== ====== ======== ===== ================================
-synthesis-taps 777f7fb synthesis    (est.)   -      -      -        -     81,607 cells at TAPS = 3,
-                                                                          97,290 at TAPS = 4
-signoff-snap1  dc6dab9 routed       +1.2     0      +3.1   0        0     sign-off without decks: 12 pass,
-                                                                          structure, crossings and
-                                                                          parasitics fail on names
-signoff-full1  89ffc89 GDS          +1.2     0      +3.1   0        0     98,446 placed cells, 62.2%,
-                                                                          13,569 um2 of cells
-flow-8802578   8802578 GDS          +40.1    0      +9.5   0        0     flow's reading after hold-first
-                                                                          repair; sign-off slack +46.9
-ir-grid        16a720a GDS          +23.9    0      +9.3   0        0     flow's reading; power and IR
-                                                                          sign-off: VDD 1.20%, VSS 1.06%
-signoff-full2  06236db GDS          +33.6    0      +9.0   0        0     SIGNOFF PASS; 97,916 placed
-                                                                          cells, 62.0%, 13,449 um2 of cells
-============== ======= ============ ======== ====== ====== ======== ===== ================================
+================ ======= ============ ======== ====== ====== ======== ===== ================================
+run              commit  stage        setup    TNS    hold   overflow DRC   area and cells
+================ ======= ============ ======== ====== ====== ======== ===== ================================
+synthesis-taps   777f7fb synthesis    (est.)   -      -      -        -     81,607 cells at TAPS = 3,
+                                                                            97,290 at TAPS = 4
+signoff-snap1    dc6dab9 routed       +1.2     0      +3.1   0        0     sign-off without decks: 12 pass,
+                                                                            structure, crossings and
+                                                                            parasitics fail on names
+signoff-full1    89ffc89 GDS          +1.2     0      +3.1   0        0     98,446 placed cells, 62.2%,
+                                                                            13,569 um2 of cells
+flow-8802578     8802578 GDS          +40.1    0      +9.5   0        0     flow's reading after hold-first
+                                                                            repair; sign-off slack +46.9
+ir-grid          16a720a GDS          +23.9    0      +9.3   0        0     flow's reading; power and IR
+                                                                            sign-off: VDD 1.20%, VSS 1.06%
+signoff-full2    06236db GDS          +33.6    0      +9.0   0        0     SIGNOFF PASS; 97,916 placed
+                                                                            cells, 62.0%, 13,449 um2 of cells
+power-split      06236db GDS          +33.6    0      +9.0   0        0     243.9 mW at TT split by domain,
+                                                                            unit and category; macros 205.6 mW
+worst-paths      06236db GDS          +33.6    0      +9.0   0        0     worst path of each clock, pair and
+                                                                            port group on sign-off's SPEF
+handoff-views    06236db GDS          +33.6    0      +9.0   -        -     hand-off SDC at sign-off's slacks;
+                                                                            views within 6.2 ps at data ports
+own-check-faults 01198a8 own checks   -        -      -      -        -     9 of 9 planted faults caught
+                                                                            (10 of 10 in release-1.0)
+mutants          596644d RTL          -        -      -      -        -     reset run from a random start;
+                                                                            mutant 97 proved, 90 unproved
+release-1.0      8dfd4bc GDS          +33.6    0      +9.0   0        0     release: SIGNOFF PASS, 30 passed,
+                                                                            nothing pending; layout of 06236db
+================ ======= ============ ======== ====== ====== ======== ===== ================================

@@ -8,58 +8,81 @@ observed feedback, aligns them, accumulates the indirect-learning
 correlations and solves for new coefficients, which swap in on a frame
 marker. The block is one flat level, `adair_dpd`, built at TAPS = 3.
 
-![Placement of commit 06236db (run signoff-full2), standard cells coloured by unit: the actuator in the east half with its basis stages by the sample pins at the west edge, the correlation engine round the register files at the centre, the aligner, the solver, and ingress and control to the west, and the SRAM banks along the north and south edges](runs/placement.png)
+![Placement of the release layout (commit 8dfd4bc, run release-1.0), standard cells coloured by unit: the actuator in the east half with its basis stages by the sample pins at the west edge, the correlation engine round the register files at the centre, the aligner, the solver, and ingress and control to the west, and the SRAM banks along the north and south edges](runs/placement.png)
 
 Standard cells are coloured by unit; buffers without a unit prefix take the unit most common on their nets, and the clock tree counts with clock generation (`make placement-picture`). The routed layout with its grid is in [runs/layout_routed.png](runs/layout_routed.png).
 
-The block signs off: the whole sign-off of commit 06236db gave **SIGNOFF
-PASS** (28 checks passed, 5 not applicable), and the project's own checks
-passed on the same layout (run signoff-full2,
-[runs/signoff-full2.rst](runs/signoff-full2.rst)). The requirements' 85,000
-placed cells and 42 SRAM macros were estimates at TAPS = 4; the
-specification's section Size gives the plan at TAPS = 3, which the layout
-meets.
+**Release 1.0** is commit 8dfd4bc. From a clean checkout of it, `make
+release` built the layout, and the whole sign-off with the release bars
+(`signoff run signoff/adair_dpd.toml --release`) gave **SIGNOFF PASS**: 30
+checks passed and 4 had nothing to judge (frozen, antenna, rebuilt, levels),
+with nothing pending. The project's own checks passed on the same layout,
+and `make handoff` built every hand-off view and read each one back (run
+release-1.0, [runs/release-1.0.rst](runs/release-1.0.rst); release note
+[doc/release-1.0.rst](doc/release-1.0.rst)). The release layout is byte for
+byte the layout of commit 06236db, which run signoff-full2 signed off. The
+requirements' 85,000 placed cells and 42 SRAM macros were estimates at TAPS
+= 4, and the specification's section Size gives the plan at TAPS = 3, which
+the layout meets.
 
-| target | specification | measured (signoff-full2, commit 06236db) | by | status |
+Every figure below is from run release-1.0 at commit 8dfd4bc.
+
+| target | specification | measured | by | status |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 3% uncertainty | >= 0 | +33.6 ps | signoff slack | met |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | +9.0 ps (FF) | signoff slack | met |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 3% uncertainty | >= 0 | +33.6 ps (func); +7,079.8 ps (shift) | signoff slack | met |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | +9.0 ps (FF, both modes) | signoff slack | met |
 | skew within each domain | <= 60 ps | 31.8 ps (clk_h, SS) | scripts/clock_report.py | met |
 | insertion delay, clk_fs | <= 380 ps | 333.7 ps (SS) | scripts/clock_report.py | met |
-| insertion delay, clk_h and clk_q | <= 450 ps | 326.2 ps (SS) | scripts/clock_report.py | met |
+| insertion delay, clk_h and clk_q | <= 450 ps | 326.2 and 307.8 ps (SS) | scripts/clock_report.py | met |
 | clk_fs to divided-clock arrival difference at crossing registers | <= 60 ps at SS and FF | 28.3 ps (SS), 22.6 ps (FF) | scripts/clock_report.py | met |
+| inter-clock paths, each with slack and skew | listed, slack >= 0 | 9,137 endpoints in 10 structures; setup +57.3 ps (SS), hold +18.6 ps (FF), skew at most 27.0 ps | scripts/crossing_report.py | met |
 | actuator port-to-port latency | <= 16 clk_fs cycles | 15 | bench figure | met |
 | actuator throughput | 1,000 samples per 1,000 cycles | 1,000 | bench figure | met |
 | correlation engine | <= 18 clk_h cycles a sample at TAPS = 3 (one complex multiply-accumulate per lane and cycle) | 18 | bench figure | met |
+| resets at minimum length, alone and together, from a random start, in each cycle of a transfer | every case checked | pass | test=resets, tb/README.rst | met |
 | SLVT share | <= 35% of cells | 28.7% | scripts/vt_share.py | met |
 | outline | 2:1 at 61% | 357.48 x 178.74 um, 60.7% placed, 62.0% final | scripts/utilization.py, signoff placement | met |
-| die area, fixed at RTL freeze | 63,800 to 63,900 um2 | 63,896 um2 | signoff size | met |
-| signal layers | M1 to M7 | nothing above M7 | signoff routing | met |
-| M7 tracks kept for the top | one third | 33.5% under blockages, 52.5% free | scripts/m7_reservation.py | met |
-| static IR drop per rail | <= 3% | VDD 1.20% | signoff ir | met |
-| DRC, LVS, equivalence, gate-level simulation | clean | pass | signoff drc, lvs, equiv, gatesim | met |
-| coverage, mutants | 90%, 85% and 70% | 100%, 100% and 90% | signoff coverage, mutants | met |
+| die area, fixed at RTL freeze | 63,800 to 63,900 um2 | 63,896 um2 | signoff goals | met |
 | placed cells | about 98,000 at TAPS = 3 (85,000 was an estimate at TAPS = 4) | 97,916 | signoff placement, scripts/cell_origin.py | met |
 | SRAM macros | 40 at TAPS = 3 (42 was an estimate at TAPS = 4) | 40 | signoff macros | met |
+| signal layers | M1 to M7 | nothing above M7 | signoff routing | met |
+| M7 tracks kept for the top | one third | 33.5% under blockages, 52.5% free; 34.8% free in the LEF abstract (run handoff-views, the same abstract) | scripts/m7_reservation.py, make handoff | met |
+| static IR drop per rail | <= 3% | VDD 1.20% | signoff ir | met |
+| power, one instance on the sustained workload (TT) | reported | 243.9 mW, of which 205.6 mW macros (estimates); 975.4 mW for four | signoff power, scripts/power_split.py | reported |
+| DRC, LVS, equivalence, gate-level simulation | clean | pass | signoff drc, lvs, equiv, gatesim | met |
+| coverage, mutants | 90%, 85% and 70% | 100%, 100% and 90% | signoff coverage, mutants | met |
+| own checks seen to fail | each fails on a planted fault | 10 of 10 caught | signoff faults | met |
+| hand-off views | each read back | all read; constraints give sign-off's slacks exactly | make handoff | met, see below |
 
 Earlier runs and their causes and fixes are in [runs/runs.rst](runs/runs.rst).
 
 ## Status
 
-The RTL is frozen at commit fd6d97c, the last change of `rtl/`, made for a
-failing bench run. Since then the bench reaches 100% of the RTL's lines and
-branches and catches 30 of 30 mutants and 18 of 20 in control logic, and
-coverage is part of the checks that CI runs. A later RTL change needs a
-reason from a report, the review or a failing test, and is recorded in
-`runs/`.
+Nothing is open in `signoff/pending`, and the release run left nothing
+pending. The RTL is frozen at commit fd6d97c, the last change of `rtl/`,
+made for a failing bench run; no report or test since has called for a
+change.
+
+Known weaknesses, each described in the release note:
+
+- The timing views read better than the flat block at the response ports
+  (up to 60 ps, their arcs lack the 5% derate), at `rst_n` and at the scan
+  ports in function (hand-off document, Timing views).
+- Control mutant 90 (the aligner's `start_q` reset value) survives and is
+  not proved harmless: the bounded checks found no difference, the
+  unbounded proofs did not finish ([runs/mutants.rst](runs/mutants.rst)).
+  Mutant 97 is proved equal in function.
+- The SRAM macros have typical-only timing, derated by 10%, and their power
+  rests on the specification's estimates; one RC set serves every corner.
+- The project's own equivalence run (`make equiv`) proves function only,
+  with the RTL's unknowns as don't-care, and the sign-off's rtl check
+  compares 2,546 of its 34,041 points by 20,000 random cycles, not by proof.
+- Scan capture has no constraints and no patterns; only shift is closed and
+  tested.
 
 The design is one flat level, so the sign-off's levels check and flat
 timing across a hierarchy do not apply: every path is timed in the one
 layout.
-
-Nothing is open in `signoff/pending`. The block is built at TAPS = 3; the
-choice, the counts and where the layout's 14,470 added cells come from are in
-[runs/synthesis-taps.rst](runs/synthesis-taps.rst).
 
 ## Using the repository
 
@@ -73,9 +96,23 @@ checks, the layout flow at full size through detailed routing, the
 floorplan check, the sign-off command's early checks on the placed layout
 and its checks of the routed layout (structure, placement, macros, grid,
 routing, parasitics, slack and constraints), the equivalence of the routed
-netlist with the RTL, and the scan shift through every chain. CI runs it
-in about 32 minutes. `make signoff` rebuilds every
-stage and runs the whole sign-off and the project's own layout checks.
+netlist with the RTL, and the scan shift through every chain. On a clean
+clone with an empty HOME it took 36 minutes at commit 8dfd4bc.
+
+Other targets:
+
+| target | what it does |
+|---|---|
+| `make signoff` | rebuilds every stage, runs the whole sign-off, then the project's own checks (four-state reset, scan shift, utilization, SLVT share, M7 reservation, clock report, crossing report) and the power split and worst-path records that read the sign-off's outputs |
+| `make release` | `make signoff` with the release bars (`--release`), then `make handoff` |
+| `make handoff` | the hand-off views of the final layout in `build/handoff/`, each read back (hand-off document) |
+| `make faults` | the sign-off's faults check alone: each own check on a copy with a planted fault |
+| `make crossing-report`, `make clock-report`, `make power-split`, `make path-report` | one own check or record on the built layout |
+| `make placement-picture` | `runs/placement.png` from the final DEF |
+
+The sign-off command writes `runs/signoff.csv` only in a run of its own
+(`make signoff SIGNOFF_FLAGS=--record`), because a release run compares its
+figures with that record.
 
 The tools are the `signoff` command, which is the project's sign-off, the
 synthesis, layout, simulation and equivalence tools named in
@@ -95,5 +132,6 @@ result and can be a link to a folder elsewhere.
 | [doc/design_review.rst](doc/design_review.rst) | the review findings, their fixes and the tests that cover them |
 | [doc/integration.rst](doc/integration.rst) | notes for the chip: pins, clocks, reset, budgets, power, views |
 | [doc/handoff.rst](doc/handoff.rst) | how each hand-off view is made and checked |
+| [doc/release-1.0.rst](doc/release-1.0.rst) | release 1.0: contents, sign-off run, hand-off files, known weaknesses |
 | [tb/README.rst](tb/README.rst) | the test plan of the top-level testbench |
 | [runs/](runs/) | the run table and the record of each run that decided something |
