@@ -1,6 +1,7 @@
 #!/bin/bash
 # Unbounded proof that an aligner mutant changes no output of the aligner
-# under the start that the control unit gives it, by SymbiYosys.
+# under the start that the control unit gives it, by SymbiYosys, with the
+# multipliers of both copies replaced by free products.
 # Usage: tb/mutants/aligner_formal.sh [PATCH] [TASK]
 set -euo pipefail
 cd "$(dirname "$0")/../.."
@@ -17,10 +18,26 @@ if cmp -s rtl/dpd_aligner.sv "$work/mutant/rtl/dpd_aligner.sv" &&
   exit 1
 fi
 
+# The solvers do not settle the 17 x 17 multipliers, so each copy takes its
+# registered products from a port that the harness drives with free values.
+abstract_products() {
+  sed -E -e 's/^( *)prod\[m\] <= 33.\(op_a\[m\] \* op_b\[m\]\);$/\1prod[m] <= product[m];/' \
+    -e 's/^( *)input  logic \[63:0\] y_rdata$/&,\n\1input  logic [7:0][32:0] product/' "$1" > "$2"
+  if grep -q 'op_a\[m\] \* op_b\[m\]' "$2" ||
+     [ "$(grep -c 'prod\[m\] <= product\[m\];' "$2")" -ne 1 ] ||
+     [ "$(grep -c 'input  logic \[7:0\]\[32:0\] product$' "$2")" -ne 1 ]; then
+    echo "aligner_formal: the multipliers of $1 were not abstracted"
+    exit 1
+  fi
+}
+
+abstract_products rtl/dpd_aligner.sv "$work/dpd_aligner.sv"
+abstract_products "$work/mutant/rtl/dpd_aligner.sv" "$work/mutant/dpd_aligner_abstract.sv"
+
 # both copies go into one design, so the mutant's modules are renamed
-cat "$work/mutant/rtl/dpd_aligner_divider.sv" "$work/mutant/rtl/dpd_aligner.sv" |
+cat "$work/mutant/rtl/dpd_aligner_divider.sv" "$work/mutant/dpd_aligner_abstract.sv" |
   sed -E 's/\bdpd_aligner(_divider)?\b/dpd_aligner\1_mutant/g' > "$work/mutant.sv"
-cp rtl/dpd_pkg.sv rtl/dpd_aligner_divider.sv rtl/dpd_aligner.sv \
+cp rtl/dpd_pkg.sv rtl/dpd_aligner_divider.sv \
   tb/mutants/aligner_formal.sv tb/mutants/aligner_formal.sby "$work/"
 
 status=0

@@ -13,7 +13,9 @@ module aligner_formal #(
   input  logic [15:0] peak_min,
   input  logic [3:0]  align_iterations,
   input  logic [63:0] x_rdata,
-  input  logic [63:0] y_rdata
+  input  logic [63:0] y_rdata,
+  input  logic [7:0][32:0] product_original,
+  input  logic [7:0][32:0] product_mutant
 );
 
   typedef struct packed {
@@ -57,6 +59,19 @@ module aligner_formal #(
 
   assign start_gated = start && !in_reset;
 
+  // Free products stand in for the multipliers. Where both copies have the
+  // same operands they get the same product, so every run of the real pair
+  // is also a run of this pair, with the real products chosen. The products
+  // are inputs of the harness because the front end did not keep an anyseq
+  // attribute on an internal net, which then read as 0.
+  always_comb begin
+    for (int m = 0; m < 8; m++) begin
+      if (`SAME(op_a[m]) && `SAME(op_b[m])) begin
+        assume (product_original[m] == product_mutant[m]);
+      end
+    end
+  end
+
   dpd_aligner #(.TAPS(TAPS)) u_original (
     .clk_h            (clk_h),
     .rst_h_q          (rst_h_q),
@@ -81,7 +96,8 @@ module aligner_formal #(
     .y_wr             (original.y_wr),
     .y_addr           (original.y_addr),
     .y_wdata          (original.y_wdata),
-    .y_rdata          (y_rdata)
+    .y_rdata          (y_rdata),
+    .product          (product_original)
   );
 
   dpd_aligner_mutant #(.TAPS(TAPS)) u_mutant (
@@ -108,7 +124,8 @@ module aligner_formal #(
     .y_wr             (mutant.y_wr),
     .y_addr           (mutant.y_addr),
     .y_wdata          (mutant.y_wdata),
-    .y_rdata          (y_rdata)
+    .y_rdata          (y_rdata),
+    .product          (product_mutant)
   );
 
   // the property
@@ -147,9 +164,8 @@ module aligner_formal #(
       assert (u_original.op == OP_NONE && u_original.pop == OP_NONE);
     end
 
-    // The solvers cannot show two multipliers equal from their inputs by
-    // bits, so the operands are compared too and the products follow from
-    // them by congruence.
+    // The products are equal only through the assumption on the operands,
+    // so the operands are compared too.
     if (`SAME(d_pass)) begin
       assert (operands_same);
     end
