@@ -16,10 +16,11 @@ stood, to see them again:
            note: survivor 97 (control): rtl/dpd_rstgen.sv:100: '~scan_mode' stuck at 1, in the logic of u_actuator.rst_fs
 
 Neither mutant can change a port in a mode that the specification allows,
-so no test can kill them. Mutant 97 is proved equal in function. For mutant
-90 we give the argument below, but neither proof that we tried came to an
-answer, so it stays an unproved survivor. Both remain survivors of the
-sign-off check, which the control bar (14 of 20) allows.
+so no test can kill them. Mutant 97 is proved equal in function. Mutant 90
+is proved, by k-induction with the multipliers abstracted, unable to change
+any output of the aligner under the start that the control unit gives it.
+Both remain survivors of the sign-off check, which the control bar (14 of
+20) allows.
 
 Mutant 97, the scan_mode term of rst_fs
 ---------------------------------------
@@ -118,8 +119,8 @@ The second try ran ABC by hand on the same miter:
     timeout 1500 yosys-abc -c "read_aiger build/aligner_miter/aligner_start_reset/miter.aig; print_stats; scorr -F 2 -v; print_stats; pdr -T 1200; print_stats"
 
 The signal correspondence printed nothing in 25 minutes and the time limit
-ended it, so property-directed reachability never started. Mutant 90 is
-therefore not proved, and no further proof was tried.
+ended it, so property-directed reachability never started, and this try
+did not prove mutant 90 either.
 
 Mutant 90 by induction with invariants
 --------------------------------------
@@ -136,16 +137,14 @@ the cycle after that (IDLE against LAUNCH), ``d_pass`` only while both
 copies are idle with no multiplier operation, and the products only while
 ``op`` and ``pop`` are OP_NONE. Every other register of the aligner and its
 divider is equal in every cycle. The operands of the eight multipliers are
-also compared whenever ``d_pass`` agrees. The script patches a copy of the
-RTL in the build folder and renames its modules so that both copies can be
-read into one design:
+also compared whenever ``d_pass`` agrees.
 
-    tb/mutants/aligner_formal.sh tb/mutants/aligner_start_reset.patch prove
-
-With these invariants the induction is 1-inductive on paper, and the
-base case (the power-up state at depth 1) passes. The solvers did not
-finish the induction step. It needs the two sets of eight 17 x 17 products to be equal wherever
-their operands are, and neither solver settles that bit by bit. The runs:
+With the real multipliers the base case passed, but neither yices nor z3
+finished the induction step in 30 minutes (harness of commit ca23b94). The
+step needs the two sets of eight 17 x 17 products to be equal wherever
+their operands are, and neither solver settles that bit by bit. The runs
+on that harness were made with sby by hand, on the files that the script
+copied and the prove task of the ``.sby``:
 
 =========================================== ======================================================
 run                                         outcome
@@ -162,45 +161,84 @@ starting at 0                               stopped
 prove, depth 1, yices, with the operand     induction step open after 6 minutes, stopped
 invariant
 prove, depth 1, z3, with the operand        base case passed, induction step open after
-invariant (the committed harness)           30 minutes, stopped
+invariant (commit ca23b94)                  30 minutes, stopped
 bmc, depth 8, yices                         no assertion failed in 8 cycles (4 s)
 bmc, depth 24, yices                        step 9 still open after 15 minutes, stopped
 =========================================== ======================================================
 
-The prove runs were made with sby by hand in a separate build folder, on
-the files that the script copies and the prove task of the committed
-``.sby``. The script itself ran only the bounded task. The harness is that
-of commit ca23b94.
+The harness therefore abstracts the multipliers. The script copies the
+RTL of both designs into the build folder, patches the mutant's copy, and
+in both copies replaces the registered product ``op_a[m] * op_b[m]`` with
+an input port ``product``. The harness drives each copy's port from an
+input of its own, which the solver chooses freely in every cycle, and
+assumes for each of the eight multipliers that the two copies' products
+are equal in every cycle where their operands are equal. The reset of the
+product registers is kept. The abstraction is sound because every run of
+the real pair of designs is also a run of the abstract pair, in which the
+solver chooses the real products, and those meet the assumption because
+equal operands give equal products. Equal outputs in every run of the
+abstract pair thus prove equal outputs of the real pair. No invariant had
+to be dropped, since none of them speaks of a product's value, only of
+when the two copies' products agree. The script stops if the multiplier
+line or the port line is not found exactly once in a copy, and it was seen
+to stop on a patch that changes the multiplier line. The products are
+inputs of the harness because an ``anyseq`` attribute on an internal net
+was not kept by the front end, and that net read as a constant 0.
 
-The status lines of the last prove run:
+    tb/mutants/aligner_formal.sh tb/mutants/aligner_start_reset.patch prove
 
 .. code-block:: text
 
    engine_0.basecase: Status returned by engine for basecase: pass
-   engine_0.induction: ##   0:00:00  Trying induction in step 0..
-   engine_0.induction: ##   0:30:00  waiting for solver (30 minutes)
+   engine_0.induction: ##   0:02:22  Temporal induction successful.
+   engine_0.induction: Status returned by engine for induction: pass
+   summary: Elapsed clock time [H:MM:SS (secs)]: 0:02:24 (144)
+   summary: engine_0 (smtbmc z3) returned pass for basecase
+   summary: engine_0 (smtbmc z3) returned pass for induction
+   summary: successful proof by k-induction.
+   DONE (PASS, rc=0)
+   aligner_formal: PASS
 
-So mutant 90 is still not proved. The induction did not fail on any
-assertion with the current invariants, but it did not pass either, and a
-solver that does not answer is not a pass. A proof would likely need the
-multipliers replaced by one uninterpreted function shared by both copies,
-which the harness does not do.
+The model holds all 36 assertions of the harness and the 8 product
+assumptions. The runs on the abstract harness (commit 62c8f74):
 
-To see that the harness can fail, we ran its bounded task on the mutant
-that holds ``start_q`` at 0 (``tb/mutants/control/aligner_start_stuck.patch``):
+=========================================== ======================================================
+run                                         outcome
+=========================================== ======================================================
+prove, depth 1, z3, by the script           PASS, induction passed in 142 s, 144 s in all
+prove, depth 1, yices, by hand on the       PASS, induction passed in 67 s, 68 s in all
+files that the script copies                (88 s and 90 s in an earlier run)
+bmc, depth 8, yices, mutant 90              no assertion failed in 8 cycles (41 s)
+prove, depth 1, z3, stuck start mutant      induction failed on the ``start_q`` invariant in
+                                            1 s, DONE (UNKNOWN, rc=4), aligner_formal: FAIL
+bmc, depth 8, yices, stuck start mutant     DONE (FAIL, rc=2), see below
+=========================================== ======================================================
+
+The proof holds for the aligner under the start that the control unit
+gives it. That start rests on the argument above (RESET_ABORT clears
+``align_start``) and on ``test=resets``, not on a proof of the control
+unit. The base case starts from the all-zero power-up state only.
+
+To see that the abstract harness can fail, we ran it on the mutant that
+holds ``start_q`` at 0 (``tb/mutants/control/aligner_start_stuck.patch``),
+which the bench kills:
 
     tb/mutants/aligner_formal.sh tb/mutants/control/aligner_start_stuck.patch bmc
 
 .. code-block:: text
 
-   failed assertion aligner_formal._witness_.check_1766 at aligner_formal.sv:140.7-140.31 step 1
-   failed assertion aligner_formal._witness_.check_1665 at aligner_formal.sv:116.5-116.33 step 4
+   summary:   failed assertion aligner_formal._witness_.check_1801 at aligner_formal.sv:157.7-157.31 step 1
+   summary:   failed assertion aligner_formal._witness_.check_1797 at aligner_formal.sv:155.7-155.56 step 1
+   failed assertion aligner_formal._witness_.check_1700 at aligner_formal.sv:133.5-133.33 step 4   (from the task's FAIL summary)
    DONE (FAIL, rc=2)
    aligner_formal: FAIL, sby exit 2
 
-The ``start_q`` invariant fails in step 1, and the output property itself
-(``y_rd`` and ``x_addr`` as the first search pass starts) in step 4.
-The run took 7 s.
+The ``start_q`` invariants fail in step 1, and the output property itself
+(line 133) in step 4, as the first search pass starts. The run took 5 s.
+The prove task on the same mutant fails its induction step on the
+``start_q`` invariant and reports UNKNOWN, which the script also counts as
+a failure.
+
 
 Checks seen to fail
 -------------------
