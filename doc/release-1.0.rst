@@ -108,11 +108,13 @@ Known weaknesses
   ``scan_in`` read up to 40 ps better in function. The data ports agree
   within 6.2 ps. The top should keep 5% of the response arcs as margin.
 - Control mutant 90 (the reset value of the aligner's ``start_q``)
-  survives. It cannot change a port by the argument in the surviving
-  mutants' record, but no proof finished: the bounded checks found no
-  difference in 20 clk_h cycles, and the unbounded ones (sequential
-  equivalence, PDR, k-induction with invariants) did not end. Mutant 97
-  (the ``scan_mode`` term of ``rst_fs``) is proved equal in function.
+  survives the sign-off's mutants check. At the release no proof had
+  finished. A later run (mutant90-proof, record "Surviving mutants and
+  the reset runs") proved it unable to change any output of the aligner by
+  k-induction with the multipliers abstracted, under the start that the
+  control unit gives, which rests on the reset argument and
+  ``test=resets`` rather than on a proof. Mutant 97 (the ``scan_mode``
+  term of ``rst_fs``) is proved equal in function.
 - The SRAM macros have typical-only timing views, derated by 10% either
   way, so paths through them are estimates at SS and FF. Their power is
   what their views give plus the specification's estimates, so 84% of the

@@ -126,7 +126,8 @@ Mutant 90 by induction with invariants
 --------------------------------------
 
 The third try is a k-induction in SymbiYosys with invariants written by
-hand. The harness (``tb/mutants/aligner_formal.sv``) holds the aligner and
+hand. Its passing run, with the multipliers abstracted, is run
+mutant90-proof of the run table (commit c431887). The harness (``tb/mutants/aligner_formal.sv``) holds the aligner and
 the mutant side by side with the inputs of ``aligner_env.sv``: one start,
 gated to 0 in the first clk_h cycle after a reset, and the same free
 configuration and bank read data for both. Every register powers up at 0,

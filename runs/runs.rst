@@ -32,7 +32,10 @@ handoff-views    06236db GDS          +33.6    0      +9.0   -        -     hand
 own-check-faults 01198a8 own checks   -        -      -      -        -     9 of 9 planted faults caught
                                                                             (10 of 10 in release-1.0)
 mutants          596644d RTL          -        -      -      -        -     reset run from a random start;
-                                                                            mutant 97 proved, 90 unproved
+                                                                            mutant 97 proved in function
 release-1.0      8dfd4bc GDS          +33.6    0      +9.0   0        0     release: SIGNOFF PASS, 30 passed,
                                                                             nothing pending; layout of 06236db
+mutant90-proof   c431887 RTL          -        -      -      -        -     mutant 90 proved by k-induction,
+                                                                            multipliers abstracted (144 s);
+                                                                            record in mutants.rst
 ================ ======= ============ ======== ====== ====== ======== ===== ================================

@@ -68,10 +68,12 @@ Known weaknesses, each described in the release note:
 - The timing views read better than the flat block at the response ports
   (up to 60 ps, their arcs lack the 5% derate), at `rst_n` and at the scan
   ports in function (hand-off document, Timing views).
-- Control mutant 90 (the aligner's `start_q` reset value) survives and is
-  not proved harmless: the bounded checks found no difference, the
-  unbounded proofs did not finish ([runs/mutants.rst](runs/mutants.rst)).
-  Mutant 97 is proved equal in function.
+- Control mutant 90 (the aligner's `start_q` reset value) survives the
+  sign-off check. After the release it was proved unable to change any
+  output of the aligner, under the start that the control unit gives, by
+  k-induction with the multipliers abstracted (run mutant90-proof,
+  [runs/mutants.rst](runs/mutants.rst)). Mutant 97 is proved equal in
+  function.
 - The SRAM macros have typical-only timing, derated by 10%, and their power
   rests on the specification's estimates; one RC set serves every corner.
 - The project's own equivalence run (`make equiv`) proves function only,
