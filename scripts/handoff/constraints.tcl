@@ -58,7 +58,40 @@ foreach line [split $body \n] {
   if {[string match {*at_mean_arrival*} $line]} {
     handoff_fail "cannot resolve: $line"
   }
+
+  # The reset section of the block is left out, and replaced below.
+  if {[regexp {^# reset$} $line]} {
+    set in_reset 1
+    continue
+  }
+  if {[info exists in_reset] && [regexp {^#|\[get_ports rst_n\]} $line]} {
+    lappend reset_lines $line
+    continue
+  }
+  unset -nocomplain in_reset
   lappend lines $line
+}
+
+# reset for the top
+# The block bounds rst_n by one clk_fs period from the pin, latency ignored,
+# which sign-off judges and which asks nothing of the top. The release is
+# taken by the synchronizer, and the registers that rst_n clears or sets
+# directly hold their reset value through it, so the top times no arc here.
+if {[info exists reset_lines]} {
+  if {![llength [lsearch -all -regexp $reset_lines {set_max_delay.*rst_n}]]} {
+    handoff_fail "the reset section of $source_sdc has no bound on rst_n"
+  }
+  lappend lines "# reset" \
+    "# rst_n is asynchronous: its release is synchronized inside the block, and" \
+    "# the registers that it clears or sets directly hold their reset value" \
+    "# through the release. The block's own bound of one clk_fs period from the" \
+    "# pin is met at sign-off, so the top times no arc at rst_n." \
+    "set_false_path -from \[get_ports rst_n\]"
+}
+foreach line $lines {
+  if {[regexp {rst_n} $line] && ![regexp {^#|^set_false_path -from \[get_ports rst_n\]$} $line]} {
+    handoff_fail "rst_n is still timed: $line"
+  }
 }
 
 report_worst_slack -max -digits 3
