@@ -59,7 +59,7 @@ def translate(commands, references):
     inner = {}
     inner_clocks = set()
     kept = []
-    multicycles = []
+    slower = []
     for command in commands:
         if command.startswith(("current_design", "set_timing_derate")):
             continue
@@ -80,16 +80,8 @@ def translate(commands, references):
                     fail("cannot move the clock to a port: %s" % command)
                 command = "create_generated_clock -name %s %s %s" % (name, inner[source.group(1)], target.group(0))
                 edges = re.search(r"-edges \{1 2 (\d+)\}", command)
-                master = re.search(r"-master_clock \[get_clocks \{([^}]+)\}\]", command).group(1)
                 if edges and int(edges.group(1)) > 3:
-                    ratio = (int(edges.group(1)) - 1) // 2
-                    multicycles += [
-                        "# The view relates the ports of %s to %s, whose registers inside run at" % (name, master),
-                        "# 1/%d of its rate, so those paths get %d cycles for setup and %d for hold." % (ratio, ratio, ratio - 1),
-                        "set_multicycle_path -setup -start %d -from [get_clocks {%s}] -to [get_clocks {%s}]" % (ratio, master, name),
-                        "set_multicycle_path -hold -start %d -from [get_clocks {%s}] -to [get_clocks {%s}]" % (ratio - 1, master, name),
-                        "set_multicycle_path -setup -end %d -from [get_clocks {%s}] -to [get_clocks {%s}]" % (ratio, name, master),
-                        "set_multicycle_path -hold -end %d -from [get_clocks {%s}] -to [get_clocks {%s}]" % (ratio - 1, name, master)]
+                    slower.append(name)
             kept.append(command)
             continue
         if command.startswith(("set_clock_uncertainty", "set_propagated_clock")):
@@ -106,20 +98,19 @@ def translate(commands, references):
             early, late = references[(clock, reference.group(1))]
             value = re.match(r"(set_\w+_delay) (-?[\d.]+) ", command)
             late_side = " -max " in command
-            # An input counts from the pin's late arrival for setup and its
-            # early one for hold. An output counts from the middle of the two,
-            # which is what the flat timing of the block gave.
-            if value.group(1) == "set_input_delay":
-                shift = late if late_side else early
-            else:
-                shift = -(early + late) / 2
+            # The flat timing counts a delay from the pin's late arrival on
+            # the late side and from its early one on the early side, for
+            # inputs and outputs alike.
+            shift = late if late_side else early
+            if value.group(1) == "set_output_delay":
+                shift = -shift
             rest = command[value.end():].replace(reference.group(0), "")
             kept.append("%s %.6f %s" % (value.group(1), float(value.group(2)) + shift, rest))
             continue
         if "[get_pins" in command:
             fail("cannot move to the wrapper: %s" % command)
         kept.append(command)
-    return kept + multicycles
+    return kept, slower
 
 
 def main():
@@ -129,10 +120,22 @@ def main():
     parser.add_argument("--check", required=True, help="the flat check's table, for the reference pins")
     parser.add_argument("--verilog", required=True)
     parser.add_argument("--sdc", required=True)
+    parser.add_argument("--top-sdc", help="what the top adds for the views in this mode")
     arguments = parser.parse_args()
 
     write_netlist(block_ports(arguments.netlist), arguments.verilog)
-    commands = translate(statements(arguments.effective), read_references(arguments.check))
+    commands, slower = translate(statements(arguments.effective), read_references(arguments.check))
+
+    # A port clock slower than clk_fs needs the top's multicycle paths, which
+    # are taken from the hand-off file as they stand.
+    if arguments.top_sdc:
+        top = statements(arguments.top_sdc)
+        for name in slower:
+            if not any(name in command for command in top):
+                fail("%s has no multicycle path for %s" % (arguments.top_sdc, name))
+        commands += top
+    elif slower:
+        fail("%s run slower than their master and need the top's multicycle paths" % ", ".join(slower))
     with open(arguments.sdc, "w") as file:
         file.write("# Budgets of the block at the wrapper's ports, written by scripts/handoff/wrapper.py.\n")
         file.write("# Each delay that counted from a reference pin counts from the clock port, shifted\n")
