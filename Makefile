@@ -30,6 +30,7 @@ bench:
 
 # the project's own checks, each on a copy of the built layout with a planted fault
 faults:
+	$(MAKE) -j $(HANDOFF_JOBS) handoff
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only faults --out $(BUILD_DIR)/signoff/faults
 
 # constraints and taps on the placed layout
@@ -44,17 +45,19 @@ routed: final
 
 ci: model unit xprop bench check_floorplan early routed equiv scan-shift
 
-# every level from a clean checkout to GDS, the whole sign-off, then the project's own checks and the
-# records that read its outputs (power split, worst paths)
+# every level from a clean checkout to GDS, the hand-off views (a planted fault of the sign-off reads
+# them), the whole sign-off, then the project's own checks and the records that read its outputs
+# (power split, worst paths)
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 6
+HANDOFF_JOBS ?= 4
 signoff: final gds
+	$(MAKE) -j $(HANDOFF_JOBS) handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) -k xprop scan-shift layout-checks power-split path-report
 
-# a release: the whole sign-off with the release bars, then the hand-off views
+# a release: the hand-off views and the whole sign-off with the release bars
 # A release compares its figures with runs/signoff.csv, which a run of its own
 # writes (make signoff SIGNOFF_FLAGS=--record); the two flags don't combine.
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
-	$(MAKE) handoff

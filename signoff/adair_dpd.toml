@@ -120,3 +120,12 @@ needs = ["build/adair_dpd/6_final.def"]
 patch = "tests/faults/unclassified_crossing.patch"
 command = "python3 scripts/crossing_report.py --def build/adair_dpd/6_final.def --out-dir build/checks/fault --jobs 1"
 says = "FAIL: unclassified crossing"
+
+[[fault]]
+name = "view_derate_dropped"
+needs = ["build/handoff/adair_dpd_func_slow.lib", "build/handoff/adair_dpd.lef", "build/handoff/work/wrapper_func_slow.v",
+  "build/handoff/work/wrapper_func_slow.sdc", "build/handoff/work/check_func_slow.tsv",
+  "build/handoff/work/check_func_slow.effective.sdc", "build/handoff/work/pin_check.txt"]
+build = "python3 tests/faults/view_derate_dropped.py"
+command = "bash scripts/handoff/check_view.sh func_slow"
+says = "func_slow: dac_valid setup reads"

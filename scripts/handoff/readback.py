@@ -6,8 +6,9 @@ import os
 import re
 import sys
 
-# A view that differs from the flat block by more than this is marked in the summary.
-MARK_PS = 10.0
+# A view may read better than the flat block by at most this share of the
+# period of the clock that the port is timed against.
+BAR_SHARE = 0.01
 
 
 class ReadbackError(Exception):
@@ -41,6 +42,43 @@ def read_table(path):
     return facts
 
 
+def port_periods(path):
+    """{port: period in ps of the fastest clock that its delays count from}, from a written SDC"""
+    if not os.path.isfile(path):
+        raise ReadbackError("%s is missing" % path)
+    text = open(path).read().replace("\\\n", " ")
+    periods = {}
+    for line in text.splitlines():
+        clock = re.match(r"create_clock -name (\S+) -period ([\d.]+)", line)
+        if clock:
+            periods[clock.group(1)] = float(clock.group(2))
+            continue
+        generated = re.match(r"create_generated_clock -name (\S+) .*-master_clock \[get_clocks \{([^}]+)\}\]", line)
+        if generated:
+            if generated.group(2) not in periods:
+                raise ReadbackError("%s: clock %s comes before its master" % (path, generated.group(1)))
+            edges = re.search(r"-edges \{1 2 (\d+)\}", line)
+            divide = re.search(r"-divide_by (\d+)", line)
+            if edges:
+                ratio = (int(edges.group(1)) - 1) / 2
+            elif divide:
+                ratio = int(divide.group(1))
+            else:
+                raise ReadbackError("%s: cannot find the period of %s" % (path, generated.group(1)))
+            periods[generated.group(1)] = periods[generated.group(2)] * ratio
+    ports = {}
+    for line in text.splitlines():
+        delay = re.match(r"set_(input|output)_delay .*-clock \[get_clocks \{([^}]+)\}\].* \[get_ports \{([^}]+)\}\]$", line)
+        if delay:
+            if delay.group(2) not in periods:
+                raise ReadbackError("%s: no period of %s" % (path, delay.group(2)))
+            period = periods[delay.group(2)]
+            ports[delay.group(3)] = min(period, ports.get(delay.group(3), period))
+    if not ports:
+        raise ReadbackError("%s gives no port delay" % path)
+    return ports
+
+
 def groups(ports):
     """{(port group, check): worst slack}, a bus counting as one group"""
     found = {}
@@ -61,12 +99,14 @@ def main():
     faults = []
     constraints = ["constraints (SDC, netlist and SPEF in a plain session)",
                    "%-14s %9s %12s %11s %12s" % ("view", "warnings", "setup ps", "hold ps", "unannotated")]
-    comparison = ["views against the flat block, worst slack of each port group in ps (view minus flat)",
-                  "%-14s %-12s %-6s %10s %10s %9s" % ("view", "ports", "check", "flat", "view", "diff")]
+    comparison = ["views against the flat block, worst slack of each port group in ps (view minus flat);",
+                  "a view may read better than flat by 1% of the period of the port's clock",
+                  "%-14s %-12s %-6s %10s %10s %9s %7s" % ("view", "ports", "check", "flat", "view", "diff", "bar")]
     for view in arguments.views.split():
         try:
             flat = read_table(os.path.join(arguments.work, "check_%s.tsv" % view))
             model = read_table(os.path.join(arguments.work, "view_%s.tsv" % view))
+            periods = port_periods(os.path.join(arguments.work, "check_%s.effective.sdc" % view))
         except ReadbackError as error:
             faults.append(str(error))
             continue
@@ -76,13 +116,28 @@ def main():
                                                               flat.get("unannotated", -1)))
         for key in sorted(set(flat["ports"]) ^ set(model["ports"])):
             faults.append("%s: %s %s is timed %s only" % (view, key[0], key[1], "flat" if key in flat["ports"] else "in the view"))
+
+        # every port against its bar
+        bars = {}
+        for key in sorted(set(flat["ports"]) & set(model["ports"])):
+            if key[0] not in periods:
+                faults.append("%s: %s is timed but has no clock in the SDC" % (view, key[0]))
+                continue
+            bar = BAR_SHARE * periods[key[0]]
+            group = (re.sub(r"\[\d+\]$", "", key[0]), key[1])
+            bars[group] = min(bar, bars.get(group, bar))
+            difference = model["ports"][key] - flat["ports"][key]
+            if difference > bar:
+                faults.append("%s: %s %s reads %.1f ps better in the view than flat (%.1f against %.1f), over the bar of %.1f ps" % (
+                    view, key[0], key[1], difference, model["ports"][key], flat["ports"][key], bar))
+
         flat_groups, view_groups = groups(flat["ports"]), groups(model["ports"])
         for key in sorted(set(flat_groups) & set(view_groups)):
             difference = view_groups[key] - flat_groups[key]
-            comparison.append("%-14s %-12s %-6s %10.1f %10.1f %9.1f%s" % (
-                view, key[0], key[1], flat_groups[key], view_groups[key], difference,
-                " *" if abs(difference) > MARK_PS else ""))
-    comparison.append("* differs by more than %.0f ps" % MARK_PS)
+            comparison.append("%-14s %-12s %-6s %10.1f %10.1f %9.1f %7.1f%s" % (
+                view, key[0], key[1], flat_groups[key], view_groups[key], difference, bars.get(key, float("nan")),
+                " *" if difference > bars.get(key, 0.0) else ""))
+    comparison.append("* the worst port of the group reads better in the view by more than the bar")
 
     pins = os.path.join(arguments.work, "pin_check.txt")
     pin_lines = open(pins).read().splitlines() if os.path.isfile(pins) else []
