@@ -119,132 +119,56 @@ $(HANDOFF_WORK)/%.views.sdc: $(HANDOFF_DIR)/adair_dpd_%.sdc
 	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
 	! grep -n set_driving_cell $@
 
-# derated libraries
-# The model writer leaves the derates of the constraints out of every arc, so
-# the setup and hold arcs are written again from copies of the libraries whose
-# delay tables carry them. The clock network gets renamed copies with the
-# opposite derate, as the flat check takes the data paths late and the clock
-# early for setup, and the other way round for hold.
+# The model writer derates the setup and hold arcs as the constraints say,
+# but not the clock-to-output arcs and the clock insertion, which
+# scripts/handoff/merge_views.py scales afterwards. It also leaves out the
+# clock uncertainty: in func, clk_h and clk_q carry a larger setup
+# uncertainty than clk_fs, so the setup arcs of their captures are written
+# in sessions of their own and raised by the difference.
 HANDOFF_EARLY = 0.95
 HANDOFF_LATE = 1.05
 HANDOFF_MACRO_EARLY = 0.90
 HANDOFF_MACRO_LATE = 1.10
-HANDOFF_DERATED_DIR = $(HANDOFF_WORK)/derated
-HANDOFF_MACROS = fakeram_256x64 fakeregfile_64x64 fakeram7_128x64
-export HANDOFF_DERATED_DIR
+HANDOFF_CAPTURE_CLOCKS_func = clk_h clk_q
+HANDOFF_CAPTURE_CLOCKS_shift =
+handoff_captures = $(foreach clock,$(HANDOFF_CAPTURE_CLOCKS_$(call handoff_mode,$(1))),$(HANDOFF_WORK)/$(1).$(clock)/model.lib)
 
-$(HANDOFF_DERATED_DIR)/done: scripts/handoff/derated_liberty.py $(HANDOFF_SEQ_LIBS)
-	rm -rf $(@D) && mkdir -p $(@D)
-	set -e; for library in $(foreach corner,SS TT FF,$(foreach flavour,LVT SLVT,\
-	    $(foreach group,AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120,\
-	      $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(word 1,$(subst _, ,$(group)))_$(flavour)_$(corner)_nldm_$(word 2,$(subst _, ,$(group))).lib.gz) \
-	    $(HANDOFF_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib)); do \
-	  name=$$(basename $$library .gz); name=$${name%.lib}; \
-	  python3 scripts/handoff/derated_liberty.py --factor $(HANDOFF_LATE) $$library $(@D)/$${name}_data_late.lib.gz; \
-	  python3 scripts/handoff/derated_liberty.py --factor $(HANDOFF_EARLY) $$library $(@D)/$${name}_data_early.lib.gz; \
-	  python3 scripts/handoff/derated_liberty.py --factor $(HANDOFF_LATE) --suffix clock $$library $(@D)/$${name}_clock_late.lib.gz; \
-	  python3 scripts/handoff/derated_liberty.py --factor $(HANDOFF_EARLY) --suffix clock $$library $(@D)/$${name}_clock_early.lib.gz; \
-	done > $(@D)/derated.log
-	set -e; for macro in $(HANDOFF_MACROS); do \
-	  python3 scripts/handoff/derated_liberty.py --factor $(HANDOFF_MACRO_LATE) $(PLATFORM_DIR)/lib/NLDM/$$macro.lib $(@D)/$${macro}_data_late.lib.gz; \
-	  python3 scripts/handoff/derated_liberty.py --factor $(HANDOFF_MACRO_EARLY) $(PLATFORM_DIR)/lib/NLDM/$$macro.lib $(@D)/$${macro}_data_early.lib.gz; \
-	done >> $(@D)/derated.log
-	touch $@
-
-# plain model and clock network
 # The stem of each model rule is the view, such as func_slow.
 $(HANDOFF_WORK)/%/model.lib: PNR_THREADS = $(HANDOFF_THREADS)
+$(HANDOFF_WORK)/%/model.lib: export HANDOFF_LAYOUT := $(HANDOFF_LAYOUT)
 $(HANDOFF_WORK)/%/model.lib: export HANDOFF_MODE = $(call handoff_mode,$*)
 $(HANDOFF_WORK)/%/model.lib: export HANDOFF_CORNER = $(call handoff_corner,$*)
+$(HANDOFF_WORK)/%/model.lib: export HANDOFF_SPEF = $(HANDOFF_DIR)/adair_dpd_$(call handoff_corner,$*).spef
 $(HANDOFF_WORK)/%/model.lib: export HANDOFF_SDC = $(HANDOFF_WORK)/$*.views.sdc
 $(HANDOFF_WORK)/%/model.lib: export HANDOFF_MODEL = $(@D)/model.lib
 $(HANDOFF_WORK)/%/model.lib: export HANDOFF_CAPTURE =
-$(HANDOFF_WORK)/%.none/model.lib: export HANDOFF_DERATE = none
-$(HANDOFF_WORK)/%.none/model.lib: export HANDOFF_LAYOUT := $(HANDOFF_LAYOUT)
-$(HANDOFF_WORK)/%.none/model.lib: export HANDOFF_SPEF = $(HANDOFF_DIR)/adair_dpd_$(call handoff_corner,$*).spef
-$(HANDOFF_WORK)/%.none/model.lib: export HANDOFF_CLOCK_INSTANCES = $(@D)/clock_instances.txt
-$(HANDOFF_WORK)/%.none/model.lib: export HANDOFF_CLOCK_NETS = $(@D)/clock_nets.txt
+$(HANDOFF_WORK)/%.clk_h/model.lib: export HANDOFF_CAPTURE = clk_h
+$(HANDOFF_WORK)/%.clk_q/model.lib: export HANDOFF_CAPTURE = clk_q
 
-# The plain session also lists the clock network, for the derated ones.
-$(HANDOFF_WORK)/%.none/model.lib: \
-    $(HANDOFF_WORK)/%.views.sdc $(HANDOFF_STAMP) scripts/handoff/timing_view.tcl $(HANDOFF_SEQ_LIBS) \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/adair_dpd_$(corner).spef)
-	mkdir -p $(HANDOFF_WORK)/$*.none
-	$(call run_pnr,scripts/handoff/timing_view.tcl,$(HANDOFF_WORK)/timing_$*.none.log)
-	test -s $(HANDOFF_WORK)/$*.none/model.lib
-
-# clock network on its own cells
-# $(call handoff_split,view,derate,data factor,clock factor)
-define handoff_split
-mkdir -p $(HANDOFF_WORK)/$(1).$(2)
-python3 scripts/handoff/clock_split.py --instances $(HANDOFF_WORK)/$(1).none/clock_instances.txt \
-  --nets $(HANDOFF_WORK)/$(1).none/clock_nets.txt --netlist $(HANDOFF_DIR)/adair_dpd.v \
-  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-  --spef $(HANDOFF_DIR)/adair_dpd_$(call handoff_corner,$(1)).spef --data-factor $(3) --clock-factor $(4) \
-  --out-netlist $(HANDOFF_WORK)/$(1).$(2)/netlist.v --out-lef $(HANDOFF_WORK)/$(1).$(2)/clock.lef \
-  --out-spef $(HANDOFF_WORK)/$(1).$(2)/parasitics.spef
-endef
-
-HANDOFF_SPLIT_INPUTS = scripts/handoff/clock_split.py $(HANDOFF_DIR)/adair_dpd.v \
+HANDOFF_MODEL_INPUTS = $(HANDOFF_STAMP) scripts/handoff/timing_view.tcl $(HANDOFF_SEQ_LIBS) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/adair_dpd_$(corner).spef)
 
-$(HANDOFF_WORK)/%.setup/netlist.v: $(HANDOFF_WORK)/%.none/model.lib $(HANDOFF_SPLIT_INPUTS)
-	$(call handoff_split,$*,setup,$(HANDOFF_LATE),$(HANDOFF_EARLY))
-
-$(HANDOFF_WORK)/%.hold/netlist.v: $(HANDOFF_WORK)/%.none/model.lib $(HANDOFF_SPLIT_INPUTS)
-	$(call handoff_split,$*,hold,$(HANDOFF_EARLY),$(HANDOFF_LATE))
-
-# derated models
-# $(call handoff_derated_model,view,derate)
-define handoff_derated_model
-$(call run_pnr,scripts/handoff/timing_view.tcl,$(HANDOFF_WORK)/timing_$(1).$(2).log)
-test -s $(HANDOFF_WORK)/$(1).$(2)/model.lib
+# $(call handoff_model,log name)
+define handoff_model
+mkdir -p $(@D)
+$(call run_pnr,scripts/handoff/timing_view.tcl,$(HANDOFF_WORK)/timing_$(1).log)
+test -s $@
 endef
 
-$(HANDOFF_WORK)/%.setup/model.lib: export HANDOFF_DERATE = setup
-$(HANDOFF_WORK)/%.hold/model.lib: export HANDOFF_DERATE = hold
-$(HANDOFF_WORK)/%.setup/model.lib $(HANDOFF_WORK)/%.hold/model.lib: export HANDOFF_SPEF = $(@D)/parasitics.spef
-$(HANDOFF_WORK)/%.setup/model.lib $(HANDOFF_WORK)/%.hold/model.lib: export HANDOFF_SPLIT_NETLIST = $(@D)/netlist.v
-$(HANDOFF_WORK)/%.setup/model.lib $(HANDOFF_WORK)/%.hold/model.lib: export HANDOFF_SPLIT_LEF = $(@D)/clock.lef
+$(HANDOFF_WORK)/%.all/model.lib: $(HANDOFF_WORK)/%.views.sdc $(HANDOFF_MODEL_INPUTS)
+	$(call handoff_model,$*)
 
-HANDOFF_MODEL_INPUTS = $(HANDOFF_DERATED_DIR)/done scripts/handoff/timing_view.tcl
+$(HANDOFF_WORK)/%.clk_h/model.lib: $(HANDOFF_WORK)/%.views.sdc $(HANDOFF_MODEL_INPUTS)
+	$(call handoff_model,$*.clk_h)
 
-$(HANDOFF_WORK)/%.setup/model.lib: $(HANDOFF_WORK)/%.setup/netlist.v $(HANDOFF_WORK)/%.views.sdc $(HANDOFF_MODEL_INPUTS)
-	$(call handoff_derated_model,$*,setup)
+$(HANDOFF_WORK)/%.clk_q/model.lib: $(HANDOFF_WORK)/%.views.sdc $(HANDOFF_MODEL_INPUTS)
+	$(call handoff_model,$*.clk_q)
 
-$(HANDOFF_WORK)/%.hold/model.lib: $(HANDOFF_WORK)/%.hold/netlist.v $(HANDOFF_WORK)/%.views.sdc $(HANDOFF_MODEL_INPUTS)
-	$(call handoff_derated_model,$*,hold)
-
-# setup arcs into the divided clocks
-# In func, clk_h and clk_q carry a larger setup uncertainty than clk_fs, so
-# their captures get models of their own, to which the difference is added.
-HANDOFF_CAPTURE_CLOCKS_func = clk_h clk_q
-HANDOFF_CAPTURE_CLOCKS_shift =
-handoff_captures = $(foreach clock,$(HANDOFF_CAPTURE_CLOCKS_$(call handoff_mode,$(1))),$(HANDOFF_WORK)/$(1).setup_$(clock)/model.lib)
-
-$(HANDOFF_WORK)/%.setup_clk_h/model.lib $(HANDOFF_WORK)/%.setup_clk_q/model.lib: export HANDOFF_DERATE = setup
-$(HANDOFF_WORK)/%.setup_clk_h/model.lib: export HANDOFF_CAPTURE = clk_h
-$(HANDOFF_WORK)/%.setup_clk_q/model.lib: export HANDOFF_CAPTURE = clk_q
-$(HANDOFF_WORK)/%.setup_clk_h/model.lib $(HANDOFF_WORK)/%.setup_clk_q/model.lib: export HANDOFF_SPEF = $(HANDOFF_WORK)/$*.setup/parasitics.spef
-$(HANDOFF_WORK)/%.setup_clk_h/model.lib $(HANDOFF_WORK)/%.setup_clk_q/model.lib: export HANDOFF_SPLIT_NETLIST = $(HANDOFF_WORK)/$*.setup/netlist.v
-$(HANDOFF_WORK)/%.setup_clk_h/model.lib $(HANDOFF_WORK)/%.setup_clk_q/model.lib: export HANDOFF_SPLIT_LEF = $(HANDOFF_WORK)/$*.setup/clock.lef
-$(HANDOFF_WORK)/%.setup_clk_h/model.lib $(HANDOFF_WORK)/%.setup_clk_q/model.lib: export HANDOFF_CLOCK_INSTANCES = $(HANDOFF_WORK)/$*.none/clock_instances.txt
-
-$(HANDOFF_WORK)/%.setup_clk_h/model.lib: $(HANDOFF_WORK)/%.setup/netlist.v $(HANDOFF_WORK)/%.views.sdc $(HANDOFF_MODEL_INPUTS)
-	mkdir -p $(@D)
-	$(call handoff_derated_model,$*,setup_clk_h)
-
-$(HANDOFF_WORK)/%.setup_clk_q/model.lib: $(HANDOFF_WORK)/%.setup/netlist.v $(HANDOFF_WORK)/%.views.sdc $(HANDOFF_MODEL_INPUTS)
-	mkdir -p $(@D)
-	$(call handoff_derated_model,$*,setup_clk_q)
-
-# timing views
 .SECONDEXPANSION:
-$(HANDOFF_DIR)/adair_dpd_%.lib: $(HANDOFF_WORK)/%.none/model.lib $(HANDOFF_WORK)/%.setup/model.lib \
-    $(HANDOFF_WORK)/%.hold/model.lib $$(call handoff_captures,$$*) $(HANDOFF_WORK)/%.views.sdc scripts/handoff/merge_views.py
-	python3 scripts/handoff/merge_views.py --nominal $(HANDOFF_WORK)/$*.none/model.lib \
-	  --setup $(HANDOFF_WORK)/$*.setup/model.lib --hold $(HANDOFF_WORK)/$*.hold/model.lib \
-	  $(foreach clock,$(HANDOFF_CAPTURE_CLOCKS_$(call handoff_mode,$*)),--capture $(clock)=$(HANDOFF_WORK)/$*.setup_$(clock)/model.lib) \
+$(HANDOFF_DIR)/adair_dpd_%.lib: $(HANDOFF_WORK)/%.all/model.lib $$(call handoff_captures,$$*) \
+    $(HANDOFF_WORK)/%.views.sdc scripts/handoff/merge_views.py
+	python3 scripts/handoff/merge_views.py --model $(HANDOFF_WORK)/$*.all/model.lib \
+	  $(foreach clock,$(HANDOFF_CAPTURE_CLOCKS_$(call handoff_mode,$*)),--capture $(clock)=$(HANDOFF_WORK)/$*.$(clock)/model.lib) \
 	  --sdc $(HANDOFF_WORK)/$*.views.sdc --early $(HANDOFF_EARLY) --late $(HANDOFF_LATE) \
 	  --macro-early $(HANDOFF_MACRO_EARLY) --macro-late $(HANDOFF_MACRO_LATE) --out $@ || { rm -f $@; exit 1; }
 
@@ -286,8 +210,7 @@ $(HANDOFF_DIR)/readback.txt: $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_WORK)/che
 	python3 scripts/handoff/readback.py --work $(HANDOFF_WORK) --views "$(HANDOFF_VIEWS)" --out $@ || { rm -f $@; exit 1; }
 
 .SECONDARY: $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_WORK)/$(view).views.sdc $(HANDOFF_WORK)/wrapper_$(view).sdc \
-  $(foreach derate,none setup hold setup_clk_h setup_clk_q,$(HANDOFF_WORK)/$(view).$(derate)/model.lib) \
-  $(foreach derate,setup hold,$(HANDOFF_WORK)/$(view).$(derate)/netlist.v))
+  $(foreach session,all clk_h clk_q,$(HANDOFF_WORK)/$(view).$(session)/model.lib))
 
 # worst slacks of the hand-off SDC against a sign-off run of the same layout
 SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/adair_dpd

@@ -1,14 +1,14 @@
 #!/usr/bin/env python3
-"""Puts the derates of the constraints into a Liberty model of adair_dpd.
+"""Completes a Liberty model of adair_dpd with what the model writer leaves out.
 
-The model writer leaves every derate out. Delay arcs and clock insertion come
-from the plain model, scaled by the late derate where the writer gives late
-times and by the early one where it gives early times (the groups with an
-sdf_cond). Setup and recovery arcs come from the model written with the data
-paths late and the clock network early, hold and removal arcs from the one
-written the other way round. Where a divided clock has a larger setup
-uncertainty than the clock of the pin, the setup arcs of its captures alone
-are raised by the difference, since the top applies the pin clock's only.
+The writer derates the setup, hold and pulse-width arcs as the constraints
+say, but not the clock-to-output arcs and the clock insertion. Those are
+scaled here by the late derate where the writer gives late times and by the
+early one where it gives early times (the groups with an sdf_cond). The
+writer also leaves out the clock uncertainty, and the top applies that of
+the clock of the pin. Where a divided clock has a larger setup uncertainty,
+the setup arcs of its captures alone, from a model written with the other
+trees stopped, are raised by the difference.
 """
 
 import argparse
@@ -17,8 +17,7 @@ import sys
 
 DELAY_TYPES = {"rising_edge", "falling_edge", "combinational", "combinational_rise", "combinational_fall"}
 SETUP_TYPES = {"setup_rising", "setup_falling", "recovery_rising", "recovery_falling"}
-HOLD_TYPES = {"hold_rising", "hold_falling", "removal_rising", "removal_falling"}
-CLOCK_PIN_TYPES = {"min_pulse_width", "minimum_period"}
+DERATED_TYPES = {"hold_rising", "hold_falling", "removal_rising", "removal_falling", "min_pulse_width", "minimum_period"}
 DELAY_TABLE = re.compile(r"\b(cell_rise|cell_fall)\s*\([^)]*\)\s*\{")
 NUMBER = re.compile(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?")
 
@@ -84,13 +83,6 @@ def scaled(body, factor):
     return "".join(pieces)
 
 
-def renamed_templates(body, prefix, used):
-    def rename(match):
-        used.add(match.group(2))
-        return "%s(%s_%s)" % (match.group(1), prefix, match.group(2))
-    return re.sub(r"\b(rise_constraint|fall_constraint)\((template_\d+)\)", rename, body)
-
-
 def setup_uncertainties(path):
     """({clock: setup uncertainty}, {port: clock made on it}) from an SDC"""
     uncertainty = {}
@@ -145,9 +137,7 @@ def sdc_derates(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--nominal", required=True, help="model written with the kit's libraries")
-    parser.add_argument("--setup", required=True, help="model written with late data and an early clock network")
-    parser.add_argument("--hold", required=True, help="model written with early data and a late clock network")
+    parser.add_argument("--model", required=True, help="the model as the writer gives it")
     parser.add_argument("--capture", action="append", default=[], metavar="CLOCK=MODEL",
                         help="model with the setup arcs of the captures of one clock alone")
     parser.add_argument("--sdc", required=True, help="the constraints the models were written from")
@@ -162,9 +152,9 @@ def main():
     if sdc_derates(arguments.sdc) != given:
         fail("the derates %s differ from those of %s, %s" % (given, arguments.sdc, sdc_derates(arguments.sdc)))
 
-    nominal = Model(arguments.nominal)
-    setup = Model(arguments.setup)
-    hold = Model(arguments.hold)
+    written = Model(arguments.model)
+    if "Early times stand in the groups with an sdf_cond." not in written.text:
+        fail("%s does not say which groups hold the early times" % arguments.model)
     uncertainty, port_clocks = setup_uncertainties(arguments.sdc)
     captures = []
     for entry in arguments.capture:
@@ -173,11 +163,10 @@ def main():
             fail("%s gives %s no setup uncertainty" % (arguments.sdc, clock))
         captures.append((clock, Model(path)))
     counts = {}
-    used = {"setup": set(), "hold": set()}
     pieces = []
     position = 0
     seen = {}
-    for start, end, pin, kind, early, body in nominal.groups:
+    for start, end, pin, kind, early, body in written.groups:
         key = (pin, kind, early)
         index = seen.get(key, 0)
         seen[key] = index + 1
@@ -188,7 +177,6 @@ def main():
         elif kind == "max_clock_tree_path":
             body = scaled(body, arguments.late)
         elif kind in SETUP_TYPES:
-            body = setup.find(pin, kind, early, index)
             for clock, model in captures:
                 others = [group for group in model.groups if group[2:5] == key]
                 if not others:
@@ -198,41 +186,19 @@ def main():
                     fail("no setup uncertainty of the clock on %s" % related)
                 margin = uncertainty[clock] - uncertainty[port_clocks[related]]
                 if margin > 0:
-                    body = raised(body, setup, model.find(pin, kind, early, index), model, margin)
+                    body = raised(body, written, model.find(pin, kind, early, index), model, margin)
                     counts["raised for " + clock] = counts.get("raised for " + clock, 0) + 1
-            body = renamed_templates(body, "setup", used["setup"])
-        elif kind in HOLD_TYPES:
-            body = renamed_templates(hold.find(pin, kind, early, index), "hold", used["hold"])
-        elif kind not in CLOCK_PIN_TYPES:
-            fail("%s: cannot derate the %s group of %s" % (arguments.nominal, kind, pin))
+        elif kind not in DERATED_TYPES:
+            fail("%s: cannot derate the %s group of %s" % (arguments.model, kind, pin))
         counts[kind] = counts.get(kind, 0) + 1
-        pieces += [nominal.text[position:start], body]
+        pieces += [written.text[position:start], body]
         position = end
-    pieces.append(nominal.text[position:])
+    pieces.append(written.text[position:])
     text = "".join(pieces)
 
-    # Each model should time the same arcs, or a constraint would be lost.
-    for model in (setup, hold):
-        kinds = SETUP_TYPES if model is setup else HOLD_TYPES
-        own = sorted((group[2], group[3], group[4]) for group in model.groups if group[3] in kinds)
-        plain = sorted((group[2], group[3], group[4]) for group in nominal.groups if group[3] in kinds)
-        if own != plain:
-            fail("%s and %s time different %s arcs" % (model.path, nominal.path, "setup" if model is setup else "hold"))
-
-    # templates of the derated models
-    added = []
-    for prefix, model in (("setup", setup), ("hold", hold)):
-        for name in sorted(used[prefix]):
-            if name not in model.templates:
-                fail("%s has no template %s" % (model.path, name))
-            added.append(model.templates[name].replace("(%s)" % name, "(%s_%s)" % (prefix, name), 1))
-    last = list(re.finditer(r"^  lu_table_template\(\w+\) \{.*?^  \}\n", text, re.M | re.S))
-    if not last:
-        fail("%s has no templates" % arguments.nominal)
-    text = text[:last[-1].end()] + "".join(added) + text[last[-1].end():]
     text = text.replace("/* Early times stand in the groups with an sdf_cond. */",
                         "/* Early times stand in the groups with an sdf_cond. */\n"
-                        "  /* Derated by scripts/handoff/merge_views.py: early %g, late %g. */" % (
+                        "  /* Clock-to-output and clock insertion derated by scripts/handoff/merge_views.py: early %g, late %g. */" % (
                             arguments.early, arguments.late), 1)
 
     with open(arguments.out, "w") as file:

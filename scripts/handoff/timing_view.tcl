@@ -1,16 +1,8 @@
 # Liberty model of adair_dpd in one mode at one corner, in a session of its own
-#
-# The model writer leaves the derates of the constraints out of every arc.
-# HANDOFF_DERATE picks the session: "none" reads the layout with the kit's
-# libraries and lists the clock network, "setup" reads the data paths late
-# and the clock network early, and "hold" the other way round, each from
-# derated copies of the libraries, so that scripts/handoff/merge_views.py can
-# put the derates back into the arcs.
 
 set platform_dir $::env(PLATFORM_DIR)
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
-set derate $::env(HANDOFF_DERATE)
 set spef $::env(HANDOFF_SPEF)
 set sdc $::env(HANDOFF_SDC)
 set model $::env(HANDOFF_MODEL)
@@ -34,36 +26,10 @@ foreach macro $macros {
   lappend kit_libraries $lib_dir/$macro.lib
 }
 
-if {$derate eq "none"} {
-  foreach library $kit_libraries {
-    read_liberty $library
-  }
-  read_db $::env(HANDOFF_LAYOUT)/6_final.odb
-} else {
-  # derated copies
-  # The data cells keep their names, and the clock network's instances use
-  # the renamed copies, which carry the opposite derate.
-  set derated_dir $::env(HANDOFF_DERATED_DIR)
-  set data_side [dict get {setup late hold early} $derate]
-  set clock_side [dict get {setup early hold late} $derate]
-  foreach library $kit_libraries {
-    set name [file rootname [file tail [string map {.gz {}} $library]]]
-    read_liberty $derated_dir/${name}_data_$data_side.lib.gz
-    if {[lsearch -exact $macros $name] < 0} {
-      read_liberty $derated_dir/${name}_clock_$clock_side.lib.gz
-    }
-  }
-  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-  foreach flavour {L SL} {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-  }
-  foreach macro $macros {
-    read_lef $platform_dir/lef/$macro.lef
-  }
-  read_lef $::env(HANDOFF_SPLIT_LEF)
-  read_verilog $::env(HANDOFF_SPLIT_NETLIST)
-  link_design adair_dpd
+foreach library $kit_libraries {
+  read_liberty $library
 }
+read_db $::env(HANDOFF_LAYOUT)/6_final.odb
 read_spef $spef
 
 # The port budgets count from the reference pins that the hand-off SDC names.
@@ -74,8 +40,9 @@ set_propagated_clock [all_clocks]
 # The view relates every input to the clock of its pin, whose uncertainty the
 # top applies, so the setup arcs into the registers of a divided clock with a
 # larger uncertainty are written again with that clock alone. The model
-# writer keeps false paths and disabled cells, so the other trees are stopped
-# by a constant on their first pin after the root net that feeds the gate.
+# writer ignores false paths to clocks and disabled cells, so the other trees
+# are stopped by a constant on their first pin after the root net that feeds
+# the gate.
 if {[info exists ::env(HANDOFF_CAPTURE)] && $::env(HANDOFF_CAPTURE) ne ""} {
   set source [lindex [[get_clocks $::env(HANDOFF_CAPTURE)] sources] 0]
   set gate_pin [get_pins [get_full_name [get_cells -of_objects $source]]/CLK]
@@ -94,29 +61,6 @@ if {[info exists ::env(HANDOFF_CAPTURE)] && $::env(HANDOFF_CAPTURE) ne ""} {
   puts "captures of $::env(HANDOFF_CAPTURE): stopped [join $stopped {, }]"
 }
 
-# clock network
-# Every instance that drives a clock net, and the nets, for the derated sessions.
-if {$derate eq "none"} {
-  set instances {}
-  set nets {}
-  foreach net [sta::find_all_clk_nets] {
-    lappend nets [get_full_name $net]
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      lappend instances [get_full_name [get_cells -of_objects $pin]]
-    }
-  }
-  if {![llength $instances]} {
-    puts "FAIL: no clock network in $mode"
-    exit 1
-  }
-  set file [open $::env(HANDOFF_CLOCK_INSTANCES) w]
-  puts $file [join [lsort -unique $instances] \n]
-  close $file
-  set file [open $::env(HANDOFF_CLOCK_NETS) w]
-  puts $file [join [lsort -unique $nets] \n]
-  close $file
-  puts "clock network: [llength [lsort -unique $instances]] instances, [llength [lsort -unique $nets]] nets"
-  report_worst_slack -max
-  report_worst_slack -min
-}
+report_worst_slack -max
+report_worst_slack -min
 write_timing_model -library_name adair_dpd_${mode}_$corner -cell_name adair_dpd $model
