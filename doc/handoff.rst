@@ -149,11 +149,26 @@ typical  ``u_actuator.coef_re[4][13]$_SDFFE_PP0P_/CLK``   238.8 ps
 fast     ``u_actuator.coef_re[1][13]$_SDFFE_PP0P_/CLK``   190.0 ps
 ======== ================================================ ============
 
+The reset section is the one part that differs from the committed SDC. The
+block bounds ``rst_n`` by one clk_fs period from the pin to the synchronizer
+and to the registers that it clears at once, with clock latency ignored and
+no hold check. Sign-off judges that bound (548.9, 580.4 and 601.2 ps of
+slack at SS, TT and FF in run release-1.0), and it asks nothing of the top.
+The pin itself is asynchronous: its release passes the two-stage
+synchronizer, and ``dac_valid``, ``rsp_valid`` and the divided domains'
+reset registers hold their reset value through it, because ``rst_fs`` still
+holds the clk_fs domain and the divided clocks are stopped. The hand-off SDC
+therefore replaces the section with ``set_false_path -from [get_ports
+rst_n]``, and the flat timing and the views both leave the pin untimed.
+Release 1.0 kept the bound, and its views turned it into a recovery arc
+with the clock latency folded in, which read 167 to 286 ps better than the
+bound.
+
 Each hand-off SDC is then read in a plain OpenROAD session with the final
 netlist, the corner's Liberty and the corner's SPEF, and any warning while
-it is read fails ``make handoff``. In run handoff-views all six read without
-a warning and gave sign-off's worst slacks of run signoff-full2 to the
-0.001 ps that both print (ps):
+it is read fails ``make handoff``. In run handoff-views, and again in run
+release-1.0.1, all six read without a warning and gave sign-off's worst
+slacks of run signoff-full2 to the 0.001 ps that both print (ps):
 
 ========= ========== ========== ======== ========
 corner    func setup func hold  shift    shift
@@ -177,7 +192,7 @@ way to see these slacks.
 Timing views
 ------------
 
-Each view is written in a session of its own, with only its corner's
+Each view is written in sessions of its own, with only its corner's
 Liberty loaded (LVT and SLVT, and the single view of each macro). With
 several corners loaded, the timer mixes them, and a fast view can carry the
 slow clock-to-output, which hides hold misses at the top. The views are
@@ -187,69 +202,136 @@ input driver's delay into every arc. The func views time the data ports
 against clk_fs and the shift views the scan and data ports against
 scan_clk at the 10 ns shift period.
 
+The model writer derates the setup, hold and pulse-width arcs as the
+constraints say, but it leaves the 5% out of the clock-to-output arcs, the
+arc from clk_fs to rsp_clk and the clock insertion, and it leaves the clock
+uncertainty out of every arc. ``scripts/handoff/merge_views.py`` completes
+the model:
+
+- It scales the clock-to-output, rsp_clk and clock-insertion arcs by 1.05
+  in the groups with late times and by 0.95 in those with early times (the
+  groups with an ``sdf_cond``, as the file says). Every delay on such an
+  arc takes the same derate in the flat check, so the scaling is exact. A
+  timer takes the smaller group for early paths and the larger for late
+  ones.
+- The view relates every input to the clock of its pin, and the top applies
+  clk_fs's setup uncertainty of 20.4 ps. Registers on clk_h and clk_q carry
+  41 and 81.4 ps in the block, so in func the model is written twice more
+  for the captures of clk_h and of clk_q alone, with the other trees
+  stopped by a constant at the root net, and each setup arc becomes the
+  larger of its own value and the capture model's value plus 20.6 or 61.0
+  ps. In run release-1.0.1 that raised ``scan_in[4]`` to ``scan_in[6]`` and
+  ``scan_en`` for clk_h, and ``scan_in[7]``, ``scan_en`` and ``rsp_ready``
+  for clk_q.
+
 Each view is checked against the block. A small top instantiates
 ``adair_dpd`` as the view's cell, with the abstract for its pins, and gets
 the budgets of the mode from the hand-off SDC. A delay that counted from the
 reference pin counts from the clock port instead, moved by that pin's clock
-arrival (late for input setup, early for input hold, the middle of the two
-for outputs), and derates are left out, because the view already holds
-them. The view relates the response ports to clk_fs, so in func the top
-gives those paths 4 cycles for setup and 3 for hold, as the clk_q registers
-behind them have. The worst slack at each port is then compared with the
-flat timing of the final netlist and SPEF under the hand-off SDC. For an
-output, the difference in slack is the difference in clock-to-output. Func
-at the slow corner, run handoff-views (ps):
+arrival, late on the late side and early on the early side, which is how
+the flat check counts it. Derates are left out, because the view holds
+them. In func the top adds the multicycle paths of
+``adair_dpd.func.views.sdc`` (integration notes, Timing views) as they
+stand. The worst slack at each port is then compared with the flat timing
+of the final netlist and SPEF under the hand-off SDC. For an output, the
+difference in slack is the difference in clock-to-output.
 
-============ ========= ========= ======== ======== ==========
-ports        flat      view      flat     view     largest
-             setup     setup     hold     hold     difference
-                                                   in a view
-============ ========= ========= ======== ======== ==========
-smp_data     87.9      89.2      31.2     31.2     1.6
-fb_data      107.1     104.1     31.9     34.0     6.0
-dac_data     153.6     153.0     107.5    106.2    2.1
-scan_in      173.6     175.2     31.9     34.3     31
-scan_out     148.2     154.4     142.7    143.2    6.2
-scan_en      57.3      89.1      59.8     62.0     40
-rsp_data     651.1     693.8     158.0    182.9    43
-rsp_ready    852.6     907.0     200.5    194.2    60
-rsp_valid    945.4     974.3     199.6    227.2    29
-rst_n        548.9     834.6     \-       \-       286
-============ ========= ========= ======== ======== ==========
+In run release-1.0.1, the worst slack of each port group, flat and in the
+view (ps):
 
-The last column is the largest difference, either way, of the group's
-signals (for example ``dac_valid`` beside ``dac_data``) over all six views
-and both checks. ``readback.txt`` lists every view.
+func
 
-The data and scan ports agree within 6.2 ps, except for three groups:
+============ ====== ================= ================= =================
+ports        check  slow              typical           fast             
+============ ====== ================= ================= =================
+dac_data     hold   107.5 / 108.9     74.9 / 76.3       55.4 / 56.4
+dac_data     setup  153.6 / 153.2     205.3 / 204.8     234.4 / 233.9
+dac_valid    hold   168.4 / 169.8     128.5 / 129.7     104.6 / 105.4
+dac_valid    setup  109.5 / 108.9     160.9 / 160.1     186.8 / 186.2
+fb_data      hold   31.9 / 34.0       23.1 / 24.8       19.5 / 21.2
+fb_data      setup  107.1 / 104.1     170.3 / 167.3     204.9 / 202.3
+fb_valid     hold   103.9 / 109.7     78.1 / 82.7       61.6 / 65.0
+fb_valid     setup  124.0 / 121.8     197.7 / 194.8     236.0 / 233.4
+rsp_data     hold   158.0 / 129.8     101.3 / 81.5      66.4 / 50.5
+rsp_data     setup  651.1 / 622.9     842.9 / 816.3     947.2 / 926.5
+rsp_ready    hold   200.5 / 173.2     144.8 / 126.1     115.8 / 101.9
+rsp_ready    setup  852.6 / 824.3     967.6 / 947.9     1028.3 / 1014.2
+rsp_valid    hold   199.6 / 171.8     127.1 / 107.5     83.1 / 68.7
+rsp_valid    setup  945.4 / 917.4     1056.1 / 1037.0   1120.6 / 1106.4
+scan_en      hold   59.8 / 62.0       45.4 / 47.6       40.4 / 42.5
+scan_en      setup  57.3 / 57.0       136.5 / 135.4     177.4 / 175.9
+scan_in      hold   31.9 / 34.3       30.4 / 32.5       26.6 / 28.3
+scan_in      setup  173.6 / 175.2     238.7 / 238.3     268.4 / 267.3
+scan_out     hold   142.7 / 144.1     98.3 / 99.6       72.5 / 73.5
+scan_out     setup  148.2 / 147.8     228.5 / 228.2     273.6 / 273.2
+smp_data     hold   31.2 / 31.2       17.9 / 17.4       12.0 / 11.6
+smp_data     setup  87.9 / 89.2       165.6 / 166.8     207.7 / 208.7
+smp_tag      hold   51.6 / 51.7       29.7 / 29.4       19.8 / 19.5
+smp_tag      setup  159.8 / 161.3     217.5 / 218.8     248.1 / 249.2
+smp_valid    hold   54.8 / 54.9       31.4 / 31.1       21.0 / 20.7
+smp_valid    setup  156.3 / 157.7     214.7 / 216.0     245.3 / 246.5
+============ ====== ================= ================= =================
 
-- ``rsp_data`` and ``rsp_valid`` read 14 to 43 ps better in the view than
-  flat, in setup and hold and in both modes, and ``rsp_ready`` 54 to 60 ps
-  better in func setup (within 9 ps otherwise). At the slow corner the
-  view's clock-to-output of ``rsp_valid`` is 717.4 ps, where the flat path
-  from clk_fs takes 753.6 ps. That is the flat path without its 5% late
-  derate (753.6 / 1.05 = 717.7 ps), so the view seems to carry no derate on
-  the arcs of the response ports. The top should keep 5% of those arcs as
-  margin on the response stream, whose budgets leave more than 650 ps of
-  setup slack and 66 ps of hold slack flat.
-- ``rst_n`` has a bound of one clk_fs period that ignores clock latency.
-  The view folds the latency into its recovery arc, so the bound reads 167
-  to 286 ps better there. The release of ``rst_n`` is synchronized inside
-  the block and judged by sign-off, so the top treats the pin as
-  asynchronous.
-- ``scan_en`` setup in func reads 32 to 40 ps better in the view. It fans
-  out to every scan flop, and the view likely loses the slew that the
-  driving cell gives on that routed net. ``scan_in`` setup in func reads 16
-  and 31 ps better at the typical and fast corners, for a reason not found.
-  Flat, both keep more than 57 ps of setup slack.
+shift
+
+============ ====== ================= ================= =================
+ports        check  slow              typical           fast             
+============ ====== ================= ================= =================
+dac_data     hold   107.5 / 108.9     74.9 / 76.1       55.4 / 56.2
+dac_data     setup  7534.8 / 7534.4   7586.6 / 7586.0   7615.7 / 7615.2
+dac_valid    hold   168.4 / 169.8     128.5 / 129.6     104.6 / 105.4
+dac_valid    setup  7490.7 / 7490.1   7542.1 / 7541.0   7568.0 / 7567.5
+fb_data      hold   28.1 / 30.4       20.8 / 22.7       18.6 / 20.5
+fb_data      setup  7416.6 / 7413.4   7481.3 / 7478.3   7517.3 / 7514.5
+fb_valid     hold   100.1 / 106.0     75.9 / 80.6       60.6 / 64.2
+fb_valid     setup  7433.4 / 7431.2   7508.7 / 7505.7   7548.3 / 7545.6
+rsp_data     hold   158.0 / 126.1     101.3 / 79.7      66.4 / 49.7
+rsp_data     setup  7079.8 / 7047.5   7271.6 / 7242.1   7375.9 / 7353.9
+rsp_ready    hold   200.5 / 169.5     144.8 / 123.6     115.8 / 100.8
+rsp_ready    setup  7281.4 / 7249.4   7396.3 / 7374.6   7457.0 / 7441.9
+rsp_valid    hold   199.6 / 167.8     127.1 / 105.6     83.1 / 67.8
+rsp_valid    setup  7374.1 / 7342.2   7484.8 / 7462.9   7549.3 / 7533.9
+scan_in      hold   28.1 / 30.5       28.2 / 30.3       25.7 / 27.5
+scan_in      setup  7415.5 / 7417.0   7496.3 / 7497.6   7543.3 / 7543.8
+scan_out     hold   142.7 / 144.1     98.3 / 99.3       72.5 / 73.5
+scan_out     setup  7393.9 / 7393.5   7474.2 / 7473.5   7519.3 / 7518.7
+smp_data     hold   27.4 / 27.4       15.6 / 15.2       11.1 / 10.8
+smp_data     setup  7431.3 / 7432.5   7510.6 / 7511.7   7554.0 / 7554.9
+smp_tag      hold   47.8 / 48.0       27.5 / 27.2       18.8 / 18.6
+smp_tag      setup  7503.3 / 7504.8   7562.5 / 7563.9   7594.4 / 7595.5
+smp_valid    hold   51.0 / 51.2       29.2 / 28.9       20.1 / 19.9
+smp_valid    setup  7499.8 / 7501.4   7559.7 / 7561.1   7591.7 / 7592.7
+============ ====== ================= ================= =================
+
+Over all 1,806 port checks, the views read between 41.0 ps worse and 6.2 ps
+better than flat. The largest gains are at the hold checks of ``fb_data[2]``
+and ``fb_valid`` (5.8 to 6.2 ps), under the 6.8 ps bar of clk_fs, and
+release 1.0 showed the same at ``fb_valid``. The response ports read 14 to 41 ps worse,
+because flat the clk_q launch and the rsp_clk capture share the clock tree
+down to its second buffer, and the timer takes back the derate on that
+common part (28.7 ps at the slow corner). The view's two arcs share nothing
+that the top can see.
+
+Release 1.0's views read up to 60 ps better than flat at the response
+ports, 40 ps at ``scan_en`` and 31 ps at ``scan_in``, for the missing
+derate and the missing uncertainty of the divided clocks. Its read-back
+counted the output budgets from the middle of the reference pin's early
+and late arrivals, 24 ps earlier than the flat check at SS, which hid the
+missing derate at the data outputs.
 
 Read-back
 ---------
 
 ``make handoff`` ends by reading every view once in a plain session, and
 writes the result to ``build/handoff/readback.txt``. A view that can't be
-read, a hand-off SDC that gives a warning, or a pin check that fails makes
-the target fail.
+read, a hand-off SDC that gives a warning, a pin check that fails, a port
+timed on one side only, or a port whose view slack exceeds the flat one by
+more than 1% of the period of the clock that its delays count from (6.8 ps
+at clk_fs, 27.1 ps at rsp_clk, 100 ps at scan_clk) makes the target fail.
+The sign-off's faults check plants an optimistic view (``view_derate_dropped``
+divides the late arcs of ``dac_valid`` by 1.05), and the read-back then
+reports ``func_slow: dac_valid setup reads 25.4 ps better in the view than
+flat``.
 
 ============== ============================ ==================================
 view           read in                      checked
@@ -259,13 +341,19 @@ GDS            KLayout                      pin shapes and labels against the
 LEF abstract   OpenROAD, and the pin check  the wrapper links to it, pins
                                             against the DEF and the GDS
 netlist, SPEF  OpenROAD                     fails beyond 0.5% of the nets
-                                            without parasitics (199 drivers
-                                            without a load, spare adder
-                                            outputs among them, have none)
+                                            without parasitics
 SDC            OpenROAD                     no warning, worst slacks
 Liberty        OpenROAD                     read without a warning, and the
                                             wrapper times every port
 ============== ============================ ==================================
 
-The whole target took 613 to 697 s on four threads in the three runs of
-run handoff-views.
+The SPEF leaves 199 drivers without parasitics, because none of them drives
+a wire: 151 outputs of full adders whose carry or sum is not used (141 CON
+and 10 SN, in the actuator), 40 read data bits of the two
+``fakeram7_128x64`` macros of the solver's factor memories
+(``u_solver.u_factor_re`` and ``u_factor_im``, ``rd_out[44]`` to
+``rd_out[63]``), which the 44-bit words leave unconnected, and 8 buffers
+(``_1327_`` to ``_1334_``) whose input is tied low and whose output has no
+load. None of them is on a clock net, so the clock report stands as it is.
+The 8 buffers serve no function; they came from synthesis and stay in the
+released layout.

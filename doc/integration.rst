@@ -10,8 +10,9 @@ M7 straps.
 
 Unless a figure says otherwise, it comes from the signed-off layout of
 commit 06236db and its whole sign-off, run signoff-full2. Release 1.0
-(commit 8dfd4bc, run release-1.0) has this same layout, and its run gave
-the same figures. Positions are in
+(commit 8dfd4bc, run release-1.0) and release 1.0.1 (run release-1.0.1)
+have this same layout, and their runs gave the same figures. Release 1.0.1
+changed the timing views and the reset section of the hand-off SDC. Positions are in
 um from the south-west corner of the block in its own orientation (R0).
 
 Placement
@@ -87,21 +88,53 @@ rsp_ready                      rsp_clk     1,360 in       2,000 in
 rsp_data, rsp_valid            rsp_clk     1,360 out      2,000 out
 scan_in, scan_en               clk_fs      203.45 in      2,000 in (scan_in)
 scan_out                       clk_fs      203.45 out     2,000 out
-rst_n                          none        678 bound      not timed
+rst_n                          none        asynchronous   not timed
 scan_mode                      none        static 0       static 1
 ============================== =========== ============== ==================
 
 In shift the budgets count from scan_clk, and the rsp ports from the copy
 of scan_clk that leaves on rsp_clk. The scan port budgets in the functional
 mode are 30% of the clk_fs period. ``scan_en`` must be held at 0 in the
-functional mode and at 1 in shift. ``rst_n`` has a bound of one clk_fs
-period from the pin to the synchronizer and to the registers that it
-clears at once, with no hold check, because it is asynchronous.
+functional mode and at 1 in shift. ``rst_n`` is asynchronous, and the top
+times no arc at it. Inside the block it is bounded by one clk_fs period
+from the pin to the synchronizer and to the registers that it clears at
+once, which sign-off judges, and the hand-off SDC and the views leave it
+untimed (see Reset).
 
 The timing views carry the block's own clock insertion in their arcs, so
 the top's timer sees the real pin-to-pin timing. At SS the insertion from
 the clk_fs pin to the registers is at most 333.7 ps on clk_fs, 326.2 ps on
 clk_h and 307.8 ps on clk_q, with at most 31.8 ps of skew in a domain.
+
+Timing views
+~~~~~~~~~~~~
+
+The views already hold the 5% derates of the block's constraints, late and
+early, and the extra setup uncertainty of clk_h and clk_q on the inputs
+that those clocks capture. The top applies no derate to the block's arcs
+and only its own uncertainty of clk_fs. It defines rsp_clk on the block's
+rsp_clk pin as clk_fs with edges {1 2 9}, because the views relate the
+response stream to clk_fs, and adds the multicycle paths of
+``adair_dpd.func.views.sdc`` (in ``build/handoff/``, from
+``constraints/``) with the names of its own clocks:
+
+.. code-block:: tcl
+
+   set_multicycle_path -setup -start 4 -from [get_clocks clk_fs] -to [get_clocks rsp_clk]
+   set_multicycle_path -hold -start 3 -from [get_clocks clk_fs] -to [get_clocks rsp_clk]
+   set_multicycle_path -setup -end 4 -from [get_clocks rsp_clk] -to [get_clocks clk_fs]
+   set_multicycle_path -hold -end 3 -from [get_clocks rsp_clk] -to [get_clocks clk_fs]
+
+Inside the block both ends of these paths are clk_q registers, which hold
+each word for a whole clk_q period, so four clk_fs cycles for setup and
+three for hold are what the flat timing of the block gives them. The
+read-back of the views uses exactly these lines. In shift, rsp_clk carries
+scan_clk undivided and needs no multicycle path.
+
+The views read at most 6.2 ps better than the flat block at any port, and
+up to 41 ps worse at the response ports, where the flat check takes back
+the derate on the clock tree that launch and capture share (hand-off
+document, Timing views).
 
 Clocks
 ------
@@ -196,6 +229,15 @@ Asserting it clears ``dac_valid`` and ``rsp_valid`` at once, sets the
 divided domains' reset registers, and stops rsp_clk low. Most registers of
 the block have a synchronous reset, so clk_fs must be running when
 ``rst_n`` is released.
+
+The top needs no recovery or removal check at ``rst_n``, and the views have
+no arc there. The release passes the two-stage synchronizer, and the
+registers that ``rst_n`` clears or sets at once hold their reset value
+through it: ``dac_valid`` because ``rst_fs`` holds its input at 0 for at
+least 4 more clk_fs cycles, ``rsp_valid`` and the divided domains' reset
+registers because clk_h and clk_q stay stopped until the synchronizer
+releases. Any release time is therefore safe, and the release sequence
+below starts from the first clk_fs edge that sees ``rst_n`` high.
 
 The release goes through a two-stage synchronizer on clk_fs. The dividers
 then restart, and every domain is held in reset until the fourth edge of
@@ -394,5 +436,7 @@ the final netlist, SPEF for each corner, constraints and Liberty for each
 mode (func and shift) and corner, and the list of inter-clock endpoints. It
 then reads each of them back. The timing views are written one mode and
 corner to a session, from the hand-off constraints without the driving
-cell. How each is made and checked, and where a view reads better than the
-flat block, is in the hand-off document (Adair-DPD hand-off views).
+cell, with the derates of the constraints merged into the arcs. A view
+that reads better than the flat block at any port by more than 1% of the
+period of the port's clock fails the read-back. How each view is made and
+checked is in the hand-off document (Adair-DPD hand-off views).

@@ -38,4 +38,7 @@ release-1.0      8dfd4bc GDS          +33.6    0      +9.0   0        0     rele
 mutant90-proof   c431887 RTL          -        -      -      -        -     mutant 90 proved by k-induction,
                                                                             multipliers abstracted (144 s);
                                                                             record in mutants.rst
+release-1.0.1    592dacd GDS          +33.6    0      +9.0   0        0     release: SIGNOFF PASS, 30 passed,
+                                                                            11 of 11 faults; layout of 06236db;
+                                                                            views within +6.2 / -41.0 ps of flat
 ================ ======= ============ ======== ====== ====== ======== ===== ================================

@@ -12,6 +12,24 @@ marker. The block is one flat level, `adair_dpd`, built at TAPS = 3.
 
 Standard cells are coloured by unit; buffers without a unit prefix take the unit most common on their nets, and the clock tree counts with clock generation (`make placement-picture`). The routed layout with its grid is in [runs/layout_routed.png](runs/layout_routed.png).
 
+**Release 1.0.1** is commit 592dacd, run release-1.0.1
+([runs/release-1.0.1.rst](runs/release-1.0.1.rst), release note
+[doc/release-1.0.1.rst](doc/release-1.0.1.rst)). It hands off the layout of
+release 1.0 byte for byte, with new timing views. The layout tool's model
+writer leaves the constraints' derates out of the clock-to-output arcs and
+the clock uncertainty out of every arc, so each view is now completed by
+script: its clock-to-output and clock-insertion arcs are scaled by the
+derates, and the setup arcs into clk_h and clk_q carry those clocks' larger
+uncertainty. The response stream's multicycle paths for the top are a
+hand-off file, `rst_n` is declared asynchronous in the hand-off SDC, and
+the read-back fails where a view reads better than the flat block by more
+than 1% of the period of the port's clock. From a clean checkout of it,
+`make release` gave **SIGNOFF PASS** (30 passed, 4 with nothing to judge,
+nothing pending, 11 of 11 planted faults caught), with every sign-off
+figure and own check equal to release 1.0's, and the read-back passed: over
+1,806 port checks in six views, the views read between 41.0 ps worse and
+6.2 ps better than flat.
+
 **Release 1.0** is commit 8dfd4bc. From a clean checkout of it, `make
 release` built the layout, and the whole sign-off with the release bars
 (`signoff run signoff/adair_dpd.toml --release`) gave **SIGNOFF PASS**: 30
@@ -25,7 +43,7 @@ requirements' 85,000 placed cells and 42 SRAM macros were estimates at TAPS
 = 4, and the specification's section Size gives the plan at TAPS = 3, which
 the layout meets.
 
-Every figure below is from run release-1.0 at commit 8dfd4bc.
+Every figure below is from run release-1.0.1 at commit 592dacd. Run release-1.0 at commit 8dfd4bc gave the same on the same layout, except the last two rows.
 
 | target | specification | measured | by | status |
 |---|---|---|---|---|
@@ -51,23 +69,26 @@ Every figure below is from run release-1.0 at commit 8dfd4bc.
 | power, one instance on the sustained workload (TT) | reported | 243.9 mW, of which 205.6 mW macros (estimates); 975.4 mW for four | signoff power, scripts/power_split.py | reported |
 | DRC, LVS, equivalence, gate-level simulation | clean | pass | signoff drc, lvs, equiv, gatesim | met |
 | coverage, mutants | 90%, 85% and 70% | 100%, 100% and 90% | signoff coverage, mutants | met |
-| own checks seen to fail | each fails on a planted fault | 10 of 10 caught | signoff faults | met |
-| hand-off views | each read back | all read; constraints give sign-off's slacks exactly | make handoff | met, see below |
+| own checks seen to fail | each fails on a planted fault | 11 of 11 caught | signoff faults | met |
+| hand-off views | each read back; no port of a timing view better than flat by more than 1% of its clock's period | all read; constraints give sign-off's slacks exactly; views at most 6.2 ps better than flat at any port (bars 6.8, 27.1 and 100 ps), up to 41 ps worse | make handoff | met |
 
 Earlier runs and their causes and fixes are in [runs/runs.rst](runs/runs.rst).
 
 ## Status
 
-Nothing is open in `signoff/pending`, and the release run left nothing
+Nothing is open in `signoff/pending`, and the release runs left nothing
 pending. The RTL is frozen at commit fd6d97c, the last change of `rtl/`,
 made for a failing bench run; no report or test since has called for a
 change.
 
 Known weaknesses, each described in the release note:
 
-- The timing views read better than the flat block at the response ports
-  (up to 60 ps, their arcs lack the 5% derate), at `rst_n` and at the scan
-  ports in function (hand-off document, Timing views).
+- The timing views read up to 6.2 ps better than the flat block (hold of
+  `fb_data[2]` and `fb_valid`, under the 6.8 ps bar) and 14 to 41 ps worse
+  at the response ports, which lose the flat check's credit for the clock
+  tree shared by launch and capture (hand-off document, Timing views).
+  Release 1.0's views read up to 60 ps better at the response ports, 286 ps
+  at `rst_n` and 40 ps at the scan ports.
 - Control mutant 90 (the aligner's `start_q` reset value) survives the
   sign-off check. After the release it was proved unable to change any
   output of the aligner, under the start that the control unit gives, by
@@ -99,16 +120,17 @@ floorplan check, the sign-off command's early checks on the placed layout
 and its checks of the routed layout (structure, placement, macros, grid,
 routing, parasitics, slack and constraints), the equivalence of the routed
 netlist with the RTL, and the scan shift through every chain. On a clean
-clone with an empty HOME it took 36 minutes at commit 8dfd4bc.
+clone with an empty HOME it took 34 minutes at commit cae5d0e, whose
+`make -n ci` equals that of 592dacd.
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | rebuilds every stage, runs the whole sign-off, then the project's own checks (four-state reset, scan shift, utilization, SLVT share, M7 reservation, clock report, crossing report) and the power split and worst-path records that read the sign-off's outputs |
-| `make release` | `make signoff` with the release bars (`--release`), then `make handoff` |
+| `make signoff` | rebuilds every stage, builds the hand-off views (a planted fault of the sign-off reads them), runs the whole sign-off, then the project's own checks (four-state reset, scan shift, utilization, SLVT share, M7 reservation, clock report, crossing report) and the power split and worst-path records that read the sign-off's outputs |
+| `make release` | `make signoff` with the release bars (`--release`) |
 | `make handoff` | the hand-off views of the final layout in `build/handoff/`, each read back (hand-off document) |
-| `make faults` | the sign-off's faults check alone: each own check on a copy with a planted fault |
+| `make faults` | the hand-off views, then the sign-off's faults check alone: each own check on a copy with a planted fault |
 | `make crossing-report`, `make clock-report`, `make power-split`, `make path-report` | one own check or record on the built layout |
 | `make placement-picture` | `runs/placement.png` from the final DEF |
 
