@@ -127,3 +127,10 @@ max = 18
 figure = "die_area_um2"
 min = 63800
 max = 63900
+
+# power of one instance on the workload run at TT, from release 1.0's
+# 243.9 mW by gating the clocks of idle memories and units; the per-macro
+# estimates above are added whatever the activity
+[[goal]]
+figure = "power_mw"
+max = 180
