@@ -5,7 +5,9 @@ Rows R1 to R11 are the findings of the Adair-DPD design review, which
 worked concrete cases through the plan with the requirements alone: cases of
 ordinary operation, cases of limits, errors and mode changes, and a
 recomputation of the budgets. Rows S1 to S5 are further cases of the same
-kinds, found in the specification after it was written. Each row gives the
+kinds, found in the specification after it was written. Rows G1 to G4 are
+the findings of the release 1.1 review of the clock gates that were added
+to meet the power goal (see the specification, Power). Each row gives the
 failing case, its severity, the fix now in the specification, and the test
 or run that covers it. Bench runs are named by
 their plusargs (``test=NAME``) in ``tb/adair_dpd_tb.sv``.
@@ -150,3 +152,47 @@ their plusargs (``test=NAME``) in ``tb/adair_dpd_tb.sv``.
        clk_fs cycles, 8 of clk_q.
      - ``test=resets``: every soft reset case of R2, with rsp_clk checked to
        rise every 4 clk_fs cycles through each window
+   * - G1
+     - Unit clock gates that close while their domain's reset is asserted
+       give the aligner, correlation engine and solver registers no edge in
+       reset. These registers reset synchronously, so they would keep their
+       power-up values.
+     - high
+     - A unit gate must stay open while its reset is asserted, while macro
+       gates may close in reset. No unit gate is built in release 1.1. The macro
+       gates close in reset because their enables reset to 0, which is safe
+       because the macros have no reset.
+     - ``test=resets`` of the locked testbench on RTL and netlists; the
+       four-state run from X with the gates in place
+   * - G2
+     - Unit gates that follow the unit's start level close before the unit
+       has returned to idle.
+     - high
+     - No unit gate is built, so nothing can close early. Each macro gate
+       follows the accesses of its macro or port exactly.
+     - ``test=workload`` and the two ``test=learning`` runs (delays 19.7 and
+       20.3) of the locked testbench
+   * - G3
+     - An ICGx1 into a 256x64 clock pin, hung where release 1.0 hung the
+       pin, lands the pin at about 470 ps, 140 ps after its registers. The
+       clock pin of a north bank is at the far end of its channel. Unit
+       gates that are not listed to the tree builder leave 1,573 clock pins
+       on one ICGx1.
+     - high
+     - Each macro gate is an ICGx4 in the place of the release 1.0 leaf
+       buffer, fed from the net above the nearest register's leaf buffer,
+       and a north bank's gate stands at the channel's mouth. No unit gate
+       is built.
+     - ``scripts/clock_report.py`` after clock tree synthesis and on the
+       final layout at SS and FF, macro and gate clock pins included, with
+       the clock-pin slew at SS
+   * - G4
+     - In shift a gate held open by ``scan_mode`` passes no edge in the
+       timer, so the macro clock pins behind the new gates have no clock.
+     - medium
+     - The shift constraints define a generated clock at every macro gate
+       output, sourced at that gate's clock pin with the parent shift clock
+       (scan_clk_h or scan_clk_q) as master. The divider gates' copies are
+       sourced at their gates' clock pins as well.
+     - the sign-off's unconstrained-endpoint check in shift; the shift rows
+       of the path report; the scan shift simulation through every chain

@@ -11,8 +11,8 @@ level, ``adair_dpd``, in ASAP7 at 1474.56 MHz.
 
 The ports, packets, registers and status bits are given in
 :doc:`interface`. The arithmetic of each unit is given in :doc:`arithmetic`.
-This document gives the structure, the clocks and resets, the data flow and
-the physical plan.
+This document gives the structure, the clocks and resets, the data flow,
+power and the physical plan.
 
 Units
 -----
@@ -48,7 +48,8 @@ dpd_control    clk_q     registers, learning sequencer, status, response
 
 SRAMs, clock gates, the clock mux and the synchronizer sit behind the
 wrappers ``dpd_sram_sp256x64``, ``dpd_sram_tp64x64``, ``dpd_sram_sp128x64``,
-``dpd_clock_gate``, ``dpd_clock_mux`` and ``dpd_sync``.
+``dpd_clock_gate``, ``dpd_clock_mux`` and ``dpd_sync``. Each SRAM wrapper
+also holds the clock gates of its macro (see Power).
 
 Size
 ~~~~
@@ -89,6 +90,11 @@ Placed cells count neither the 1,978 tap cells and 2,378 end caps nor the
 fillers and decaps. The signed-off layout places 97,916 cells on a die of
 357.48 x 178.74 um (63,896 um2), which is fixed from here on.
 
+Release 1.1 adds the 46 macro clock gates to the synthesized count, because
+the SRAM wrappers hold them, and takes away the macro leaf buffers of the
+clock tree row, whose places the gates take. The plan of 98,000 placed cells
+stands.
+
 Clocks
 ------
 
@@ -104,18 +110,29 @@ scan_clk  10000        port scan_clk, through the root mux in shift mode
 
 One clock mux at the root selects clk_fs, or scan_clk when ``scan_mode`` is
 1. A buffer drives the clk_fs tree from the root, and two clock gates on the
-same root drive the clk_h and clk_q trees, so all three trees start one cell
-after the root. A two-bit phase counter ``phase`` on clk_fs counts 0, 1, 2, 3
-and repeats. The clk_h gate is enabled while ``phase[0]`` is 1 and the clk_q
-gate while ``phase`` is 3, so clk_h rises on the clk_fs edges at which
-``phase`` becomes 0 or 2, and clk_q on those at which it becomes 0. Each
-divided clock is high for one clk_fs high phase.
+same root (the divider gates) drive the clk_h and clk_q trees, so all three
+trees start one cell after the root. A two-bit phase counter ``phase`` on
+clk_fs counts 0, 1, 2, 3 and repeats. The clk_h gate is enabled while
+``phase[0]`` is 1 and the clk_q gate while ``phase`` is 3, so clk_h rises
+on the clk_fs edges at which ``phase`` becomes 0 or 2, and clk_q on those
+at which it becomes 0. Each divided clock is high for one clk_fs high
+phase.
+
+Below the divider gates, every clock pin of the 40 SRAM macros has a clock
+gate of its own, one for each single-port macro and one for each port of a
+two-port macro, 46 in all. A macro gate passes the parent clock (clk_h or
+clk_q) only on the edges at which its macro or port is accessed. The
+enables are given under Power. A macro gate makes no clock of its own in
+the functional mode. The timer sees the parent clock at the macro's clock
+pins, and the macro belongs to the parent's domain for insertion and skew.
 
 In RTL simulation the gate output follows clk_fs in the same time step, so a
 register of one domain never sees another domain's new value on a shared
 edge. The netlist behaves the same way, and the testbench checks that a level
 launched from clk_fs in each of the four phases is captured in the same
-cycle by RTL and netlist.
+cycle by RTL and netlist. A macro gate's output follows its parent clock in
+the same way, so a macro samples the address, data and enables that its
+domain's registers launch on that edge as they were before the edge.
 
 Every crossing among clk_fs, clk_h and clk_q is timed as synchronous, with no
 synchronizer. Most crossing paths start and end on a register with no logic
@@ -132,17 +149,41 @@ Modes
 ~~~~~
 
 ``func`` has ``scan_mode`` = 0. ``shift`` has ``scan_mode`` = 1 and
-``scan_en`` = 1: the root mux selects scan_clk, the test enables of both
-clock gates hold them open, the phase counter holds its state and the domain
-resets are held inactive. ``scan_mode`` is static in both modes.
+``scan_en`` = 1. In shift the root mux selects scan_clk, the phase counter
+holds its state and the domain resets are held inactive. Every clock gate has
+``scan_mode`` as its test enable, so the two divider gates and the 46 macro
+gates are all held open. ``scan_mode`` is static in both modes.
+
+A gate whose test enable is held at 1 passes no edge in the timer, so the
+shift constraints define a generated clock at every gate output. Each one is
+sourced at its own gate's clock pin, so that its latency counts the tree
+above the gate. A copy sourced at the scan_clk port would leave that tree
+out.
+
+=============== ==================== ============ =====================================
+clock           output of            master       source pin
+=============== ==================== ============ =====================================
+scan_clk_h      clk_h divider gate   scan_clk     clock pin of the clk_h gate
+scan_clk_q      clk_q divider gate   scan_clk     clock pin of the clk_q gate
+scan_gate_*     each macro gate      scan_clk_h   clock pin of that macro gate
+                                     or
+                                     scan_clk_q
+scan_rsp_clk    port rsp_clk         scan_clk_q   output of the clk_q gate
+=============== ==================== ============ =====================================
+
+The macro gates are found by query on the netlist. Each one's master is the
+shift copy of the divider gate that is reached by walking back from the
+macro gate's clock pin through the tree's buffers and inverters. The
+constraints stop with an error unless they find exactly 46. Every macro
+clock pin then has a clock in both modes.
 
 Resets
 ------
 
 ``rst_n`` asserts asynchronously and is released through a two-stage
 synchronizer on clk_fs. While the synchronized reset ``rst_fs_sync`` is
-asserted the phase counter is held at 0 and both clock gates stay closed, so
-clk_h, clk_q and rsp_clk stop low. The clk_fs domain reset ``rst_fs`` is
+asserted the phase counter is held at 0 and both divider gates stay closed,
+so clk_h, clk_q and rsp_clk stop low. The clk_fs domain reset ``rst_fs`` is
 released 4 clk_fs cycles after ``rst_fs_sync``, and the phase counter starts
 counting on the same edge, so the dividers leave reset in a fixed phase. The
 divided domain resets ``rst_h`` and ``rst_q`` come from registers clocked by
@@ -345,6 +386,146 @@ meet in one clk_q cycle, the solver wins and the host write is refused.
 Ownership is released by the acknowledge of the swap, by a reset of clk_q
 or clk_fs, or by an ABORT command.
 
+Power
+-----
+
+A radio unit holds four instances of the block and is thermally limited, so
+the block's power is a target of its own. Power is judged on the bench's
+workload run (``test=workload``) at TT (0.70 V, 25 C), which streams a
+sample into the actuator every clk_fs cycle and runs two learning runs
+(L = 256 and 512) with their swaps. The activity comes from a zero-delay
+simulation, so glitch power is not counted.
+
+Where power goes
+~~~~~~~~~~~~~~~~
+
+Release 1.0 drew 243.9 mW on this run (run signoff-full2, split in
+``runs/power-split.rst``), 975.4 mW for four instances. Of that, 205.6 mW
+was in the 40 SRAM macros, and it has two parts. The kit's SRAM Liberty
+charges internal power on every edge of a macro's clock pin, whether or not
+the macro is enabled, and gave 94.6 mW. The sign-off then adds a fixed
+estimate for each macro, which does not depend on activity and came to
+111.0 mW.
+
+================= ====== ================ =================
+master            count  Liberty, mW each estimate, mW each
+================= ====== ================ =================
+fakeram_256x64    32     2.12             3.0
+fakeregfile_64x64 6      4.10             2.0
+fakeram7_128x64   2      1.12             1.5
+================= ====== ================ =================
+
+In release 1.0 every macro saw every edge of its clock, so an idle bank drew
+about as much as a busy one. The 32 capture banks are idle most of the time,
+since at most one bank of each stream is written or read in a clk_h cycle,
+and they put u_capture at 165.3 mW. Outside the macros, the clock trees drew
+7.0 mW, the registers 15.5 mW and the logic 15.8 mW.
+
+Goal
+~~~~
+
+Release 1.1 must draw at most 180 mW on the same run at TT, with every
+other target held. That is 63.9 mW less than release 1.0. The 111.0 mW of
+estimates stays whatever the design does, and the cells outside the macros
+drew only 38.2 mW in all. At least 25.7 mW of the saving, and in practice
+most of it, has to come from the macros' Liberty power, which is nearly all
+internal power charged on clock edges (89.3 mW of the 94.6 mW).
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Each macro's wrapper holds a ``dpd_clock_gate`` before every clock pin of
+the macro. This is the kit's latch-based integrated clock gate (ICGx1 in
+RTL, resized to ICGx4 by the layout flow, see Physical plan), with
+``scan_mode`` as its test enable. A single-port macro has one gate, whose
+enable is the signal on the macro's chip enable pin. A two-port macro has
+a read gate on ``rclk`` with the read enable and a write gate on ``wclk``
+with the write enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 20 7 7 7 27
+
+   * - macros
+     - instances
+     - master
+     - count
+     - gates
+     - parent
+     - gate enable
+   * - output banks
+     - ``u_capture.g_xbank[k].u_bank``
+     - fakeram_256x64
+     - 16
+     - 16
+     - clk_h
+     - ``x_ce[k]``
+   * - feedback banks
+     - ``u_capture.g_ybank[k].u_bank``
+     - fakeram_256x64
+     - 16
+     - 16
+     - clk_h
+     - ``y_ce[k]``
+   * - correlation sums
+     - ``u_correlator.g_lane[l].u_sum_re`` and ``u_sum_im``
+     - fakeregfile_64x64
+     - 6
+     - 12
+     - clk_h
+     - ``sum_rd`` (read gate), ``sum_wr`` (write gate)
+   * - factor, real parts
+     - ``u_solver.u_factor_re``
+     - fakeram7_128x64
+     - 1
+     - 1
+     - clk_q
+     - ``ram_read || ram_write_re``
+   * - factor, imaginary parts
+     - ``u_solver.u_factor_im``
+     - fakeram7_128x64
+     - 1
+     - 1
+     - clk_q
+     - ``ram_read || ram_write_im``
+   * - total
+     -
+     -
+     - 40
+     - 46
+     -
+     -
+
+The bank enables ``x_ce`` and ``y_ce`` are registers in dpd_capture, and
+a bank's enable is 1 exactly in the cycles in which the bank is written by
+the packing, read by the aligner, written back by the aligner or read by
+the correlation engine. ``sum_rd`` and ``sum_wr`` are registers in
+dpd_correlator. The solver's enables are decoded from its state register.
+
+The gate's latch is transparent while the clock is low, so the enable set
+up in one cycle passes or blocks the rising edge that ends it. That is the
+edge at which the macro samples its enables, so a macro (or a port of a
+two-port macro) sees the edge of every access and no other edge. Between
+reads its read data output holds. For example, a capture bank that the
+packing writes in one clk_h cycle out of many gets one clock edge for that
+write and none in between.
+
+The enables reset to 0 (``x_ce`` and ``y_ce`` with rst_h, ``sum_rd`` and
+``sum_wr`` with the correlation engine's reset, and the solver's state to
+idle), so the macro gates stay closed while their domain is in reset. This
+is safe because the macros have no reset and need no edge to leave it.
+
+Ungated logic
+~~~~~~~~~~~~~
+
+No gate is built on the registers of the aligner, the correlation engine or
+the solver. In run signoff-full2 every clk_h and clk_q register together
+drew 4.2 mW and the two divided trees 2.5 mW, so gates on these units could
+save only a few mW, and they bring the reset and idle hazards listed in
+:doc:`design_review` (G1, G2). The release run will give the figure with
+the macro gates in place. The actuator, ingress, dpd_control, dpd_coef_bank and
+the capture packing are ungated, as in release 1.0.
+
 Physical plan
 -------------
 
@@ -355,11 +536,11 @@ one row flush with the south edge. A fakeram_256x64 is 16.72 um wide and
 42 um tall with all pins on its west edge, so the banks stand in back-to-back
 pairs (R0 and MY) with each channel between pairs facing two pin edges.
 Halos are 2 um, double channels 5 um and end channels 3 um, and the channels
-are kept free of cells.
+and halos are kept free of cells, macro clock gates included.
 
 The middle band holds, from west to east, the ingress and control next to the
 smp and rsp pins, the solver with its two macros, the aligner, the
-correlation engine with its eight two-port macros at the centre, and the
+correlation engine with its six two-port macros at the centre, and the
 actuator with the shadow bank beside its multipliers next to the dac pins.
 dpd_clkgen sits below the centre of the north row under the clock and scan
 pins. The fb pins sit on the south edge opposite the feedback packing.
@@ -368,6 +549,57 @@ Signals route on M2 to M7. The grid is M1 and M2 rails, M5 and M6 straps over
 the core and the macros, and M7 straps that are the block's supply pins. A
 third of the M7 tracks are kept free for the top's beam-weight bus as evenly
 spaced routing blockages. Cells are LVT, with SLVT on at most 35% of them.
+
+Clock tree
+~~~~~~~~~~
+
+The clock trees must meet these limits at SS and FF, with the macro clock
+pins counted among the sinks of their domain:
+
+================================================ ==========
+item                                             limit (ps)
+================================================ ==========
+clk_fs insertion                                 380
+clk_h and clk_q insertion                        450
+skew within a domain                             60
+clk_fs to divided arrival difference, crossings  60
+transition at any clock pin                      320
+================================================ ==========
+
+The transition limit is the PDK's maximum, and it holds at every register,
+gate and macro clock pin. In release 1.0 a leaf buffer of its own stood
+before each macro's clock pins. In release 1.1 the macro's gates take that
+buffer's place, one gate for each clock pin, and the layout flow resizes
+every macro gate from ICGx1 to ICGx4 to drive its pin. At SS an ICGx1 into a
+256x64 clock pin gave about 144 ps and a 290 ps edge, close to the limit,
+while an ICGx4 gives about 58 ps.
+
+No gate stands in a macro channel. The clock pin of a bank is at the top of
+its 42 um pin edge, which puts a north bank's clock pin at the far end of
+its channel from the core. Its gate stands at the channel's mouth and drives
+the 42 um wire up the channel. A south bank's clock pin is at the mouth
+already. Every gate is placed just outside its macro's edge that faces the
+core, in line with the pin, and the detailed placer moves it to the nearest
+free site there.
+
+The tree builder would put the macros and their gates on a tree of their
+own, clocked well before the registers. The clock tree stage therefore
+takes the gates' clock pins off the clock nets before the trees are built,
+so that the builder sees the registers alone, and then hangs each gate on
+the tree of the register nearest to it. The gate is fed from the net above
+that register's leaf buffer, where the release 1.0 leaf buffer was fed. The
+gate is slower than a leaf buffer (about 58 ps against 25 ps at SS), so the
+macro clock pins come somewhat after the registers near them. Fed one level
+higher, the gates of a region piled onto one middle-level buffer, whose
+215 ps edge slowed its registers by 100 ps.
+
+The tree builder builds the clk_fs, clk_h and clk_q trees apart and does
+not balance them against each other. One level more on one tree puts its
+registers about 20 ps later than the others, and the crossing registers see
+the difference. When the mean clock arrival at a divided domain's registers
+is earlier than at the clk_fs registers by more than 12 ps, the flow adds a
+root buffer after that domain's divider gate, and adds more, up to three,
+until it no longer is.
 
 Scan
 ----
