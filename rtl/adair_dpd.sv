@@ -226,6 +226,7 @@ module adair_dpd #(
     .rst_fs         (rst_fs),
     .rst_h          (rst_h),
     .rst_all        (rst_all),
+    .scan_mode      (scan_mode),
     .dac_data       (dac_data),
     .dac_valid      (dac_valid),
     .out_marker     (out_marker),
@@ -281,6 +282,7 @@ module adair_dpd #(
   dpd_correlator #(.TAPS(TAPS)) u_correlator (
     .clk_h      (clk_h_i),
     .rst_h_q    (rst_h_q),
+    .scan_mode  (scan_mode),
     .start      (corr_start),
     .first      (corr_first),
     .last       (corr_last),
@@ -303,6 +305,7 @@ module adair_dpd #(
     .clk_q          (clk_q_i),
     .rst_q          (rst_q),
     .rst_h_q        (rst_h_q),
+    .scan_mode      (scan_mode),
     .start          (solve_start),
     .regularization (regularization),
     .done           (solve_done),

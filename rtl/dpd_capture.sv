@@ -11,6 +11,7 @@ module dpd_capture (
   input  logic        rst_fs,
   input  logic        rst_h,
   input  logic        rst_all,
+  input  logic        scan_mode,
 
   input  logic [31:0] dac_data,
   input  logic        dac_valid,
@@ -290,7 +291,8 @@ module dpd_capture (
 
   for (genvar k = 0; k < BANKS; k++) begin : g_xbank
     dpd_sram_sp256x64 u_bank (
-      .clk   (clk_h),
+      .clk         (clk_h),
+      .test_enable (scan_mode),
       .ce    (x_ce[k]),
       .we    (x_we),
       .addr  (x_row),
@@ -301,7 +303,8 @@ module dpd_capture (
 
   for (genvar k = 0; k < BANKS; k++) begin : g_ybank
     dpd_sram_sp256x64 u_bank (
-      .clk   (clk_h),
+      .clk         (clk_h),
+      .test_enable (scan_mode),
       .ce    (y_ce[k]),
       .we    (y_we),
       .addr  (y_row),

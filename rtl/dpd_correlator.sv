@@ -11,6 +11,7 @@ module dpd_correlator #(
 ) (
   input  logic                  clk_h,
   input  logic                  rst_h_q,
+  input  logic                  scan_mode,
 
   input  logic                  start,
   input  logic [12:0]           first,
@@ -459,7 +460,8 @@ module dpd_correlator #(
     end
 
     dpd_sram_tp64x64 u_sum_re (
-      .clk     (clk_h),
+      .clk         (clk_h),
+      .test_enable (scan_mode),
       .rd_en   (sum_rd),
       .rd_addr (sum_rd_addr),
       .rd_data (rd_re),
@@ -469,7 +471,8 @@ module dpd_correlator #(
     );
 
     dpd_sram_tp64x64 u_sum_im (
-      .clk     (clk_h),
+      .clk         (clk_h),
+      .test_enable (scan_mode),
       .rd_en   (sum_rd),
       .rd_addr (sum_rd_addr),
       .rd_data (rd_im),

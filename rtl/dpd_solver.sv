@@ -12,6 +12,7 @@ module dpd_solver #(
   input  logic                  clk_q,
   input  logic                  rst_q,
   input  logic                  rst_h_q,
+  input  logic                  scan_mode,
   input  logic                  start,
   input  logic [31:0]           regularization,
   output logic                  done,
@@ -160,7 +161,8 @@ module dpd_solver #(
   assign ram_addr = tri_base(row) + 7'(column);
 
   dpd_sram_sp128x64 u_factor_re (
-    .clk   (clk_q),
+    .clk         (clk_q),
+    .test_enable (scan_mode),
     .ce    (ram_read || ram_write_re),
     .we    (ram_write_re),
     .addr  (ram_addr),
@@ -169,7 +171,8 @@ module dpd_solver #(
   );
 
   dpd_sram_sp128x64 u_factor_im (
-    .clk   (clk_q),
+    .clk         (clk_q),
+    .test_enable (scan_mode),
     .ce    (ram_read || ram_write_im),
     .we    (ram_write_im),
     .addr  (ram_addr),

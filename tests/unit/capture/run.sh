@@ -14,6 +14,8 @@ verilator --binary --timing -j 4 --timescale 1ps/1ps --x-assign unique --x-initi
   --top-module tb_capture -Mdir "$build/obj_dir" \
   "$root/rtl/dpd_capture.sv" \
   "$root/rtl/dpd_sram_sp256x64.sv" \
+  "$root/rtl/dpd_clock_gate.sv" \
+  "$root/models/asap7_cells.sv" \
   "$root/models/fakeram_256x64.v" \
   "$root/tests/unit/capture/tb_capture.sv" > "$build/verilate.log" 2>&1
 

@@ -29,6 +29,7 @@ module tb_capture;
   logic        rst_fs = 1'b1;
   logic        rst_h = 1'b1;
   logic        rst_all = 1'b1;
+  logic        scan_mode = 1'b0;
   logic [31:0] dac_data = '0;
   logic        dac_valid = 1'b0;
   logic        out_marker = 1'b0;

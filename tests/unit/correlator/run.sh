@@ -5,9 +5,10 @@ set -euo pipefail
 build=${BUILD:-build/unit_correlator}
 sram=${SRAM_WRAPPER:-rtl/dpd_sram_tp64x64.sv}
 macro=models/fakeregfile_64x64.v
+gate="rtl/dpd_clock_gate.sv models/asap7_cells.sv"
 here=tests/unit/correlator
 
-for file in "$sram" "$macro" rtl/dpd_correlator.sv; do
+for file in "$sram" "$macro" $gate rtl/dpd_correlator.sv; do
   if [ ! -f "$file" ]; then
     echo "missing $file"
     echo "0 passed, 1 failed"
@@ -29,7 +30,7 @@ run_taps() {
   python3 $here/gen_vectors.py --taps "$taps" --out "$out/vectors" "$@"
   verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
     --top-module tb_correlator -GTAPS="$taps" --Mdir "$out/obj" \
-    "$macro" "$sram" rtl/dpd_correlator.sv $here/tb_correlator.sv > "$out/build.log" 2>&1 || true
+    "$macro" $gate "$sram" rtl/dpd_correlator.sv $here/tb_correlator.sv > "$out/build.log" 2>&1 || true
   if [ -x "$out/obj/Vtb_correlator" ]; then
     "$out/obj/Vtb_correlator" +vectors="$out/vectors" > "$out/sim.log" 2>&1 || true
   fi

@@ -52,6 +52,7 @@ module tb_correlator;
   dpd_correlator #(.TAPS(TAPS)) dut (
     .clk_h     (clk_h),
     .rst_h_q   (rst_h_q),
+    .scan_mode (1'b0),
     .start     (start),
     .first     (first),
     .last      (last),

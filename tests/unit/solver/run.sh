@@ -7,7 +7,7 @@ seed=${SEED:-1}
 sram=${SRAM_WRAPPER:-rtl/dpd_sram_sp128x64.sv}
 macro=models/fakeram7_128x64.v
 here=tests/unit/solver
-rtl="rtl/dpd_pkg.sv $sram rtl/dpd_solver_fma.sv rtl/dpd_solver_rsqrt.sv rtl/dpd_solver.sv"
+rtl="rtl/dpd_pkg.sv rtl/dpd_clock_gate.sv models/asap7_cells.sv $sram rtl/dpd_solver_fma.sv rtl/dpd_solver_rsqrt.sv rtl/dpd_solver.sv"
 
 for file in $macro $rtl; do
   if [ ! -f "$file" ]; then

@@ -50,6 +50,7 @@ module tb_solver;
     .clk_q          (clk_q),
     .rst_q          (rst_q),
     .rst_h_q        (rst_h_q),
+    .scan_mode      (1'b0),
     .start          (start),
     .regularization (regularization),
     .done           (done),
