@@ -15,12 +15,57 @@ set_case_analysis 1 [get_ports scan_en]
 create_clock -name scan_clk -period $shift_period [get_ports scan_clk]
 
 # A clock gate whose test enable is held at 1 passes no edge in the timer, so
-# each gate output gets a copy of scan_clk, which the registers behind it then
-# see as their clock.
-create_generated_clock -name scan_clk_h -source [get_ports scan_clk] -master_clock scan_clk \
-    -divide_by 1 $gate_h_pin
-create_generated_clock -name scan_clk_q -source [get_ports scan_clk] -master_clock scan_clk \
-    -divide_by 1 $gate_q_pin
+# each gate output gets a copy of the shift clock above the gate, which the
+# registers and macros behind it then see as their clock. Each copy is
+# sourced at the gate's own clock pin, so that the tree above the gate is
+# counted in its latency; sourced at the scan_clk port, it would leave that
+# tree out.
+create_generated_clock -name scan_clk_h -source [get_pins u_clkgen.u_gate_h.u_icg/CLK] \
+    -master_clock scan_clk -divide_by 1 $gate_h_pin
+create_generated_clock -name scan_clk_q -source [get_pins u_clkgen.u_gate_q.u_icg/CLK] \
+    -master_clock scan_clk -divide_by 1 $gate_q_pin
+
+# Every other clock gate stands before one macro clock pin, behind one of the two
+# divider gates. The gates are found by query, and each one's parent is the
+# divider gate reached by walking back from its clock pin through the tree's
+# buffers and inverters.
+proc shift_gate_parent {gate} {
+  set pin [get_pins [get_full_name $gate]/CLK]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      error "clock pin of [get_full_name $gate] has [llength $drivers] drivers"
+    }
+    set cell [get_cells -of_objects $drivers]
+    set name [get_full_name $cell]
+    if {$name eq "u_clkgen.u_gate_h.u_icg"} {
+      return scan_clk_h
+    }
+    if {$name eq "u_clkgen.u_gate_q.u_icg"} {
+      return scan_clk_q
+    }
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    if {![string match {BUF*} [get_property $cell ref_name]] && ![string match {INV*} [get_property $cell ref_name]]} {
+      error "clock pin of [get_full_name $gate] is reached from $name, neither a divider gate nor a buffer"
+    }
+    set pin $inputs
+  }
+  error "clock pin of [get_full_name $gate] is not reached from a divider gate"
+}
+
+set macro_gate_count 0
+foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+  set name [get_full_name $gate]
+  if {$name in {u_clkgen.u_gate_h.u_icg u_clkgen.u_gate_q.u_icg}} continue
+  set parent [shift_gate_parent $gate]
+  regsub -all {[^A-Za-z0-9]+} [string map {.u_icg {}} $name] _ label
+  create_generated_clock -name scan_gate_$label -source [get_pins $name/CLK] \
+      -master_clock $parent -divide_by 1 [get_pins $name/GCLK]
+  incr macro_gate_count
+}
+if {$macro_gate_count != 46} {
+  error "found $macro_gate_count macro clock gates, expected 46"
+}
 
 # rsp_clk carries the clk_q copy out, as in functional mode.
 create_generated_clock -name scan_rsp_clk -source $gate_q_pin -master_clock scan_clk_q \
