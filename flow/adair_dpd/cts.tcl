@@ -16,16 +16,17 @@ note $stage "fences removed: [remove_fences]"
 # leaves: flops that the tree clocks late need a later SE in func mode.
 release_enable_tree $scan_enable_port
 
-# macro clock pins
-# The tree builder puts macros on a tree of their own, clocked well before
-# the registers, so their pins leave the clock nets here and join the
-# register tree at its last level once it stands.
+# macro clock gates
+# The tree builder puts macros, and the gates before them, on a tree of their
+# own, clocked well before the registers, so the gates' clock pins leave the
+# clock nets here and join the register tree at its last level once it stands.
 set root_net [db_net [pin_net $root_pin]]
 set tree_nets {}
 foreach pin $gate_pins {
   lappend tree_nets [get_full_name [pin_net $pin]]
 }
-set macro_clocks [disconnect_macro_clocks]
+set macro_gate_pairs [macro_gates]
+set macro_clocks [disconnect_macro_gates $macro_gate_pairs]
 
 # clk_fs root buffer
 # A buffer takes every load of the root but the two clock gates, so that the
@@ -44,8 +45,10 @@ lappend tree_nets $fs_net
 
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew
-set hung [hang_macro_clocks $macro_clocks $clock_macro_buffer]
-note $stage "macro clock pins: [llength $macro_clocks], $hung macros on leaf buffers of their own"
+set core [[ord::get_db_block] getCoreArea]
+set hung [hang_macro_gates $macro_gate_pairs $macro_clocks $clock_macro_gate $clock_macro_gate_levels \
+  [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
+note $stage "macro clock gates: $hung of [llength $macro_gate_pairs] hung $clock_macro_gate_levels level above the nearest register, each $clock_macro_gate"
 detailed_placement
 
 # Port budgets count from the registers' mean clock arrival once the tree
@@ -53,6 +56,19 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set moves [retune_macro_gates $macro_gate_pairs $macro_clocks {clk_h clk_q} $clock_macro_gate_reach $clock_macro_gate_share \
+  $clock_macro_gate_lateness]
+note $stage "macro gates moved to another feed: [llength $moves]"
+foreach line $moves {
+  note $stage "  $line ps from the register window's middle"
+}
+estimate_parasitics -placement
+foreach line [balance_divided_trees clk_fs [list clk_h [lindex $gate_pins 0] clk_q [lindex $gate_pins 1]] \
+    $clock_balance_buffer $clock_balance_threshold] {
+  note $stage "tree balance $line"
+}
+detailed_placement
 estimate_parasitics -placement
 report_clock_slacks $stage {clk_fs clk_h clk_q rsp_clk}
 

@@ -84,8 +84,23 @@ set pin_layer_vertical M5
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_macro_buffer BUFx8_ASAP7_75t_L
+# Each macro's clock gate, sized for its pins at SS: ICGx1 gave about 144 ps
+# and a 290 ps edge into a 256x64 clock pin, ICGx4 about 58 ps.
+set clock_macro_gate ICGx4_ASAP7_75t_L
+# levels of the tree above the nearest register's clock net at which it hangs
+set clock_macro_gate_levels 1
+# then moved to the net, within reach (um), that best centres its macro pin
+# among its registers; at most so many gates share one net two levels up
+set clock_macro_gate_reach 25
+set clock_macro_gate_share 2
+# Macro pins came out about 30 ps later, extracted at SS, than the tree
+# stage's estimate had them, against the registers of their clock.
+set clock_macro_gate_lateness 30
 set clock_max_skew 30
+# Divided trees that start earlier than the clk_fs tree by more than this
+# get a root buffer of this kind (about 20 ps at SS) after their gate.
+set clock_balance_buffer BUFx12f_ASAP7_75t_L
+set clock_balance_threshold 12
 set root_pin u_clkgen.u_root_mux.u_mux/Y
 set gate_pins {u_clkgen.u_gate_h.u_icg/GCLK u_clkgen.u_gate_q.u_icg/GCLK}
 set hold_margin 10

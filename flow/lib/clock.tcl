@@ -1,4 +1,4 @@
-# Clock tree helpers: macro clock pins, the root buffer, tree reports
+# Clock tree helpers: macro clock gates, the root buffer, tree reports
 
 proc pin_net {pin_name} {
   set pin [get_pins $pin_name]
@@ -12,18 +12,49 @@ proc db_net {sta_net} {
   [ord::get_db_block] findNet [get_full_name $sta_net]
 }
 
-# Takes the clock pins of all macros off their nets and returns {iterm net} pairs.
-proc disconnect_macro_clocks {} {
-  set taken {}
+# The clock gates of the macros: a {gate, macro, pin} triple for every
+# integrated clock gate whose output reaches one clock pin of one macro and
+# nothing else. Fails on a macro clock pin that no such gate drives.
+proc macro_gates {} {
+  set triples {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+      set pin_name [[$iterm getMTerm] getName]
+      if {$pin_name ni {clk rclk wclk}} continue
       set net [$iterm getNet]
-      if {$net eq "NULL"} continue
-      $iterm disconnect
-      lappend taken [list $iterm $net]
+      set driver ""
+      if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+      }
+      if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} {
+        error "clock pin $pin_name of [$inst getName] is not driven by a clock gate"
+      }
+      if {[llength [$net getITerms]] != 2} {
+        error "the gate of [$inst getName]/$pin_name drives other pins too"
+      }
+      lappend triples [list $driver $inst $iterm]
     }
+  }
+  return $triples
+}
+
+# Takes the clock pin of each macro gate off its net and returns
+# {iterm net} pairs, so that the tree builder sees the registers alone.
+proc disconnect_macro_gates {triples} {
+  set taken {}
+  foreach pair $triples {
+    set iterm [[lindex $pair 0] findITerm CLK]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "clock gate [[lindex $pair 0] getName] has no clock"
+    }
+    $iterm disconnect
+    lappend taken [list $iterm $net]
   }
   return $taken
 }
@@ -58,14 +89,21 @@ proc behind_root {net root} {
   return 0
 }
 
-# Each macro gets a leaf buffer of its own beside its clock pins, driven from
-# the net above the leaf buffer of the nearest register of its own tree. The
-# macro is then clocked at the same depth as the registers around it, and
-# its pin sees a sharp edge; hung straight on a register's leaf net, a bank's
-# clock pin had a slew over 300 ps.
-proc hang_macro_clocks {taken buffer_master} {
+# Each macro clock gate takes the place of a leaf buffer beside the macro:
+# it is fed from the tree of the nearest register of its own clock, the given
+# number of levels above that register's clock net, and it is sized for one
+# macro clock pin. Two levels up, the gates of a region piled onto one
+# middle-level buffer, whose 215 ps edge slowed its registers by 100 ps. A clock pin inside a channel, where no
+# cell may stand, is fed from the channel's mouth: the gate stands just
+# outside the macro's edge that faces the core, in line with the pin, and the
+# detailed placer moves it to the nearest free site there.
+proc hang_macro_gates {triples taken gate_master levels core_box} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $buffer_master]
+  set master [[ord::get_db] findMaster $gate_master]
+  if {$master eq "NULL"} {
+    error "no master $gate_master"
+  }
+  lassign $core_box core_x1 core_y1 core_x2 core_y2
   set registers {}
   foreach inst [$block getInsts] {
     set clock [$inst findITerm CLK]
@@ -74,44 +112,54 @@ proc hang_macro_clocks {taken buffer_master} {
     lassign [$inst getLocation] x y
     lappend registers [list $x $y [$clock getNet]]
   }
-  set pins [dict create]
+  set roots [dict create]
   foreach item $taken {
     lassign $item iterm root
-    dict lappend pins [[$iterm getInst] getName] $item
+    dict set roots [[$iterm getInst] getName] [list $iterm $root]
   }
+  set margin [ord::microns_to_dbu 1.0]
   set count 0
-  dict for {name items} $pins {
-    lassign [lindex $items 0] iterm root
-    set pin [$iterm getBBox]
-    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  foreach triple $triples {
+    lassign $triple gate macro macro_pin
+    lassign [dict get $roots [$gate getName]] iterm root
+    # the macro's clock pin, and the point outside the macro nearest to it
+    set pin_box [$macro_pin getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set box [$macro getBBox]
+    set x [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? [$box xMin] - $margin : [$box xMax] + $margin}]
+    set below [expr {[$box yMin] - $margin}]
+    set above [expr {[$box yMax] + $margin}]
+    set candidates {}
+    if {$below > $core_y1} {
+      lappend candidates [list [expr {abs($pin_y - $below)}] $below]
+    }
+    if {$above < $core_y2} {
+      lappend candidates [list [expr {abs($pin_y - $above)}] $above]
+    }
+    set y [lindex [lsort -real -index 0 $candidates] 0 1]
+    set x [expr {max($core_x1, min($core_x2 - [$master getWidth], $x))}]
+    # the feed: the net above the nearest register's leaf buffer
     set best ""
     set best_distance 0
     foreach register $registers {
-      lassign $register x y net
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      lassign $register register_x register_y net
+      set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
       if {$best ne "" && $distance >= $best_distance} continue
       if {![behind_root $net $root]} continue
       set best $net
       set best_distance $distance
     }
-    set feed [expr {$best eq "" ? "" : [net_above $best]}]
-    if {$feed eq ""} {
-      foreach item $items {
-        [lindex $item 0] connect [expr {$best eq "" ? $root : $best}]
-      }
-      continue
+    set feed [expr {$best eq "" ? $root : $best}]
+    for {set level 0} {$level < $levels} {incr level} {
+      set above [net_above $feed]
+      if {$above eq ""} break
+      set feed $above
     }
-    set buffer [odb::dbInst_create $block $master "clkbuf_macro_$count"]
-    set net [odb::dbNet_create $block "clknet_macro_$count"]
-    $net setSigType CLOCK
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    foreach item $items {
-      [lindex $item 0] connect $net
-    }
+    $gate swapMaster $master
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    $iterm connect $feed
     incr count
   }
   return $count
@@ -128,4 +176,167 @@ proc net_above {net} {
     return [[$driver findITerm A] getNet]
   }
   return ""
+}
+
+# Mean late rise arrival, in ps, at the clock pins of the registers whose
+# only clock is the given one (macros and clock gates left out).
+proc mean_register_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if {[string match ICG* [get_property [$pin instance] ref_name]]} continue
+    set clocks [lmap item [get_property $pin clocks] { get_name $item }]
+    if {$clocks ne [list $clock]} continue
+    set time [get_property $pin arrival_max_rise]
+    if {![string is double -strict $time]} continue
+    set sum [expr {$sum + $time}]
+    incr count
+  }
+  if {!$count} {
+    error "no register of $clock has a clock arrival"
+  }
+  return [expr {$sum / $count}]
+}
+
+# The tree builder builds the clk_fs tree and the two divided trees apart
+# and does not balance them: one more level on one tree puts its registers
+# about 20 ps later than the others', and crossing registers then see the
+# difference. Each divided tree that starts earlier than the clk_fs tree by
+# more than the threshold gets a buffer at its root, after its gate, until
+# it no longer does, at most three. Returns one line per divided clock.
+proc balance_divided_trees {reference divided_pins buffer_master threshold} {
+  set lines {}
+  foreach {clock gate_pin} $divided_pins {
+    set added 0
+    set gaps {}
+    for {set round 0} {$round <= 3} {incr round} {
+      set gap [expr {[mean_register_arrival $reference] - [mean_register_arrival $clock]}]
+      lappend gaps [format %.1f $gap]
+      if {$gap <= $threshold || $round == 3} break
+      set net [get_nets -of_objects [get_pins $gate_pin]]
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      insert_buffer -buffer_cell $buffer_master -load_pins $loads \
+        -buffer_name ${clock}_root_delay_$round -net_name ${clock}_root_net_$round
+      incr added
+      estimate_parasitics -placement
+    }
+    lappend lines [format "%s: %d root buffers, mean arrival %s ps before %s" $clock $added \
+      [join $gaps " -> "] $reference]
+  }
+  return $lines
+}
+
+# Late rise arrival at the output of the cell that drives a clock net, in ps.
+proc net_driver_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    return [get_property $pin arrival_max_rise]
+  }
+  return ""
+}
+
+# Register clock arrivals of one clock: {min mean max} in ps.
+proc register_window {clock} {
+  set times {}
+  foreach pin [all_registers -clock_pins] {
+    if {[string match ICG* [get_property [$pin instance] ref_name]]} continue
+    set clocks [lmap item [get_property $pin clocks] { get_name $item }]
+    if {$clocks ne [list $clock]} continue
+    set time [get_property $pin arrival_max_rise]
+    if {[string is double -strict $time]} {
+      lappend times $time
+    }
+  }
+  if {![llength $times]} {
+    error "no register of $clock has a clock arrival"
+  }
+  return [list [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+    [tcl::mathfunc::max {*}$times]]
+}
+
+# Hung one level above its nearest register, a macro gate puts its pin about
+# 35 ps after the registers at SS, because the gate is slower than the leaf
+# buffer it replaces. Each gate is moved to the clock net, one or two levels
+# above a register within reach of the gate, whose arrival brings its macro
+# pin nearest the middle of its clock's register window, less the lateness
+# that routing adds to a macro pin over this stage's estimate. The delay from
+# the feed to the macro pin is taken as measured on the first feed. At most
+# cap gates share one net two levels up, to keep its edge sharp.
+proc retune_macro_gates {triples taken clocks reach cap lateness} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $reach]
+  set windows [dict create]
+  foreach clock $clocks {
+    lassign [register_window $clock] low mean high
+    dict set windows $clock [expr {($low + $high) / 2.0 - $lateness}]
+  }
+  set registers {}
+  foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    if {[string match ICG* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    lappend registers [list $x $y [$clock getNet]]
+  }
+  set roots [dict create]
+  foreach item $taken {
+    lassign $item root_iterm root
+    dict set roots [[$root_iterm getInst] getName] $root
+  }
+  set shared [dict create]
+  set moves {}
+  foreach triple $triples {
+    lassign $triple gate macro macro_pin
+    set iterm [$gate findITerm CLK]
+    set feed [$iterm getNet]
+    set pin [get_pins "[$macro getName]/[[$macro_pin getMTerm] getName]"]
+    set pin_time [get_property $pin arrival_max_rise]
+    set feed_time [net_driver_arrival $feed]
+    set clocks [lmap item [get_property $pin clocks] { get_name $item }]
+    set clock [lindex [lmap item $clocks { expr {[dict exists $windows $item] ? $item : [continue]} }] 0]
+    if {$clock eq "" || ![string is double -strict $pin_time] || ![string is double -strict $feed_time]} {
+      error "macro gate [$gate getName] has no clock arrival"
+    }
+    set delay [expr {$pin_time - $feed_time}]
+    set target [dict get $windows $clock]
+    lassign [$gate getLocation] gate_x gate_y
+    set root [dict get $roots [$gate getName]]
+    set candidates [dict create]
+    foreach register $registers {
+      lassign $register x y net
+      if {abs($x - $gate_x) + abs($y - $gate_y) > $reach} continue
+      if {![behind_root $net $root]} continue
+      set one [net_above $net]
+      if {$one eq ""} continue
+      dict set candidates [$one getName] [list $one 1]
+      set two [net_above $one]
+      if {$two ne ""} {
+        dict set candidates [$two getName] [list $two 2]
+      }
+    }
+    set best $feed
+    set best_error [expr {abs($pin_time - $target)}]
+    dict for {name item} $candidates {
+      lassign $item net level
+      if {$level == 2 && [dict exists $shared $name] && [dict get $shared $name] >= $cap} continue
+      set time [net_driver_arrival $net]
+      if {![string is double -strict $time]} continue
+      set error [expr {abs($time + $delay - $target)}]
+      if {$error < $best_error - 3.0} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best ne $feed} {
+      if {[dict exists $candidates [$best getName]] && [lindex [dict get $candidates [$best getName]] 1] == 2} {
+        dict incr shared [$best getName]
+      }
+      $iterm disconnect
+      $iterm connect $best
+      lappend moves [format "%s %.1f -> %.1f" [$gate getName] [expr {$pin_time - $target}] \
+        [expr {[net_driver_arrival $best] + $delay - $target}]]
+    }
+  }
+  return $moves
 }
