@@ -2,7 +2,7 @@
 """Holds a placed DEF of adair_dpd to its floorplan and scan targets.
 
 Usage: check_floorplan.py DEF [--settings flow/adair_dpd/setup.tcl] [--scan flow/adair_dpd/scan.tcl]
-       [--lef-dir DIR] [--unstitched]
+       [--lef-dir DIR] [--unstitched] [--gates]
 
 Exits 1 with a message for each target that is missed.
 """
@@ -326,6 +326,37 @@ class Checker:
             self.fail("%d cells lie in keep-outs in all" % intruders)
         self.notes.append("keep-outs: %d, cells in them: %d" % (len(self.keepouts), intruders))
 
+    def check_gates(self, reach):
+        """Each macro clock gate stands beside its macro, out of every channel and halo."""
+        gates = sorted(name for name, component in self.design.components.items()
+                       if component["master"].startswith("ICG") and not unescape(name).startswith("u_clkgen."))
+        if not gates:
+            self.fail("no macro clock gate in the layout")
+            return
+        farthest = 0.0
+        for name in gates:
+            if self.design.components[name]["x"] is None:
+                self.fail("clock gate %s is not placed" % unescape(name))
+                continue
+            box = self.box(name)
+            for keepout in self.keepouts:
+                if overlap(box, keepout) > 1e-6:
+                    self.fail("clock gate %s lies in a channel or halo at (%.2f %.2f %.2f %.2f)"
+                              % ((unescape(name),) + keepout))
+                    break
+            macro = re.sub(r"\.u_(read_|write_)?gate\.u_icg$", ".u_macro", name)
+            if macro == name or macro not in self.design.components:
+                self.fail("clock gate %s has no macro %s" % (unescape(name), unescape(macro)))
+                continue
+            macro_box = self.box(macro)
+            dx = max(macro_box[0] - box[2], box[0] - macro_box[2], 0.0)
+            dy = max(macro_box[1] - box[3], box[1] - macro_box[3], 0.0)
+            distance = math.hypot(dx, dy)
+            farthest = max(farthest, distance)
+            if distance > reach:
+                self.fail("clock gate %s stands %.2f um from its macro, over %.1f um" % (unescape(name), distance, reach))
+        self.notes.append("macro clock gates: %d, farthest %.2f um from its macro" % (len(gates), farthest))
+
     def check_middle_band(self, centre, solver):
         if not centre or not solver:
             return
@@ -497,6 +528,8 @@ def main():
     parser.add_argument("--scan", default="flow/adair_dpd/scan.tcl")
     parser.add_argument("--lef-dir", default=PLATFORM_LEF)
     parser.add_argument("--unstitched", action="store_true", help="a floorplan before stitching")
+    parser.add_argument("--gates", action="store_true", help="a layout with its clock tree, whose macro gates are hung")
+    parser.add_argument("--gate-reach", type=float, default=10.0, help="farthest a macro gate may stand from its macro, um")
     arguments = parser.parse_args()
 
     for path in (arguments.def_file, arguments.settings, arguments.scan, arguments.lef_dir):
@@ -522,6 +555,8 @@ def main():
     solver = checker.check_row("solver_macros", "middle")
     checker.check_middle_band(centre, solver)
     checker.check_keepouts_empty()
+    if arguments.gates:
+        checker.check_gates(arguments.gate_reach)
     checker.check_pins()
     checker.check_layers()
     checker.check_scan(not arguments.unstitched)

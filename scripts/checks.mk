@@ -12,9 +12,13 @@ FINAL_DEF ?= $(FLOW_DIR)/6_final.def
 TIMED_DEF ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.def $(FLOW_DIR)/5_route.def $(FLOW_DIR)/4_cts.def) $(FLOW_DIR)/4_cts.def)
 VT_DEF ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.def $(FLOW_DIR)/5_route.def $(FLOW_DIR)/4_cts.def) $(PLACED_DEF))
 
-.PHONY: layout-checks clock-report crossing-report utilization vt-share m7-reservation power-split path-report placement-picture
+.PHONY: layout-checks floorplan-final clock-report crossing-report utilization vt-share m7-reservation power-split path-report placement-picture
 
-layout-checks: utilization vt-share m7-reservation clock-report crossing-report
+layout-checks: utilization vt-share m7-reservation floorplan-final clock-report crossing-report
+
+# the floorplan targets again on the final layout, with its macro clock gates
+floorplan-final:
+	python3 scripts/check_floorplan.py $(FINAL_DEF) --gates
 
 clock-report:
 	python3 scripts/clock_report.py --def $(TIMED_DEF) --out-dir $(CHECKS_DIR) --jobs $(CHECK_JOBS)
@@ -33,7 +37,8 @@ vt-share:
 m7-reservation:
 	python3 scripts/m7_reservation.py --def $(FINAL_DEF) --flow-dir $(FLOW_DIR)
 
-# power of the sign-off's power run, split by clock, unit and category
+# power of the sign-off's power run, split by clock, unit, category and clock gate
+# POWER_LAYOUT must be the layout that the run measured (its layout/final.def will do)
 SIGNOFF_POWER ?= $(BUILD_DIR)/signoff/adair_dpd/power
 POWER_LAYOUT ?= $(FLOW_DIR)/6_final.odb
 POWER_DIR ?= $(BUILD_DIR)/power

@@ -23,6 +23,8 @@ def main():
     parser.add_argument("--insertion-divided", type=float, default=450.0, help="clk_h and clk_q insertion limit, ps")
     parser.add_argument("--skew", type=float, default=60.0, help="skew limit within a domain, ps")
     parser.add_argument("--crossing", type=float, default=60.0, help="arrival difference limit at crossings, ps")
+    parser.add_argument("--slew", type=float, default=320.0, help="clock-pin slew limit, ps")
+    parser.add_argument("--gate-delay", type=float, default=90.0, help="budget from a macro gate's clock pin to its macro's, ps")
     arguments = parser.parse_args()
 
     layout = arguments.layout or latest_layout(arguments.flow_dir)
@@ -42,6 +44,8 @@ def main():
         "LIMIT_INSERTION_DIVIDED": arguments.insertion_divided,
         "LIMIT_SKEW": arguments.skew,
         "LIMIT_CROSSING": arguments.crossing,
+        "LIMIT_SLEW": arguments.slew,
+        "BUDGET_MACRO_GATE": arguments.gate_delay,
     }
     print("clock report on %s" % layout)
     results = run_sessions(script, layout, cases, arguments.out_dir, "clock", settings, arguments.jobs)

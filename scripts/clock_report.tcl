@@ -10,6 +10,8 @@ set insertion_limits [dict create \
   clk_q [session_setting LIMIT_INSERTION_DIVIDED 450]]
 set skew_limit [session_setting LIMIT_SKEW 60]
 set crossing_limit [session_setting LIMIT_CROSSING 60]
+set slew_limit [session_setting LIMIT_SLEW 320]
+set gate_delay_budget [session_setting BUDGET_MACRO_GATE 90]
 
 if {$mode eq "func"} {
   set domains {clk_fs clk_fs clk_h clk_h clk_q clk_q}
@@ -20,12 +22,32 @@ if {$mode eq "func"} {
 }
 set domain_names [lsort -unique [dict values $domains]]
 
+# Each macro gate's shift copy is named scan_gate_*, and carries the edge of
+# scan_clk like the others.
+proc clock_domain {clock} {
+  if {[dict exists $::domains $clock]} {
+    return [dict get $::domains $clock]
+  }
+  if {$::mode eq "shift" && [string match scan_gate_* $clock]} {
+    return scan_clk
+  }
+  return ""
+}
+
 # The clock gates' test enable is scan_mode, and a gate whose test enable is
 # held at 1 passes no edge in the timer, so the copies at the gate outputs
 # would start from zero latency. The constant is taken off scan_mode for the
 # clock arrivals of shift mode, where clk_fs is no clock.
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_mode]
+}
+
+# Each copy of scan_clk at a gate output counts its latency up to the gate's
+# clock pin and leaves the gate's own delay out, so the pins behind a gate
+# would read about 40 ps early at SS. With the copies taken away, scan_clk
+# itself reaches every pin through the open gates.
+if {$mode eq "shift"} {
+  delete_generated_clock [get_clocks {scan_rsp_clk scan_clk_h scan_clk_q scan_gate_*}]
 }
 
 set lines {}
@@ -49,9 +71,9 @@ if {abs([sta::unit_scale time] - 1e-12) > 1e-15} {
 proc pin_arrival {pin} {
   set names {}
   foreach clock [get_property $pin clocks] {
-    set clock [get_name $clock]
-    if {[dict exists $::domains $clock]} {
-      lappend names [dict get $::domains $clock]
+    set domain [clock_domain [get_name $clock]]
+    if {$domain ne ""} {
+      lappend names $domain
     }
   }
   set names [lsort -unique $names]
@@ -113,10 +135,15 @@ if {![dict size $arrival]} {
 }
 
 # insertion and skew per domain
+# Registers and macro clock pins are listed apart. Skew is judged on every
+# pair of sinks that a path can join: register to register, and register to
+# macro pin. No path runs from one macro to another.
 say [format "clock arrival, %s mode, %s corner, %s" $mode $corner $parasitics]
 say [format "%-9s %-9s %6s %8s %8s %8s %8s %8s" domain sinks count min mean max skew limit]
 set extremes {}
+set register_window [dict create]
 foreach domain $domain_names {
+  set window [dict create]
   foreach kind {registers macros} {
     set times {}
     set names {}
@@ -135,32 +162,168 @@ foreach domain $domain_names {
     set low [tcl::mathfunc::min {*}$times]
     set high [tcl::mathfunc::max {*}$times]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict set window $kind [list $low $mean $high \
+      [lindex $names [lsearch -exact -real $times $low]] [lindex $names [lsearch -exact -real $times $high]]]
     set limit "-"
-    if {$kind eq "registers" && [dict exists $insertion_limits $domain]} {
+    if {[dict exists $insertion_limits $domain]} {
       set limit [dict get $insertion_limits $domain]
       if {$high > $limit} {
-        miss [format "%s insertion %.1f ps is over %s ps" $domain $high $limit]
+        miss [format "%s insertion %.1f ps at the %s is over %s ps" $domain $high $kind $limit]
       }
-    }
-    if {$kind eq "registers" && $high - $low > $skew_limit} {
-      miss [format "%s skew %.1f ps is over %s ps" $domain [expr {$high - $low}] $skew_limit]
     }
     say [format "%-9s %-9s %6d %8.1f %8.1f %8.1f %8.1f %8s" $domain $kind [llength $times] \
       $low $mean $high [expr {$high - $low}] $limit]
-    if {$kind eq "registers"} {
-      lappend extremes [list $domain [lindex $names [lsearch -exact -real $times $low]] [lindex $names [lsearch -exact -real $times $high]]]
+  }
+  if {![dict exists $window registers]} continue
+  lassign [dict get $window registers] low mean high earliest latest
+  dict set register_window $domain [list $low $mean $high]
+  set skew [expr {$high - $low}]
+  set pair [list $earliest $latest]
+  # In shift the divided domains merge into one, and a clk_q register and a
+  # clk_h macro share no path, so macro pins are judged in func alone.
+  if {[dict exists $window macros] && $mode eq "func"} {
+    lassign [dict get $window macros] macro_low macro_mean macro_high macro_earliest macro_latest
+    if {$macro_high - $low > $skew} {
+      set skew [expr {$macro_high - $low}]
+      set pair [list $earliest $macro_latest]
+    }
+    if {$high - $macro_low > $skew} {
+      set skew [expr {$high - $macro_low}]
+      set pair [list $macro_earliest $latest]
     }
   }
+  say [format "%-9s %-9s %6s %8s %8s %8s %8.1f %8s" $domain pairs - - - - $skew $skew_limit]
+  if {$skew > $skew_limit} {
+    miss [format "%s skew %.1f ps from %s to %s is over %s ps" $domain $skew {*}$pair $skew_limit]
+  }
+  lappend extremes [list $domain {*}$pair]
 }
-say [format "skew limit %s ps on registers, macros are not judged" $skew_limit]
+say [format "skew limit %s ps on register pairs, and in func on register and macro pin pairs" $skew_limit]
 foreach item $extremes {
   lassign $item domain earliest latest
-  say [format "%-9s earliest %s, latest %s" $domain $earliest $latest]
+  say [format "%-9s skew from %s to %s" $domain $earliest $latest]
 }
 if {[dict get $left_out none] || [dict get $left_out mixed]} {
   say "register clock pins left out: [dict get $left_out none] without a clock of the mode,\
     [dict get $left_out mixed] with several domains"
 }
+
+# clock gates and clock-pin slew
+# Each macro gate is listed with the arrival at its clock pin, its delay to
+# the macro's clock pin and the slew there. The slew limit is the kit's
+# maximum transition, and holds at every register, gate and macro clock pin.
+proc pin_slew {pin} {
+  set slew 0.0
+  foreach property {slew_max_rise slew_max_fall} {
+    set value [get_property $pin $property]
+    if {![string is double -strict $value]} {
+      return ""
+    }
+    set slew [expr {max($slew, $value)}]
+  }
+  return $slew
+}
+
+proc pin_mean_arrival {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+set worst_slew 0.0
+set worst_slew_pin ""
+set slew_unknown 0
+foreach pin [all_registers -clock_pins] {
+  set slew [pin_slew $pin]
+  if {$slew eq ""} {
+    incr slew_unknown
+    continue
+  }
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_slew_pin [get_full_name $pin]
+  }
+}
+if {$slew_unknown} {
+  miss "$slew_unknown register clock pins have no slew"
+}
+
+set gate_rows {}
+foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+  set name [get_full_name $gate]
+  set clock_pin [get_pins $name/CLK]
+  set output_pin [get_pins $name/GCLK]
+  set loads [get_pins -of_objects [get_nets -of_objects $output_pin] -filter "direction == input"]
+  set macro_loads {}
+  foreach load $loads {
+    if {[get_name [[$load instance] cell]] in $macro_masters} {
+      lappend macro_loads $load
+    }
+  }
+  if {![llength $macro_loads]} continue
+  set gate_in [pin_mean_arrival $clock_pin]
+  if {$gate_in eq ""} {
+    miss "clock gate $name has no clock arrival"
+    continue
+  }
+  set pin_time ""
+  set pin_slew_worst 0.0
+  foreach load $macro_loads {
+    set time [pin_mean_arrival $load]
+    set slew [pin_slew $load]
+    if {$time eq "" || $slew eq ""} {
+      miss "macro clock pin [get_full_name $load] has no arrival or slew"
+      continue
+    }
+    set pin_time [expr {$pin_time eq "" ? $time : max($pin_time, $time)}]
+    set pin_slew_worst [expr {max($pin_slew_worst, $slew)}]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_slew_pin [get_full_name $load]
+    }
+  }
+  if {$pin_time eq ""} continue
+  set domain [lindex [pin_arrival [lindex $macro_loads 0]] 0]
+  lappend gate_rows [list $name $domain [get_name [$gate cell]] $gate_in [expr {$pin_time - $gate_in}] $pin_time $pin_slew_worst]
+  if {$pin_time - $gate_in > $gate_delay_budget} {
+    miss [format "macro gate %s takes %.1f ps to its macro, over its budget of %s ps" $name [expr {$pin_time - $gate_in}] $gate_delay_budget]
+  }
+}
+if {$worst_slew > $slew_limit} {
+  miss [format "clock-pin slew %.1f ps at %s is over %s ps" $worst_slew $worst_slew_pin $slew_limit]
+}
+
+say ""
+say [format "macro clock gates: %d" [llength $gate_rows]]
+say [format "%-48s %-9s %-18s %8s %8s %8s %8s" gate domain cell "gate in" delay "pin" slew]
+foreach row [lsort -index 0 $gate_rows] {
+  say [format "%-48s %-9s %-18s %8.1f %8.1f %8.1f %8.1f" {*}$row]
+}
+
+# budget of each level, from the register window of each domain
+say ""
+say [format "%-9s %-34s %10s %18s" domain level budget built]
+foreach domain $domain_names {
+  set rows [lsearch -all -inline -index 1 $gate_rows $domain]
+  if {![llength $rows] || ![dict exists $register_window $domain]} continue
+  lassign [dict get $register_window $domain] low mean high
+  set gate_in [lmap row $rows { lindex $row 3 }]
+  set delays [lmap row $rows { lindex $row 4 }]
+  set pins [lmap row $rows { lindex $row 5 }]
+  set insertion [expr {[dict exists $insertion_limits $domain] ? [dict get $insertion_limits $domain] : "-"}]
+  say [format "%-9s %-34s %10s %8.1f to %6.1f" $domain "register clock pins" "<= $insertion" $low $high]
+  say [format "%-9s %-34s %10s %8.1f to %6.1f" $domain "macro gate clock pins" "<= [format %.1f $low]" \
+    [tcl::mathfunc::min {*}$gate_in] [tcl::mathfunc::max {*}$gate_in]]
+  say [format "%-9s %-34s %10s %8.1f to %6.1f" $domain "macro gate delay" "<= $gate_delay_budget" \
+    [tcl::mathfunc::min {*}$delays] [tcl::mathfunc::max {*}$delays]]
+  say [format "%-9s %-34s %10s %8.1f to %6.1f" $domain "macro clock pins" \
+    [format "%.0f-%.0f" [expr {$high - $skew_limit}] [expr {$low + $skew_limit}]] \
+    [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins]]
+}
+say [format "worst clock-pin slew %.1f ps at %s, limit %s ps" $worst_slew $worst_slew_pin $slew_limit]
 
 # crossing registers
 # Every endpoint of an inter-clock path is traced back to its launching

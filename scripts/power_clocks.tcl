@@ -18,9 +18,19 @@ set sdc_file [session_setting POWER_SDC constraints/adair_dpd.func.sdc]
 set cells_file [session_setting POWER_CELLS build/power/cells.tsv]
 set macro_masters {fakeram_256x64 fakeregfile_64x64 fakeram7_128x64}
 
+# The sign-off hands over a DEF written from the layout that it measured, and
+# its database can be of another schema than this tool reads.
+set lef_files [list $platform_dir/lef/asap7_tech_1x_201209.lef]
+foreach flavour {L SL R} {
+  lappend lef_files $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach master $macro_masters {
+  lappend lef_files $platform_dir/lef/$master.lef
+}
+
 # typical Liberty, as the power run reads it
 set lib_files {}
-foreach flavour {LVT SLVT} {
+foreach flavour {LVT SLVT RVT} {
   foreach {group date suffix} {AO 211120 .gz INVBUF 220122 .gz OA 211120 .gz SIMPLE 211120 .gz SEQ 220123 ""} {
     lappend lib_files $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_TT_nldm_$date.lib$suffix
   }
@@ -28,15 +38,24 @@ foreach flavour {LVT SLVT} {
 foreach master $macro_masters {
   lappend lib_files $platform_dir/lib/NLDM/$master.lib
 }
-foreach file [concat $lib_files [list $layout $sdc_file]] {
+foreach file [concat $lef_files $lib_files [list $layout $sdc_file]] {
   if {![file readable $file]} {
     session_fail "$file is missing"
   }
 }
+
 foreach file $lib_files {
   read_liberty $file
 }
-if {[catch {read_db $layout} message]} {
+if {[string match *.def $layout]} {
+  foreach file $lef_files {
+    read_lef $file
+  }
+  set status [catch {read_def $layout} message]
+} else {
+  set status [catch {read_db $layout} message]
+}
+if {$status} {
   session_fail "cannot read $layout: $message"
 }
 set block [ord::get_db_block]
@@ -78,11 +97,27 @@ foreach pin [get_pins -hierarchical * -filter {direction == output}] {
     }
   }
 }
+
+# clock gates: clocks at the clock input and at the gated output
+set gate_clocks [dict create]
+foreach cell [get_cells * -filter {ref_name =~ ICG*}] {
+  set ends {}
+  foreach pin_name {CLK GCLK} {
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == $pin_name"]
+    if {[llength $pin] != 1} {
+      session_fail "[get_full_name $cell] has no pin $pin_name"
+    }
+    lappend ends [join [lsort -unique [lmap clock [get_property $pin clocks] { get_name $clock }]] ,]
+  }
+  dict set gate_clocks [plain [get_full_name $cell]] $ends
+}
 puts "clocks: [lmap clock [all_clocks] { get_name $clock }]"
-puts "registers with a clock: [dict size $register_clocks], clock network cells: [dict size $network_clocks]"
+puts "registers with a clock: [dict size $register_clocks], clock network cells: [dict size $network_clocks],\
+  clock gates: [dict size $gate_clocks]"
 
 # one line per clock, per leaf cell and per input port
-# CLOCK name period, CELL name master kind clocks, LOAD name and the cells and ports it drives
+# CLOCK name period, CELL name master kind clocks, LOAD name and the cells and ports it drives,
+# GATE name and the clocks at CLK and at GCLK
 file mkdir [file dirname $cells_file]
 set out [open $cells_file w]
 foreach clock [all_clocks] {
@@ -132,6 +167,9 @@ foreach inst [$block getInsts] {
   if {[llength $loads]} {
     puts $out [join [concat [list LOAD $name] [lsort -unique $loads]] \t]
   }
+}
+dict for {name ends} $gate_clocks {
+  puts $out [join [concat [list GATE $name] $ends] \t]
 }
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue

@@ -30,6 +30,12 @@ model = ["models/fakeregfile_64x64.v"]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.v"]
 
+# SRAM clock gates, the idle aligner and scan mode, by monitors bound into the macro models
+[[extra_bench]]
+top = "adair_dpd_gates_tb"
+files = ["tests/bench/adair_dpd_gates_tb.sv"]
+plusargs = ["+seed=1"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -72,6 +78,13 @@ needs = ["build/adair_dpd/3_place.def"]
 build = "python3 tests/faults/floorplan_pin_side.py"
 command = "python3 scripts/check_floorplan.py build/adair_dpd/3_place.def"
 says = "port dac_valid is at"
+
+[[fault]]
+name = "floorplan_gate_in_channel"
+needs = ["build/adair_dpd/6_final.def"]
+build = "python3 tests/faults/floorplan_gate_in_channel.py"
+command = "python3 scripts/check_floorplan.py build/adair_dpd/6_final.def --gates"
+says = "lies in a channel or halo"
 
 [[fault]]
 name = "utilization_upsized"
