@@ -20,6 +20,26 @@ module ICGx1_ASAP7_75t_L (
 
 endmodule
 
+// the layout resizes the macro gates to this drive
+module ICGx4_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic open_gate;
+
+  always_latch begin
+    if (!CLK) begin
+      open_gate = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & open_gate;
+
+endmodule
+
 module AO22x2_ASAP7_75t_L (
   input  logic A1,
   input  logic A2,
