@@ -180,12 +180,14 @@ their plusargs (``test=NAME``) in ``tb/adair_dpd_tb.sv``.
        on one ICGx1.
      - high
      - Each macro gate is an ICGx4 in the place of the release 1.0 leaf
-       buffer, fed from the net above the nearest register's leaf buffer,
-       and a north bank's gate stands at the channel's mouth. No unit gate
-       is built.
-     - ``scripts/clock_report.py`` after clock tree synthesis and on the
-       final layout at SS and FF, macro and gate clock pins included, with
-       the clock-pin slew at SS
+       buffer, one per clock pin, and a north bank's gate stands at the
+       channel's mouth. Each gate is fed one or two levels above a nearby
+       register's clock net, chosen to centre its macro pin among the
+       registers of its clock, at most two gates to a net two levels up.
+       The clock report judges each macro pin against every register of
+       its domain. No unit gate is built.
+     - the clock report on the final layout at SS and FF, macro and gate
+       clock pins included, with the clock-pin slew
    * - G4
      - In shift a gate held open by ``scan_mode`` passes no edge in the
        timer, so the macro clock pins behind the new gates have no clock.

@@ -400,8 +400,8 @@ Where power goes
 ~~~~~~~~~~~~~~~~
 
 Release 1.0 drew 243.9 mW on this run (run signoff-full2, split in
-``runs/power-split.rst``), 975.4 mW for four instances. Of that, 205.6 mW
-was in the 40 SRAM macros, and it has two parts. The kit's SRAM Liberty
+the run record "Power split of run signoff-full2"), 975.4 mW for four
+instances. Of that, 205.6 mW was in the 40 SRAM macros, and it has two parts. The kit's SRAM Liberty
 charges internal power on every edge of a macro's clock pin, whether or not
 the macro is enabled, and gave 94.6 mW. The sign-off then adds a fixed
 estimate for each macro, which does not depend on activity and came to
@@ -588,10 +588,19 @@ takes the gates' clock pins off the clock nets before the trees are built,
 so that the builder sees the registers alone, and then hangs each gate on
 the tree of the register nearest to it. The gate is fed from the net above
 that register's leaf buffer, where the release 1.0 leaf buffer was fed. The
-gate is slower than a leaf buffer (about 58 ps against 25 ps at SS), so the
-macro clock pins come somewhat after the registers near them. Fed one level
-higher, the gates of a region piled onto one middle-level buffer, whose
-215 ps edge slowed its registers by 100 ps.
+gate is slower than a leaf buffer (about 65 to 80 ps against 52 ps at SS,
+extracted), so hung there every macro pin came 30 to 35 ps after the
+registers of its domain, and clk_h missed the skew limit by 6 ps. Fed one
+level higher, the gates of a region piled onto one middle-level buffer,
+whose 215 ps edge slowed its registers by 100 ps.
+
+The flow therefore moves each gate, once the registers' arrivals are
+estimated, to the net one or two levels above a register within 25 um of
+the gate that brings its macro pin nearest the middle of the register
+window of its clock. The estimate at this stage puts a macro pin about
+30 ps earlier, against its registers, than extraction does after routing,
+so the middle is taken 30 ps early. At most two gates share one net two
+levels up, to keep its edge sharp.
 
 The tree builder builds the clk_fs, clk_h and clk_q trees apart and does
 not balance them against each other. One level more on one tree puts its
