@@ -58,6 +58,7 @@ def translate(commands, references):
     """The block's budgets as seen at the wrapper's ports."""
     inner = {}
     inner_clocks = set()
+    ports = {}
     kept = []
     slower = []
     for command in commands:
@@ -67,11 +68,25 @@ def translate(commands, references):
         # clocks
         # A clock made on an inner pin is left out, and a port clock made
         # from it takes its definition instead.
+        if command.startswith("create_clock"):
+            port = re.search(r"-name (\S+) .*\[get_ports \{([^}]+)\}\]$", command)
+            if port:
+                ports[port.group(1)] = port.group(2)
         if command.startswith("create_generated_clock"):
             name = re.search(r"-name (\S+)", command).group(1)
             target = re.search(r"\[get_(pins|ports) \{([^}]+)\}\]$", command)
             if target.group(1) == "pins":
-                inner[target.group(2)] = re.search(r"(-source .*?) \[get_pins \{[^}]+\}\]$", command).group(1)
+                definition = re.search(r"(-source .*?) \[get_pins \{[^}]+\}\]$", command).group(1)
+                # A copy sourced at an inner pin of a port clock's tree, one to one, is
+                # that port clock's copy at the wrapper.
+                source_pin = re.match(r"-source \[get_pins \{[^}]+\}\]", definition)
+                if source_pin:
+                    master = re.search(r"-master_clock \[get_clocks \{([^}]+)\}\]", definition)
+                    if not master or master.group(1) not in ports or not re.search(r"-divide_by 1\b", definition):
+                        inner_clocks.add(name)
+                        continue
+                    definition = definition.replace(source_pin.group(0), "-source [get_ports {%s}]" % ports[master.group(1)])
+                inner[target.group(2)] = definition
                 inner_clocks.add(name)
                 continue
             source = re.search(r"-source \[get_pins \{([^}]+)\}\]", command)
