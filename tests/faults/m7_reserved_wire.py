@@ -5,5 +5,6 @@ import sys
 from layout_edit import substitute
 
 layout = sys.argv[1] if len(sys.argv) > 1 else "build/adair_dpd/6_final.def"
-substitute(layout, r"^(      NEW M1 \( 170343 122499 \) VIA12) ;$", r"\1\n      NEW M7 ( 9616 60000 ) ( * 120000 ) ;")
+substitute(layout, r"^(    - _0001_ \(.*\n(?:      .*\n)*?      \+ ROUTED M\d \( [^\n]*)$",
+           r"\1\n      NEW M7 ( 9616 60000 ) ( * 120000 )")
 print("added an M7 wire at x 9.616 um to net _0001_ in %s" % layout)

@@ -6,6 +6,6 @@ from layout_edit import substitute
 
 netlist = sys.argv[1] if len(sys.argv) > 1 else "build/adair_dpd/6_final.v"
 substitute(netlist, r"(\\u_actuator\.m4_digits\[16\]\$_SDFF_PP0_  \(\.CLK\(\S+\),\n\s+\.QN\(\S+ \),\n"
-                    r"\s+\.D\((\\u_actuator\._27568_ )\),\n\s+\.SE\(\S+\),\n\s+\.SI\()net19787\)",
+                    r"\s+\.D\((\S+ ?)\),\n\s+\.SE\(\S+\),\n\s+\.SI\()[^)]+\)",
            r"\1\2)")
 print("cut the scan chain at the SI pin of u_actuator.m4_digits[16] in %s" % netlist)
