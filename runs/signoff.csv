@@ -2,16 +2,16 @@ name,figure,value
 adair_dpd,bench_act_latency_cycles,15
 adair_dpd,bench_act_samples_per_kcycle,1000
 adair_dpd,bench_corr_cycles_per_sample,18
-adair_dpd,cell_area_um2,13448.9
+adair_dpd,cell_area_um2,13559
 adair_dpd,core_area_um2,61598.2
 adair_dpd,die_area_um2,63896
 adair_dpd,excepted_endpoints,20
 adair_dpd,exceptions,5
-adair_dpd,hold_slack_ns,0.008966
+adair_dpd,hold_slack_ns,0.00916
 adair_dpd,max_delays_ns,0.678168
 adair_dpd,period_ns,0.678168
-adair_dpd,power_mw,243.854
-adair_dpd,setup_slack_ns,0.033566
-adair_dpd,synth_cells,83446
-adair_dpd,timed_endpoints,56920
-adair_dpd,wire_length_um,929638
+adair_dpd,power_mw,160.191
+adair_dpd,setup_slack_ns,0.040045
+adair_dpd,synth_cells,82569
+adair_dpd,timed_endpoints,57012
+adair_dpd,wire_length_um,901771
