@@ -508,7 +508,8 @@ def main():
                      "%.1f%%" % (100.0 * gated_edges / clock_edges), "%.4f" % (table[name][4] * 1e3),
                      mw(table[macro][4] * 1e3) if macro else ""])
     gate_power = sum(table[name][4] * 1e3 for name in traced)
-    macro_liberty = sum(table[macro][4] * 1e3 for parent, macro, made in traced.values() if macro)
+    # a two-port macro stands behind two gates and counts once
+    macro_liberty = sum(table[macro][4] * 1e3 for macro in {macro for parent, macro, made in traced.values() if macro})
     rows.append(["total", "", "", "", "", "", "%.4f" % gate_power, mw(macro_liberty)])
     print("Clock gates (rising edges in millions per second, macros at their Liberty power)")
     print()
