@@ -296,71 +296,72 @@ and no test patterns were made.
 Power
 -----
 
-One instance draws 243.9 mW on the bench's workload run, 975.4 mW for
-four. The figures are for the functional mode at the typical corner (TT,
-0.70 V, 25 C) with the TT extraction of the final layout, and the activity
-of the workload run, in which a sample enters every clk_fs cycle and the
-block learns twice (captures of 256 and 512 samples) over 83.5 us. Glitch
-power is not counted, and no other corner or workload was run.
+One instance draws 160.2 mW on the bench's workload run, 640.8 mW for
+four (release 1.0: 243.9 and 975.4 mW). The figures are for the functional
+mode at the typical corner (TT, 0.70 V, 25 C) with the TT extraction of the
+final layout, and the activity of the workload run, in which a sample
+enters every clk_fs cycle and the block learns twice (captures of 256 and
+512 samples) over 83.5 us. Glitch power is not counted, and no other corner
+or workload was run. The figures are those of run signoff-record-1.1, on
+the layout of release 1.1, split in the run record "Power split of run
+signoff-record-1.1".
 
-Macro power is the specification's estimate. The sign-off adds 3 mW for each
-256x64 bank, 2 mW for each 64x64 two-port macro and 1.5 mW for each 128x64
-(111.0 mW in all) to what the kit's SRAM views give (94.6 mW), so the 40
-macros come to 205.6 mW, 84% of the block. The SRAM views are typical-only
-models of no real memory, so the macro share is an estimate either way, and
-the estimate alone would give 111.0 mW.
+Every SRAM macro clock pin has a clock gate that passes an edge only when
+the macro or port is accessed, so an idle macro draws its leakage alone.
+Macro power is still mostly the specification's estimate. The sign-off adds
+3 mW for each 256x64 bank, 2 mW for each 64x64 two-port macro and 1.5 mW
+for each 128x64 (111.0 mW in all) to what the kit's SRAM views give
+(11.6 mW, of which 5.2 mW is leakage), so the 40 macros come to 122.6 mW,
+77% of the block. The SRAM views are typical-only models of no real memory,
+so the macro share is an estimate either way. A radio that learns more
+often, or with captures longer than 512 samples, clocks more banks and
+draws more.
 
-The split below comes from run signoff-full2, as recorded in Power split of
-run signoff-full2. A clock tree row holds the buffers, clock gates, the
-root mux and the divider of that clock. A register behind a clock gate is
-counted on the divided clock.
+A clock tree row holds the buffers, clock gates, the root mux and the
+divider of that clock. A register or macro behind a clock gate is counted
+on the divided clock.
 
 =========== ========== ========= ====== ============ ============
 domain      tree cells registers macros mW, one      mW, four
 =========== ========== ========= ====== ============ ============
-clk_fs      222        4,793     0      15.68        62.72
-clk_h       208        3,270     38     205.65       822.59
-clk_q       107        2,125     2      6.70         26.81
+clk_fs      261        4,793     0      15.38        61.53
+clk_h       182        3,270     38     124.18       496.71
+clk_q       96         2,125     2      4.76         19.02
 scan_clk    1          0         0      0.00         0.00
-other logic                             15.82        63.30
-total       538        10,188    40     243.85       975.42
+other logic                             15.88        63.50
+total       540        10,188    40     160.19       640.77
 =========== ========== ========= ====== ============ ============
-
-The two registers of the divider are counted in the clk_fs tree, so clk_fs
-has 4,795 registers in all. Of clk_fs's 15.68 mW, 4.43 mW is its tree and
-11.25 mW its registers. The 32 capture banks and the 6 correlator macros
-are clocked by clk_h, which is why that domain holds most of the power.
 
 ============================ ========= ====== ========== ==========
 unit                         registers macros mW, one    mW, four
 ============================ ========= ====== ========== ==========
-u_capture                    671       32     165.32     661.29
-u_correlator                 1,573     6      38.89      155.56
-u_actuator                   3,689     0      21.14      84.56
-clock tree buffers           0         0      6.92       27.68
-u_solver                     1,290     2      5.94       23.78
-u_aligner                    1,337     0      3.44       13.77
-u_ingress                    777       0      1.71       6.85
-u_control                    601       0      0.29       1.14
-u_coef_bank                  221       0      0.10       0.41
+u_capture                    671       32     103.05     412.20
+u_actuator                   3,689     0      21.09      84.34
+u_correlator                 1,573     6      20.20      80.79
+clock tree buffers           0         0      6.18       24.71
+u_solver                     1,290     2      4.01       16.06
+u_aligner                    1,337     0      3.43       13.72
+u_ingress                    777       0      1.75       7.01
+u_control                    601       0      0.29       1.15
+u_coef_bank                  221       0      0.10       0.42
 u_rstgen                     29        0      0.05       0.19
-u_clkgen                     0         0      0.04       0.17
+u_clkgen                     0         0      0.05       0.18
 no unit (unloaded buffers)   0         0      0.00       0.00
-total                        10,188    40     243.85     975.42
+total                        10,188    40     160.19     640.77
 ============================ ========= ====== ========== ==========
 
 A cell without a unit prefix, such as a repair or hold buffer, is counted
 in the unit whose cells it drives. The clock tree buffers are a row of
-their own.
+their own, and a macro's clock gates count in the macro's unit.
 
 ============ ========== ========== ======
 category     mW, one    mW, four   share
 ============ ========== ========== ======
-clock tree   6.95       27.81      2.9%
-registers    15.45      61.82      6.3%
-logic        15.82      63.30      6.5%
-macros       205.62     822.49     84.3%
-total        243.85     975.42     100%
+clock tree   6.27       25.08      3.9%
+registers    15.41      61.63      9.6%
+logic        15.88      63.50      9.9%
+macros       122.64     490.55     76.6%
+total        160.19     640.77     100%
 ============ ========== ========== ======
 
 ``make power-split`` repeats the split on the power folder of a later
@@ -376,15 +377,15 @@ the block has its own M5 and M6 straps and M1 and M2 rails, and the
 register files have a denser M5 grid of their own.
 
 The block's static IR drop was judged with the supply held on every M7
-strap over its whole length, at the power above. It came to 8.38 mV (1.20%)
-on VDD and 7.45 mV (1.06%) on VSS, at the correlator's register files in
-the middle of the core (run signoff-full2). The specification allows 3% per
-rail for the whole path, and the sign-off judged the block alone against
-that same 3%, so the top's own drop from its supply to the block's M7
-straps must stay under 1.80% (12.6 mV) on VDD and 1.94% (13.6 mV) on VSS.
-Each instance draws 348 mA at 0.70 V on the workload, 1.39 A for four. The
-top should connect every strap, with vias spread along it, because the
-block's figure assumes them all fed.
+strap over its whole length, at the power above. It came to 4.09 mV (0.58%)
+on VDD and 3.65 mV (0.52%) on VSS, at the correlator's register files in
+the middle of the core (run signoff-record-1.1; release 1.0: 1.20% and
+1.06%). The specification allows 3% per rail for the whole path, and the
+sign-off judged the block alone against that same 3%, so the top's own drop
+from its supply to the block's M7 straps must stay under 2.42% (16.9 mV) on
+VDD and 2.48% (17.4 mV) on VSS. Each instance draws 229 mA at 0.70 V on
+the workload, 915 mA for four. The top should connect every strap, with
+vias spread along it, because the block's figure assumes them all fed.
 
 M7 reservation
 --------------

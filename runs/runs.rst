@@ -7,38 +7,50 @@ Slacks are the worst at any corner, in ps, from the sign-off command where
 it ran and from the flow's own report otherwise. Overflow is the global
 router's, DRC the detailed router's violations.
 
-================ ======= ============ ======== ====== ====== ======== ===== ================================
-run              commit  stage        setup    TNS    hold   overflow DRC   area and cells
-================ ======= ============ ======== ====== ====== ======== ===== ================================
-synthesis-taps   777f7fb synthesis    (est.)   -      -      -        -     81,607 cells at TAPS = 3,
-                                                                            97,290 at TAPS = 4
-signoff-snap1    dc6dab9 routed       +1.2     0      +3.1   0        0     sign-off without decks: 12 pass,
-                                                                            structure, crossings and
-                                                                            parasitics fail on names
-signoff-full1    89ffc89 GDS          +1.2     0      +3.1   0        0     98,446 placed cells, 62.2%,
-                                                                            13,569 um2 of cells
-flow-8802578     8802578 GDS          +40.1    0      +9.5   0        0     flow's reading after hold-first
-                                                                            repair; sign-off slack +46.9
-ir-grid          16a720a GDS          +23.9    0      +9.3   0        0     flow's reading; power and IR
-                                                                            sign-off: VDD 1.20%, VSS 1.06%
-signoff-full2    06236db GDS          +33.6    0      +9.0   0        0     SIGNOFF PASS; 97,916 placed
-                                                                            cells, 62.0%, 13,449 um2 of cells
-power-split      06236db GDS          +33.6    0      +9.0   0        0     243.9 mW at TT split by domain,
-                                                                            unit and category; macros 205.6 mW
-worst-paths      06236db GDS          +33.6    0      +9.0   0        0     worst path of each clock, pair and
-                                                                            port group on sign-off's SPEF
-handoff-views    06236db GDS          +33.6    0      +9.0   -        -     hand-off SDC at sign-off's slacks;
-                                                                            views within 6.2 ps at data ports
-own-check-faults 01198a8 own checks   -        -      -      -        -     9 of 9 planted faults caught
-                                                                            (10 of 10 in release-1.0)
-mutants          596644d RTL          -        -      -      -        -     reset run from a random start;
-                                                                            mutant 97 proved in function
-release-1.0      8dfd4bc GDS          +33.6    0      +9.0   0        0     release: SIGNOFF PASS, 30 passed,
-                                                                            nothing pending; layout of 06236db
-mutant90-proof   c431887 RTL          -        -      -      -        -     mutant 90 proved by k-induction,
-                                                                            multipliers abstracted (144 s);
-                                                                            record in mutants.rst
-release-1.0.1    592dacd GDS          +33.6    0      +9.0   0        0     release: SIGNOFF PASS, 30 passed,
-                                                                            11 of 11 faults; layout of 06236db;
-                                                                            views within +6.2 / -41.0 ps of flat
-================ ======= ============ ======== ====== ====== ======== ===== ================================
+================== ======= ============ ======== ====== ====== ======== ===== ================================
+run                commit  stage        setup    TNS    hold   overflow DRC   area and cells
+================== ======= ============ ======== ====== ====== ======== ===== ================================
+synthesis-taps     777f7fb synthesis    (est.)   -      -      -        -     81,607 cells at TAPS = 3,
+                                                                              97,290 at TAPS = 4
+signoff-snap1      dc6dab9 routed       +1.2     0      +3.1   0        0     sign-off without decks: 12 pass,
+                                                                              structure, crossings and
+                                                                              parasitics fail on names
+signoff-full1      89ffc89 GDS          +1.2     0      +3.1   0        0     98,446 placed cells, 62.2%,
+                                                                              13,569 um2 of cells
+flow-8802578       8802578 GDS          +40.1    0      +9.5   0        0     flow's reading after hold-first
+                                                                              repair; sign-off slack +46.9
+ir-grid            16a720a GDS          +23.9    0      +9.3   0        0     flow's reading; power and IR
+                                                                              sign-off: VDD 1.20%, VSS 1.06%
+signoff-full2      06236db GDS          +33.6    0      +9.0   0        0     SIGNOFF PASS; 97,916 placed
+                                                                              cells, 62.0%, 13,449 um2 of cells
+power-split        06236db GDS          +33.6    0      +9.0   0        0     243.9 mW at TT split by domain,
+                                                                              unit and category; macros 205.6 mW
+worst-paths        06236db GDS          +33.6    0      +9.0   0        0     worst path of each clock, pair and
+                                                                              port group on sign-off's SPEF
+handoff-views      06236db GDS          +33.6    0      +9.0   -        -     hand-off SDC at sign-off's slacks;
+                                                                              views within 6.2 ps at data ports
+own-check-faults   01198a8 own checks   -        -      -      -        -     9 of 9 planted faults caught
+                                                                              (10 of 10 in release-1.0)
+mutants            596644d RTL          -        -      -      -        -     reset run from a random start;
+                                                                              mutant 97 proved in function
+release-1.0        8dfd4bc GDS          +33.6    0      +9.0   0        0     release: SIGNOFF PASS, 30 passed,
+                                                                              nothing pending; layout of 06236db
+mutant90-proof     c431887 RTL          -        -      -      -        -     mutant 90 proved by k-induction,
+                                                                              multipliers abstracted (144 s);
+                                                                              record in mutants.rst
+release-1.0.1      592dacd GDS          +33.6    0      +9.0   0        0     release: SIGNOFF PASS, 30 passed,
+                                                                              11 of 11 faults; layout of 06236db;
+                                                                              views within +6.2 / -41.0 ps of flat
+gates-try1         -       GDS          +24.1    0      +9.2   0        0     working tree, first gated layout:
+                                                                              158.85 mW; clock report missed
+                                                                              (crossing 64.2 ps)
+gates-try7         e06b27a GDS          +35.5    0      +8.1   0        0     flow's reading; clock report met,
+                                                                              clk_h register and macro pairs
+                                                                              58.1 ps; record clock-gates-1.1
+signoff-record-1.1 e06b27a GDS          +40.0    0      +9.2   0        0     whole run with --record:
+                                                                              160.2 mW; faults 9 of 12 (three
+                                                                              stale patterns), 12 of 12 after
+power-split-1.1    e06b27a GDS          +40.0    0      +9.2   0        0     160.2 mW split; macros' Liberty
+                                                                              power 94.6 -> 11.6 mW; unit
+                                                                              gates left out (at most ~4 mW)
+================== ======= ============ ======== ====== ====== ======== ===== ================================
