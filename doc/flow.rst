@@ -233,13 +233,26 @@ clk_h and clk_q, so all three trees start one cell after the root. The tree
 builder gets the three nets behind these cells, a skew limit of 30 ps, LVT
 buffers and wire values of M5.
 
-The clock pins of the macros are taken off their nets before the trees are
-built, because the builder would otherwise put the macros on a tree of
-their own, clocked well before the registers. Once the trees stand, each
-macro gets a BUFx8 of its own beside its clock pins, fed from the net above
-the leaf buffer of the nearest register of its own tree, so it is clocked at
-the same depth as the registers around it. Hanging a bank straight on a
-register's leaf net was tried first and gave slews over 300 ps at the bank.
+Every macro clock pin has a clock gate of its own (release 1.1). The gates'
+clock pins are taken off their nets before the trees are built, because
+the builder would otherwise put the gates and macros on a tree of their
+own, clocked well before the registers. Once the trees stand, each gate is
+resized to ICGx4, placed just outside its macro's edge that faces the core,
+in line with the clock pin (at the channel's mouth for a north bank), and
+fed from the net above the leaf buffer of the nearest register of its own
+tree, the place of release 1.0's macro buffer. The gate is slower than a
+leaf buffer, so with the parasitics estimated each gate is then moved to
+the net, one or two levels above a register within 25 um, that puts its
+macro pin nearest the middle of its clock's register window taken 30 ps
+early, since this estimate puts macro pins about 30 ps early against
+extraction. At most two gates share a net two levels up. The clock gates
+record (runs gates-try1 to gates-try7) gives the runs that set these
+values.
+
+The builder does not balance the three trees against each other. While the
+mean clock arrival at a divided domain's registers is more than 12 ps
+earlier than at the clk_fs registers, a BUFx12f goes after that domain's
+divider gate, three at most. The release 1.1 layout has three on each.
 
 After the trees the constraints are read again, so that the port budgets
 count from the registers' mean clock arrival. Repair then runs at SS and FF

@@ -312,6 +312,16 @@ down to its second buffer, and the timer takes back the derate on that
 common part (28.7 ps at the slow corner). The view's two arcs share nothing
 that the top can see.
 
+The views of release 1.1 (run release-1.1), from the gated layout, read
+back as well. Their hand-off SDC gave sign-off's worst slacks of run
+signoff-record-1.1 (func +40.045 ps setup at SS, +9.160 ps hold at FF), and
+the worst port of each group read between 40.7 ps worse (``rsp_data``
+setup, shift, SS) and 3.9 ps better (``scan_in`` hold, shift, SS) than
+flat. The tables above stay those of run release-1.0.1. In shift, the hand-off
+SDC now sources each gate's copy of scan_clk at the gate's clock pin, and
+the wrapper at the top, which sees none of these pins, makes the forwarded
+clock from the scan_clk port instead.
+
 Release 1.0's views read up to 60 ps better than flat at the response
 ports, 40 ps at ``scan_en`` and 31 ps at ``scan_in``, for the missing
 derate and the missing uncertainty of the divided clocks. Its read-back
