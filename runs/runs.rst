@@ -53,4 +53,7 @@ signoff-record-1.1 e06b27a GDS          +40.0    0      +9.2   0        0     wh
 power-split-1.1    e06b27a GDS          +40.0    0      +9.2   0        0     160.2 mW split; macros' Liberty
                                                                               power 94.6 -> 11.6 mW; unit
                                                                               gates left out (at most ~4 mW)
+release-1.1        444148d GDS          +40.0    0      +9.2   0        0     release: SIGNOFF PASS, 30 passed,
+                                                                              12 of 12 faults; 160.2 mW; layout
+                                                                              of signoff-record-1.1
 ================== ======= ============ ======== ====== ====== ======== ===== ================================

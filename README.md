@@ -8,9 +8,25 @@ observed feedback, aligns them, accumulates the indirect-learning
 correlations and solves for new coefficients, which swap in on a frame
 marker. The block is one flat level, `adair_dpd`, built at TAPS = 3.
 
-![Placement of the release layout (commit 8dfd4bc, run release-1.0), standard cells coloured by unit: the actuator in the east half with its basis stages by the sample pins at the west edge, the correlation engine round the register files at the centre, the aligner, the solver, and ingress and control to the west, and the SRAM banks along the north and south edges](runs/placement.png)
+![Placement of the release 1.1 layout (commit 444148d, run release-1.1), standard cells coloured by unit: the actuator in the east half and along the south-west, the correlation engine round the register files at the centre, the aligner, the solver, and ingress and control to the west, and the SRAM banks along the north and south edges](runs/placement.png)
 
 Standard cells are coloured by unit; buffers without a unit prefix take the unit most common on their nets, and the clock tree counts with clock generation (`make placement-picture`). The routed layout with its grid is in [runs/layout_routed.png](runs/layout_routed.png).
+
+**Release 1.1** is commit 444148d, run release-1.1
+([runs/release-1.1.rst](runs/release-1.1.rst), release note
+[doc/release-1.1.rst](doc/release-1.1.rst)). Every SRAM macro clock pin now
+has a clock gate that passes an edge only when the macro or port is
+accessed (46 gates on 40 macros), which takes the block from 243.9 mW to
+160.2 mW on the workload at TT (640.8 mW for four instances), under the new
+goal of 180 mW. The gates stand in the place of release 1.0's macro leaf
+buffers, sized ICGx4, and the clock tree flow hangs each where it centres
+its macro pin among the registers of its clock. No gate was put on the
+registers of the aligner, correlation engine or solver: the power split
+shows at most about 4 mW to gain (run record "Power split of run
+signoff-record-1.1"). From a clean checkout of it, `make release` gave
+**SIGNOFF PASS** (30 passed, 4 with nothing to judge, nothing pending, 12
+of 12 planted faults caught), the power goal met at 160.2 mW, every other
+target held, the own checks passed, and the hand-off views read back.
 
 **Release 1.0.1** is commit 592dacd, run release-1.0.1
 ([runs/release-1.0.1.rst](runs/release-1.0.1.rst), release note
@@ -43,63 +59,72 @@ requirements' 85,000 placed cells and 42 SRAM macros were estimates at TAPS
 = 4, and the specification's section Size gives the plan at TAPS = 3, which
 the layout meets.
 
-Every figure below is from run release-1.0.1 at commit 592dacd. Run release-1.0 at commit 8dfd4bc gave the same on the same layout, except the last two rows.
+Every figure below is from run release-1.1 at commit 444148d, whose layout is
+byte for byte that of run signoff-record-1.1.
 
 | target | specification | measured | by | status |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 3% uncertainty | >= 0 | +33.6 ps (func); +7,079.8 ps (shift) | signoff slack | met |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | +9.0 ps (FF, both modes) | signoff slack | met |
-| skew within each domain | <= 60 ps | 31.8 ps (clk_h, SS) | scripts/clock_report.py | met |
-| insertion delay, clk_fs | <= 380 ps | 333.7 ps (SS) | scripts/clock_report.py | met |
-| insertion delay, clk_h and clk_q | <= 450 ps | 326.2 and 307.8 ps (SS) | scripts/clock_report.py | met |
-| clk_fs to divided-clock arrival difference at crossing registers | <= 60 ps at SS and FF | 28.3 ps (SS), 22.6 ps (FF) | scripts/clock_report.py | met |
-| inter-clock paths, each with slack and skew | listed, slack >= 0 | 9,137 endpoints in 10 structures; setup +57.3 ps (SS), hold +18.6 ps (FF), skew at most 27.0 ps | scripts/crossing_report.py | met |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 3% uncertainty | >= 0 | +40.0 ps (func); +7,042.7 ps (shift) | signoff slack | met |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | +9.2 ps (FF, both modes) | signoff slack | met |
+| skew within each domain, macro clock pins included | <= 60 ps | 58.1 ps (clk_h registers and macro pins, SS); registers alone 29.2 ps | scripts/clock_report.py | met |
+| insertion delay, clk_fs | <= 380 ps | 374.8 ps (SS) | scripts/clock_report.py | met |
+| insertion delay, clk_h and clk_q | <= 450 ps | 416.1 and 351.1 ps (SS, macro pins included) | scripts/clock_report.py | met |
+| clk_fs to divided-clock arrival difference at crossing registers | <= 60 ps at SS and FF | 30.0 ps (SS), 28.3 ps (FF) | scripts/clock_report.py | met |
+| clock-pin slew | <= 60 ps at TT (sign-off); PDK's 320 ps | 25.2 ps at TT at registers; 104.5 ps at SS at a macro pin | signoff clocks, scripts/clock_report.py | met |
+| inter-clock paths, each with slack and skew | listed, slack >= 0 | 9,137 endpoints in 10 structures; setup +62.9 ps (SS), hold +9.6 ps (FF), skew at most 30.0 ps | scripts/crossing_report.py | met |
 | actuator port-to-port latency | <= 16 clk_fs cycles | 15 | bench figure | met |
 | actuator throughput | 1,000 samples per 1,000 cycles | 1,000 | bench figure | met |
 | correlation engine | <= 18 clk_h cycles a sample at TAPS = 3 (one complex multiply-accumulate per lane and cycle) | 18 | bench figure | met |
+| power, one instance on the workload (TT) | <= 180 mW | 160.2 mW, of which 111.0 mW fixed macro estimates; 640.8 mW for four (release 1.0: 243.9 mW) | signoff power and goals, scripts/power_split.py | met |
 | resets at minimum length, alone and together, from a random start, in each cycle of a transfer | every case checked | pass | test=resets, tb/README.rst | met |
-| SLVT share | <= 35% of cells | 28.7% | scripts/vt_share.py | met |
-| outline | 2:1 at 61% | 357.48 x 178.74 um, 60.7% placed, 62.0% final | scripts/utilization.py, signoff placement | met |
+| SLVT share | <= 35% of cells | 32.3% | scripts/vt_share.py | met |
+| outline | 2:1 at 61% | 357.48 x 178.74 um, 60.6% placed, 62.2% final | scripts/utilization.py, signoff placement | met |
 | die area, fixed at RTL freeze | 63,800 to 63,900 um2 | 63,896 um2 | signoff goals | met |
-| placed cells | about 98,000 at TAPS = 3 (85,000 was an estimate at TAPS = 4) | 97,916 | signoff placement, scripts/cell_origin.py | met |
-| SRAM macros | 40 at TAPS = 3 (42 was an estimate at TAPS = 4) | 40 | signoff macros | met |
+| placed cells | about 98,000 at TAPS = 3 (85,000 was an estimate at TAPS = 4) | 99,000 | signoff placement, scripts/vt_share.py | met |
+| SRAM macros | 40 at TAPS = 3 (42 was an estimate at TAPS = 4) | 40, each clock pin gated (46 gates) | signoff macros, scripts/check_floorplan.py | met |
 | signal layers | M1 to M7 | nothing above M7 | signoff routing | met |
-| M7 tracks kept for the top | one third | 33.5% under blockages, 52.5% free; 34.8% free in the LEF abstract (run handoff-views, the same abstract) | scripts/m7_reservation.py, make handoff | met |
-| static IR drop per rail | <= 3% | VDD 1.20% | signoff ir | met |
-| power, one instance on the sustained workload (TT) | reported | 243.9 mW, of which 205.6 mW macros (estimates); 975.4 mW for four | signoff power, scripts/power_split.py | reported |
+| M7 tracks kept for the top | one third | 33.5% under blockages, 58.5% free | scripts/m7_reservation.py | met |
+| static IR drop per rail | <= 3% | VDD 0.58%, VSS 0.52% | signoff ir | met |
 | DRC, LVS, equivalence, gate-level simulation | clean | pass | signoff drc, lvs, equiv, gatesim | met |
-| coverage, mutants | 90%, 85% and 70% | 100%, 100% and 90% | signoff coverage, mutants | met |
-| own checks seen to fail | each fails on a planted fault | 11 of 11 caught | signoff faults | met |
-| hand-off views | each read back; no port of a timing view better than flat by more than 1% of its clock's period | all read; constraints give sign-off's slacks exactly; views at most 6.2 ps better than flat at any port (bars 6.8, 27.1 and 100 ps), up to 41 ps worse | make handoff | met |
+| coverage, mutants | 90%, 85% and 70% | 100%, 100% and 95% (90% by the locked bench alone, which binds at a release) | signoff coverage, mutants | met |
+| own checks seen to fail | each fails on a planted fault | 12 of 12 caught | signoff faults | met |
+| hand-off views | each read back; no port of a timing view better than flat by more than 1% of its clock's period | all read; constraints give sign-off's slacks exactly; worst port of each group at most 3.9 ps better than flat (bars 6.8, 27.1 and 100 ps), up to 40.7 ps worse | make handoff | met |
 
 Earlier runs and their causes and fixes are in [runs/runs.rst](runs/runs.rst).
 
 ## Status
 
 Nothing is open in `signoff/pending`, and the release runs left nothing
-pending. The RTL is frozen at commit fd6d97c, the last change of `rtl/`,
-made for a failing bench run; no report or test since has called for a
-change.
+pending. The RTL changed for release 1.1 in commit 839e737 (the macro clock
+gates); no report or test since has called for a change.
 
 Known weaknesses, each described in the release note:
 
-- The timing views read up to 6.2 ps better than the flat block (hold of
-  `fb_data[2]` and `fb_valid`, under the 6.8 ps bar) and 14 to 41 ps worse
-  at the response ports, which lose the flat check's credit for the clock
-  tree shared by launch and capture (hand-off document, Timing views).
-  Release 1.0's views read up to 60 ps better at the response ports, 286 ps
-  at `rst_n` and 40 ps at the scan ports.
-- Control mutant 90 (the aligner's `start_q` reset value) survives the
-  sign-off check. After the release it was proved unable to change any
-  output of the aligner, under the start that the control unit gives, by
-  k-induction with the multipliers abstracted (run mutant90-proof,
-  [runs/mutants.rst](runs/mutants.rst)). Mutant 97 is proved equal in
-  function.
+- The clk_h skew between registers and macro pins is 58.1 ps of 60 ps at
+  SS, and the clk_fs insertion 374.8 ps of 380 ps. The flow picks each
+  gate's feed on the tree stage's estimate, corrected by 30 ps measured on
+  this layout (run record "Clock gates of release 1.1").
+- No gate enable stuck open was in the sign-off's mutant draw on the final
+  RTL, so none was proved equal in function by the sign-off; in an earlier
+  draw one stayed a survivor. The further bench
+  (`tests/bench/adair_dpd_gates_tb.sv`) catches such mutants by hand, and
+  counts for coverage and mutants except at a release.
+- At a release, where only the locked bench counts, control mutants 90
+  (the aligner's `start_q` reset value) and 97 (`~scan_mode` stuck at 1 in
+  the clk_fs domain reset) survive, 18 of 20 caught against a bar of 14.
+  The further bench catches 97 in every run, and 90 in RTL simulation only;
+  after release 1.0, mutant 90 was proved unable to change any output of
+  the aligner (run mutant90-proof, [runs/mutants.rst](runs/mutants.rst)).
+- The timing views read up to 3.9 ps better than the flat block at the
+  worst port of a group and up to 40.7 ps worse at the response ports,
+  which lose the flat check's credit for the clock tree shared by launch
+  and capture (hand-off document, Timing views).
 - The SRAM macros have typical-only timing, derated by 10%, and their power
-  rests on the specification's estimates; one RC set serves every corner.
+  rests on the specification's estimates, 111.0 of the 160.2 mW; one RC set
+  serves every corner.
 - The project's own equivalence run (`make equiv`) proves function only,
   with the RTL's unknowns as don't-care, and the sign-off's rtl check
-  compares 2,546 of its 34,041 points by 20,000 random cycles, not by proof.
+  compares 2,591 of its 34,087 points by 20,000 random cycles, not by proof.
 - Scan capture has no constraints and no patterns; only shift is closed and
   tested.
 
@@ -148,7 +173,7 @@ result and can be a link to a folder elsewhere.
 
 | document | content |
 |---|---|
-| [doc/spec.rst](doc/spec.rst) | the specification: units, clocks, resets, data flow, physical plan |
+| [doc/spec.rst](doc/spec.rst) | the specification: units, clocks, resets, data flow, power, physical plan |
 | [doc/interface.rst](doc/interface.rst) | ports, packets, registers, status and the outcome where requests meet |
 | [doc/arithmetic.rst](doc/arithmetic.rst) | the bit-exact arithmetic of every unit |
 | [doc/units.rst](doc/units.rst) | the signals between the units |
@@ -156,6 +181,8 @@ result and can be a link to a folder elsewhere.
 | [doc/design_review.rst](doc/design_review.rst) | the review findings, their fixes and the tests that cover them |
 | [doc/integration.rst](doc/integration.rst) | notes for the chip: pins, clocks, reset, budgets, power, views |
 | [doc/handoff.rst](doc/handoff.rst) | how each hand-off view is made and checked |
+| [doc/release-1.1.rst](doc/release-1.1.rst) | release 1.1: the macro clock gates, power, sign-off run, known weaknesses |
+| [doc/release-1.0.1.rst](doc/release-1.0.1.rst) | release 1.0.1: timing views completed by script |
 | [doc/release-1.0.rst](doc/release-1.0.rst) | release 1.0: contents, sign-off run, hand-off files, known weaknesses |
 | [tb/README.rst](tb/README.rst) | the test plan of the top-level testbench |
 | [runs/](runs/) | the run table and the record of each run that decided something |
