@@ -163,7 +163,7 @@ their plusargs (``test=NAME``) in ``tb/adair_dpd_tb.sv``.
        gates close in reset because their enables reset to 0, which is safe
        because the macros have no reset.
      - ``test=resets`` of the locked testbench on RTL and netlists; the
-       four-state run from X with the gates in place
+       four-state run from X with the gates in place (run release-1.1)
    * - G2
      - Unit gates that follow the unit's start level close before the unit
        has returned to idle.
@@ -171,7 +171,7 @@ their plusargs (``test=NAME``) in ``tb/adair_dpd_tb.sv``.
      - No unit gate is built, so nothing can close early. Each macro gate
        follows the accesses of its macro or port exactly.
      - ``test=workload`` and the two ``test=learning`` runs (delays 19.7 and
-       20.3) of the locked testbench
+       20.3) of the locked testbench (run release-1.1)
    * - G3
      - An ICGx1 into a 256x64 clock pin, hung where release 1.0 hung the
        pin, lands the pin at about 470 ps, 140 ps after its registers. The
@@ -187,7 +187,8 @@ their plusargs (``test=NAME``) in ``tb/adair_dpd_tb.sv``.
        The clock report judges each macro pin against every register of
        its domain. No unit gate is built.
      - the clock report on the final layout at SS and FF, macro and gate
-       clock pins included, with the clock-pin slew
+       clock pins included, with the clock-pin slew (runs gates-try7 and
+       release-1.1)
    * - G4
      - In shift a gate held open by ``scan_mode`` passes no edge in the
        timer, so the macro clock pins behind the new gates have no clock.
@@ -198,3 +199,4 @@ their plusargs (``test=NAME``) in ``tb/adair_dpd_tb.sv``.
        sourced at their gates' clock pins as well.
      - the sign-off's unconstrained-endpoint check in shift; the shift rows
        of the path report; the scan shift simulation through every chain
+       (run release-1.1)
