@@ -145,8 +145,10 @@ floorplan check, the sign-off command's early checks on the placed layout
 and its checks of the routed layout (structure, placement, macros, grid,
 routing, parasitics, slack and constraints), the equivalence of the routed
 netlist with the RTL, and the scan shift through every chain. On a clean
-clone with an empty HOME it took 34 minutes at commit cae5d0e, whose
-`make -n ci` equals that of 592dacd.
+clone with an empty HOME it passed in 70 minutes at commit 93270d6, while
+the release run of 444148d shared the machine (34 minutes alone at commit
+cae5d0e, before the gates). Commits after 93270d6 change only documents
+and run records.
 
 Other targets:
 
