@@ -138,6 +138,10 @@ Open items and known weaknesses
   the mutant check simulates a flattened copy in which the aligner's
   monitor cannot be bound. It was proved unable to change any output of the
   aligner after release 1.0 (run mutant90-proof).
+- The clock-gating checks of the gates' enables are judged by the
+  sign-off's slack check, which passed in both modes at every corner, but
+  the worst-path record has no group for them, so their worst paths are
+  not written out.
 - The further bench counts for coverage and mutants but not at a release,
   where the locked bench alone binds (control mutants 90%, limit 70%).
 - The SRAM views are typical-only models, so macro timing and power are
