@@ -127,6 +127,8 @@ Known weaknesses, each described in the release note:
   compares 2,591 of its 34,087 points by 20,000 random cycles, not by proof.
 - Scan capture has no constraints and no patterns; only shift is closed and
   tested.
+- The gates' enable paths are judged by the sign-off's clock-gating checks
+  (passed), but the worst-path record has no group for them.
 
 The design is one flat level, so the sign-off's levels check and flat
 timing across a hierarchy do not apply: every path is timed in the one
