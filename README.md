@@ -88,14 +88,17 @@ byte for byte that of run signoff-record-1.1.
 | DRC, LVS, equivalence, gate-level simulation | clean | pass | signoff drc, lvs, equiv, gatesim | met |
 | coverage, mutants | 90%, 85% and 70% | 100%, 100% and 95% (90% by the locked bench alone, which binds at a release) | signoff coverage, mutants | met |
 | own checks seen to fail | each fails on a planted fault | 12 of 12 caught | signoff faults | met |
+| clock-gating checks of the gates' enables, worst paths in the worst-path record | met at SS and FF in both modes, listed | met (sign-off slack, gating); not listed in the record | signoff slack, scripts/path_report.py | open: the record has no group for the enable paths |
 | hand-off views | each read back; no port of a timing view better than flat by more than 1% of its clock's period | all read; constraints give sign-off's slacks exactly; worst port of each group at most 3.9 ps better than flat (bars 6.8, 27.1 and 100 ps), up to 40.7 ps worse | make handoff | met |
 
 Earlier runs and their causes and fixes are in [runs/runs.rst](runs/runs.rst).
 
 ## Status
 
-Nothing is open in `signoff/pending`, and the release runs left nothing
-pending. The RTL changed for release 1.1 in commit 839e737 (the macro clock
+The project keeps no pending list (neither `signoff/pending` nor
+`tb/pending` exists, which the sign-off reads as empty), and the release
+runs left nothing pending. One item of release 1.1 is open outside the
+sign-off, in the table's last row. The RTL changed for release 1.1 in commit 839e737 (the macro clock
 gates); no report or test since has called for a change.
 
 Known weaknesses, each described in the release note:
