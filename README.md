@@ -98,7 +98,9 @@ Earlier runs and their causes and fixes are in [runs/runs.rst](runs/runs.rst).
 The project keeps no pending list (neither `signoff/pending` nor
 `tb/pending` exists, which the sign-off reads as empty), and the release
 runs left nothing pending. One item of release 1.1 is open outside the
-sign-off, in the table's last row. The RTL changed for release 1.1 in commit 839e737 (the macro clock
+sign-off, in the targets table's clock-gating row.
+
+The RTL changed for release 1.1 in commit 839e737 (the macro clock
 gates); no report or test since has called for a change.
 
 Known weaknesses, each described in the release note:
