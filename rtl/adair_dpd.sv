@@ -1,6 +1,12 @@
 // Adair-DPD: per-subarray digital predistorter with its identification loop
+// The number of memory taps is ADAIR_DPD_TAPS, 3 unless defined (the product,
+// adair_dpd); the derivative adair_dpd_taps4 defines it as 4.
+`ifndef ADAIR_DPD_TAPS
+`define ADAIR_DPD_TAPS 3
+`endif
+
 module adair_dpd #(
-  parameter int TAPS = 3
+  parameter int TAPS = `ADAIR_DPD_TAPS
 ) (
   input  logic        clk_fs,
   input  logic        scan_clk,
