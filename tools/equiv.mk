@@ -14,9 +14,9 @@ EQUIV_BUDGET ?= 1800
 # The check runs in the resolved folder, because eqcheck refuses a path
 # through the build symbolic link.
 equiv: $(if $(filter $(FLOW_DIR)/6_final.v,$(EQUIV_NETLIST)),$(FLOW_DIR)/6_final.odb)
-	mkdir -p $(BUILD_DIR)/equiv
+	mkdir -p $(BUILD_DIR)/equiv$(CONFIG_SUBDIR)
 	python3 tools/equiv.py --netlist $(EQUIV_NETLIST) --stages $(EQUIV_STAGES) \
-	  --out "$$(readlink -f $(BUILD_DIR))/equiv" --platform $(PLATFORM_DIR) \
+	  --out "$$(readlink -f $(BUILD_DIR))/equiv$(CONFIG_SUBDIR)" --platform $(PLATFORM_DIR) \
 	  --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET)
 
 # Surviving mutants of the RTL against the final netlist, which make equiv proves

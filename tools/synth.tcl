@@ -54,7 +54,11 @@ set_design_rules -same_polarity
 set_keep_hierarchy {dpd_rstgen dpd_ingress dpd_actuator dpd_coef_bank dpd_capture
                     dpd_aligner dpd_correlator dpd_solver dpd_control}
 
-read_rtl -top $top {*}$::env(SYNTH_RTL)
+set defines {}
+foreach define [split [string trim $::env(SYNTH_DEFINES)]] {
+  lappend defines -define $define
+}
+read_rtl -top $top {*}$defines {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Room for what placement and repair lose: 5% of late derate over the layout's.

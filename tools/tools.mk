@@ -5,10 +5,10 @@ PNR_EXE ?= laypnr
 SYNTH_THREADS ?= 8
 PNR_THREADS ?= 8
 
-# $(call run_synth,top,RTL files,SDC,output folder)
+# $(call run_synth,top,RTL files,SDC,output folder,NAME=VALUE defines)
 define run_synth
 mkdir -p $(4)
-SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(4) \
+SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(4) SYNTH_DEFINES="$(5)" \
   SYNTH_THREADS=$(SYNTH_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
   $(SYNTH_EXE) tools/synth.tcl > $(4)/synth.log 2>&1 || { tail -20 $(4)/synth.log; exit 1; }
 endef
