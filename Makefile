@@ -2,10 +2,16 @@
 # make ci is the test command that CI runs; make signoff rebuilds everything and signs off.
 
 BUILD_DIR ?= build
-SIGNOFF_CONFIG = signoff/adair_dpd.toml
+
+# the configuration: adair_dpd, the product at TAPS = 3, or adair_dpd_taps4
+CONFIG ?= adair_dpd
+DESIGN_JSON = $(if $(filter adair_dpd,$(CONFIG)),design.json,designs/$(CONFIG).json)
+SIGNOFF_CONFIG = signoff/$(CONFIG).toml
+# a derivative's checks and hand-off files go in folders of their own
+CONFIG_SUBDIR = $(if $(filter adair_dpd,$(CONFIG)),,/$(CONFIG))
 UNIT_TESTS = actuator capture control correlator aligner solver
 
-.PHONY: ci model unit bench faults early routed signoff release
+.PHONY: ci ci-checks model unit bench faults early routed signoff release
 
 include flow/flow.mk
 include tools/sim.mk
@@ -26,24 +32,41 @@ unit:
 
 # function checks of the sign-off command, which need only the sources
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/bench$(CONFIG_SUBDIR)
 
 # the project's own checks, each on a copy of the built layout with a planted fault
 faults:
 	$(MAKE) -j $(HANDOFF_JOBS) handoff
-	signoff run $(SIGNOFF_CONFIG) -j 4 --only faults --out $(BUILD_DIR)/signoff/faults
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only faults --out $(BUILD_DIR)/signoff/faults$(CONFIG_SUBDIR)
 
 # constraints and taps on the placed layout
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out $(BUILD_DIR)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out $(BUILD_DIR)/signoff/early$(CONFIG_SUBDIR)
 
 # the routed layout: legal, routed without violations, fully constrained, no negative slack
 routed: final
 	signoff run $(SIGNOFF_CONFIG) -j 8 \
 	  --only structure,placement,macros,grid,routing,parasitics,slack,constrained,sdc,exceptions \
-	  --out $(BUILD_DIR)/signoff/routed
+	  --out $(BUILD_DIR)/signoff/routed$(CONFIG_SUBDIR)
 
-ci: model unit xprop bench check_floorplan early routed equiv scan-shift
+# CI takes both configurations: their layouts side by side through detailed
+# routing, then the checks of each in turn, each part timed
+CI_CONFIGS = adair_dpd adair_dpd_taps4
+ci: model unit
+	$(MAKE) -j 2 $(addprefix ci-layout-,$(CI_CONFIGS))
+	for config in $(CI_CONFIGS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) CONFIG=$$config ci-checks || exit 1; \
+	  echo "ci: checks of $$config took $$(( $$(date +%s) - start )) s"; \
+	done
+
+ci-layout-%:
+	@mkdir -p $(BUILD_DIR)
+	@start=$$(date +%s); \
+	$(MAKE) CONFIG=$* final > $(BUILD_DIR)/ci-layout-$*.log 2>&1 || { tail -40 $(BUILD_DIR)/ci-layout-$*.log; exit 1; }; \
+	echo "ci: layout of $* through detailed routing took $$(( $$(date +%s) - start )) s"
+
+ci-checks: xprop bench check_floorplan early routed equiv scan-shift
 
 # every level from a clean checkout to GDS, the hand-off views (a planted fault of the sign-off reads
 # them), the whole sign-off, then the project's own checks and the records that read its outputs

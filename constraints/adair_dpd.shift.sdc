@@ -63,8 +63,10 @@ foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
       -master_clock $parent -divide_by 1 [get_pins $name/GCLK]
   incr macro_gate_count
 }
-if {$macro_gate_count != 46} {
-  error "found $macro_gate_count macro clock gates, expected 46"
+set macro_clock_pins [llength [get_pins -of_objects [get_cells -filter "ref_name =~ fake*" *] \
+    -filter "lib_pin_name =~ *clk"]]
+if {$macro_gate_count != $macro_clock_pins} {
+  error "found $macro_gate_count macro clock gates for $macro_clock_pins macro clock pins"
 }
 
 # rsp_clk carries the clk_q copy out, as in functional mode.

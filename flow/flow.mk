@@ -3,16 +3,25 @@
 BUILD_DIR ?= build
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-FLOW_DIR = $(BUILD_DIR)/adair_dpd
+FLOW_DIR = $(BUILD_DIR)/$(CONFIG)
 FLOW_TOP = adair_dpd
 
 include tools/tools.mk
 
 # sources and constraints
-FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+FLOW_DEFINES := $(shell python3 -c 'import json; print(" ".join("%s=%s" % item for item in json.load(open("$(DESIGN_JSON)")).get("defines", {}).items()))')
 FLOW_SDC = constraints/adair_dpd.func.sdc
 FLOW_SHIFT_SDC = constraints/adair_dpd.shift.sdc
 FLOW_SCRIPTS := $(wildcard flow/lib/*.tcl) flow/adair_dpd/setup.tcl flow/adair_dpd/scan.tcl
+
+# A derivative runs the product's stage scripts, with its own settings read
+# after the product's.
+ifneq ($(CONFIG),adair_dpd)
+FLOW_BLOCK_SETUP = flow/$(CONFIG)/setup.tcl
+FLOW_SCRIPTS += $(wildcard flow/$(CONFIG)/*.tcl)
+export FLOW_BLOCK_SETUP
+endif
 
 export FLOW_DIR PLATFORM_DIR FLOW_SDC FLOW_SHIFT_SDC
 
@@ -41,7 +50,7 @@ define write_stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
 endef
 
-$(FLOW_STAMPS)/1_synth.sha256: $(FLOW_RTL) $(FLOW_SDC) tools/synth.tcl flow_inputs
+$(FLOW_STAMPS)/1_synth.sha256: $(FLOW_RTL) $(FLOW_SDC) tools/synth.tcl $(DESIGN_JSON) flow_inputs
 	$(write_stamp)
 
 $(FLOW_STAMPS)/2_floorplan.sha256: $(FLOW_DIR)/1_synth.v $(FLOW_SDC) flow/adair_dpd/floorplan.tcl \
@@ -67,7 +76,7 @@ $(FLOW_STAMPS)/6_final.sha256: $(FLOW_DIR)/5_eco.odb $(FLOW_SDC) flow/adair_dpd/
 
 # stages
 $(FLOW_DIR)/1_synth.v: $(FLOW_STAMPS)/1_synth.sha256
-	$(call run_synth,$(FLOW_TOP),$(FLOW_RTL),$(FLOW_SDC),$(FLOW_DIR)/synth)
+	$(call run_synth,$(FLOW_TOP),$(FLOW_RTL),$(FLOW_SDC),$(FLOW_DIR)/synth,$(FLOW_DEFINES))
 	cp $(FLOW_DIR)/synth/synth.v $@
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_STAMPS)/2_floorplan.sha256
@@ -89,4 +98,4 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_STAMPS)/6_final.sha256
 	$(call run_pnr,flow/adair_dpd/finish.tcl,$(FLOW_DIR)/logs/6_final.log)
 
 check_floorplan: $(FLOW_DIR)/3_place.odb
-	python3 scripts/check_floorplan.py $(FLOW_DIR)/3_place.def
+	python3 scripts/check_floorplan.py $(FLOW_DIR)/3_place.def $(CHECK_SETTINGS)

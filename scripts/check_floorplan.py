@@ -524,19 +524,24 @@ def tcl_dict(text):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file")
-    parser.add_argument("--settings", default="flow/adair_dpd/setup.tcl")
+    parser.add_argument("--settings", action="append",
+                        help="settings files, later ones overriding (default flow/adair_dpd/setup.tcl)")
     parser.add_argument("--scan", default="flow/adair_dpd/scan.tcl")
     parser.add_argument("--lef-dir", default=PLATFORM_LEF)
     parser.add_argument("--unstitched", action="store_true", help="a floorplan before stitching")
     parser.add_argument("--gates", action="store_true", help="a layout with its clock tree, whose macro gates are hung")
     parser.add_argument("--gate-reach", type=float, default=10.0, help="farthest a macro gate may stand from its macro, um")
     arguments = parser.parse_args()
+    if not arguments.settings:
+        arguments.settings = ["flow/adair_dpd/setup.tcl"]
 
-    for path in (arguments.def_file, arguments.settings, arguments.scan, arguments.lef_dir):
+    for path in (arguments.def_file, *arguments.settings, arguments.scan, arguments.lef_dir):
         if not os.path.exists(path):
             print("check_floorplan: %s is missing" % path)
             return 1
-    settings = read_tcl_settings(arguments.settings)
+    settings = {}
+    for path in arguments.settings:
+        settings.update(read_tcl_settings(path))
     scan = read_tcl_settings(arguments.scan)
     sizes, classes = read_lef_sizes(arguments.lef_dir)
     design = Def(arguments.def_file)

@@ -3,7 +3,8 @@
 
 BUILD_DIR ?= build
 FLOW_DIR ?= $(BUILD_DIR)/adair_dpd
-CHECKS_DIR ?= $(BUILD_DIR)/checks
+CHECKS_DIR ?= $(BUILD_DIR)/checks$(CONFIG_SUBDIR)
+CHECK_SETTINGS = --settings flow/adair_dpd/setup.tcl $(if $(CONFIG_SUBDIR),--settings flow/$(CONFIG)/setup.tcl)
 CHECK_JOBS ?= 2
 
 # layouts, override on the command line to check another
@@ -18,43 +19,43 @@ layout-checks: utilization vt-share m7-reservation floorplan-final clock-report 
 
 # the floorplan targets again on the final layout, with its macro clock gates
 floorplan-final:
-	python3 scripts/check_floorplan.py $(FINAL_DEF) --gates
+	python3 scripts/check_floorplan.py $(FINAL_DEF) --gates $(CHECK_SETTINGS)
 
 clock-report:
-	python3 scripts/clock_report.py --def $(TIMED_DEF) --out-dir $(CHECKS_DIR) --jobs $(CHECK_JOBS)
+	python3 scripts/clock_report.py --def $(TIMED_DEF) --flow-dir $(FLOW_DIR) --out-dir $(CHECKS_DIR) --jobs $(CHECK_JOBS)
 
 # LAYOUT_RUN and LAYOUT_COMMIT name the layout in the report's head
 crossing-report:
-	python3 scripts/crossing_report.py --def $(TIMED_DEF) --out-dir $(CHECKS_DIR) --jobs $(CHECK_JOBS) \
+	python3 scripts/crossing_report.py --def $(TIMED_DEF) --flow-dir $(FLOW_DIR) --out-dir $(CHECKS_DIR) --jobs $(CHECK_JOBS) \
 	  --run "$(LAYOUT_RUN)" --commit "$(LAYOUT_COMMIT)"
 
 utilization:
 	python3 scripts/utilization.py --def $(PLACED_DEF)
 
 vt-share:
-	python3 scripts/vt_share.py --def $(VT_DEF)
+	python3 scripts/vt_share.py --def $(VT_DEF) --flow-dir $(FLOW_DIR)
 
 m7-reservation:
 	python3 scripts/m7_reservation.py --def $(FINAL_DEF) --flow-dir $(FLOW_DIR)
 
 # power of the sign-off's power run, split by clock, unit, category and clock gate
 # POWER_LAYOUT must be the layout that the run measured (its layout/final.def will do)
-SIGNOFF_POWER ?= $(BUILD_DIR)/signoff/adair_dpd/power
+SIGNOFF_POWER ?= $(BUILD_DIR)/signoff/$(CONFIG)/power
 POWER_LAYOUT ?= $(FLOW_DIR)/6_final.odb
-POWER_DIR ?= $(BUILD_DIR)/power
+POWER_DIR ?= $(BUILD_DIR)/power$(CONFIG_SUBDIR)
 
 power-split: PNR_THREADS = 4
 power-split: export POWER_LAYOUT := $(POWER_LAYOUT)
 power-split: export POWER_CELLS := $(POWER_DIR)/cells.tsv
 power-split:
 	$(call run_pnr,scripts/power_clocks.tcl,$(POWER_DIR)/clocks.log)
-	python3 scripts/power_split.py $(SIGNOFF_POWER) --cells $(POWER_DIR)/cells.tsv
+	python3 scripts/power_split.py $(SIGNOFF_POWER) --cells $(POWER_DIR)/cells.tsv --limits signoff/$(CONFIG).limits.toml
 
 # worst paths on the parasitics of a whole sign-off, which writes them to SIGNOFF_OUT
-SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/adair_dpd
+SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(CONFIG)
 
 path-report:
-	python3 scripts/path_report.py --def $(FINAL_DEF) --signoff-dir $(SIGNOFF_OUT) --out-dir $(CHECKS_DIR) --jobs $(CHECK_JOBS)
+	python3 scripts/path_report.py --def $(FINAL_DEF) --flow-dir $(FLOW_DIR) --signoff-dir $(SIGNOFF_OUT) --out-dir $(CHECKS_DIR) --jobs $(CHECK_JOBS)
 
 PLACEMENT_PNG ?= runs/placement.png
 

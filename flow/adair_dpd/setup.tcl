@@ -122,3 +122,8 @@ set m7_pitch 0.064
 set m7_period_tracks 300
 # least width of a blockage, in tracks
 set m7_blockage_tracks 100
+
+# a derivative's own settings, read after these
+if {[info exists ::env(FLOW_BLOCK_SETUP)] && $::env(FLOW_BLOCK_SETUP) ne ""} {
+  source $::env(FLOW_BLOCK_SETUP)
+}

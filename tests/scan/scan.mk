@@ -3,4 +3,4 @@
 .PHONY: scan-shift
 
 scan-shift: place
-	FLOW_DIR=$(FLOW_DIR) SCAN_BUILD=$(BUILD_DIR)/scan bash tests/scan/run.sh
+	FLOW_DIR=$(FLOW_DIR) SCAN_BUILD=$(BUILD_DIR)/scan$(CONFIG_SUBDIR) bash tests/scan/run.sh
