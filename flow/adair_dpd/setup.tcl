@@ -96,6 +96,8 @@ set clock_macro_gate_share 2
 # Macro pins came out about 30 ps later, extracted at SS, than the tree
 # stage's estimate had them, against the registers of their clock.
 set clock_macro_gate_lateness 30
+# levels that a gate may also climb from its own feed, out of reach
+set clock_macro_gate_climb 0
 set clock_max_skew 30
 # Divided trees that start earlier than the clk_fs tree by more than this
 # get a root buffer of this kind (about 20 ps at SS) after their gate.

@@ -263,7 +263,7 @@ proc register_window {clock} {
 # that routing adds to a macro pin over this stage's estimate. The delay from
 # the feed to the macro pin is taken as measured on the first feed. At most
 # cap gates share one net two levels up, to keep its edge sharp.
-proc retune_macro_gates {triples taken clocks reach cap lateness} {
+proc retune_macro_gates {triples taken clocks reach cap lateness {climb 0}} {
   set block [ord::get_db_block]
   set reach [ord::microns_to_dbu $reach]
   set windows [dict create]
@@ -315,11 +315,21 @@ proc retune_macro_gates {triples taken clocks reach cap lateness} {
         dict set candidates [$two getName] [list $two 2]
       }
     }
+
+    # A gate with no register of its clock nearby can still climb its own feed.
+    set up $feed
+    for {set level 2} {$level <= $climb + 1} {incr level} {
+      set up [net_above $up]
+      if {$up eq ""} break
+      if {![dict exists $candidates [$up getName]]} {
+        dict set candidates [$up getName] [list $up $level]
+      }
+    }
     set best $feed
     set best_error [expr {abs($pin_time - $target)}]
     dict for {name item} $candidates {
       lassign $item net level
-      if {$level == 2 && [dict exists $shared $name] && [dict get $shared $name] >= $cap} continue
+      if {$level >= 2 && [dict exists $shared $name] && [dict get $shared $name] >= $cap} continue
       set time [net_driver_arrival $net]
       if {![string is double -strict $time]} continue
       set error [expr {abs($time + $delay - $target)}]
@@ -329,7 +339,7 @@ proc retune_macro_gates {triples taken clocks reach cap lateness} {
       }
     }
     if {$best ne $feed} {
-      if {[dict exists $candidates [$best getName]] && [lindex [dict get $candidates [$best getName]] 1] == 2} {
+      if {[dict exists $candidates [$best getName]] && [lindex [dict get $candidates [$best getName]] 1] >= 2} {
         dict incr shared [$best getName]
       }
       $iterm disconnect
