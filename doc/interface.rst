@@ -133,6 +133,7 @@ to them are ignored. A READ of an unmapped address returns 0.
 address name             type reset        fields
 ======= ================ ==== ============ =========================================================
 0x00    ID               RO   0x44500103   [31:16] 0x4450, [15:8] version 1, [7:0] TAPS
+                              (TAPS = 3)
 0x01    CONTROL          RW   0x00000001   [0] AUTO_COMMIT
 0x02    STATUS           RO   0x00000000   see below
 0x03    CAPTURE_LENGTH   RW   8192         [13:0] L
@@ -154,6 +155,34 @@ COEF[j] reads the shadow bank. Coefficient j multiplies basis function j,
 with j = 3k + (p - 1)/2 for tap k and order p. The identity is COEF[0] =
 ``{4'h0, 12'd1024, 4'h0, 12'd0}`` and 0 elsewhere. A WRITE to DELAY_MAX
 outside 2 to 63 is clamped into that range.
+
+Values that depend on TAPS
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The product ``adair_dpd`` is built at TAPS = 3 and the derivative
+``adair_dpd_taps4`` at TAPS = 4 (see the specification, Derivative at
+TAPS = 4). Both are module ``adair_dpd`` with the same ports and the same
+register map; these values differ, with N = 3 TAPS coefficients:
+
+======================= ======================== ========================
+value                   adair_dpd (TAPS = 3)     adair_dpd_taps4 (TAPS = 4)
+======================= ======================== ========================
+ID reset value          0x44500103               0x44500104
+COEF[j] addresses       0x10 to 0x18 (N = 9)     0x10 to 0x1B (N = 12)
+COEF addresses above    read 0, writes ignored   read 0, writes ignored
+the last                (0x19 to 0x1F)           (0x1C to 0x1F)
+2N floor of M           18                       24
+L_min (DELAY_MAX + 3    DELAY_MAX + 5 + M        DELAY_MAX + 6 + M
++ TAPS - 1 + M)
+CORR_CYCLES per         18 clk_h cycles          23 clk_h cycles
+correlated sample       (54 products, 3 lanes)   (90 products, 4 lanes)
+GAIN_RESULT, COEF       solved for 9 unknowns    solved for 12 unknowns
+after learning
+======================= ======================== ========================
+
+The STATUS bits, error codes, commands and every other register are the
+same in both. MIN_SAMPLES resets to 24 in both, so M is 24 at reset in
+both.
 
 STATUS
 ~~~~~~

@@ -63,3 +63,40 @@ counted only the clock and scan-enable trees and a few thousand repair
 buffers. At the same ratio of 1.17, TAPS = 4 would place about 115,000
 cells, so TAPS = 3 stays the nearest setting. The specification's section
 Size gives the corrected plan.
+
+First synthesis of the derivative adair_dpd_taps4
+-------------------------------------------------
+
+The derivative is the same RTL with ``ADAIR_DPD_TAPS`` defined as 4
+(``designs/adair_dpd_taps4.json``). Its first synthesis (commit 47a67f6's
+flow, ``make CONFIG=adair_dpd_taps4 synth``, the product's synthesis
+settings) and the product's rebuild at the same commit gave the counts
+below, sorted by the top-level instance in each cell's flat name. The
+SRAM macros are counted in their units. The plan's column is the first
+synthesis of the complete RTL at TAPS = 4 above.
+
+============== ============ ============ ============ =======================
+unit           TAPS = 4     plan (4)     TAPS = 3     TAPS = 4 over TAPS = 3
+============== ============ ============ ============ =======================
+u_actuator     45,428       45,458       35,481       +9,947 (one tap of
+                                                      products and its sum)
+u_correlator   18,691       18,437       14,725       +3,966 (30 more products
+                                                      a sample)
+u_aligner      14,507       14,606       14,459       +48
+u_solver       9,903        9,903        8,993        +910 (12 unknowns)
+u_ingress      2,792        2,801        2,807        -15
+u_capture      2,765        2,736        2,905        -140
+u_control      2,253        2,077        2,241        +12
+u_coef_bank    1,097        1,125        850          +247 (12 coefficients)
+u_rstgen       118          120          118          0
+top, clkgen    28           27           30           -2
+total          97,582       97,290       82,609       +14,973
+============== ============ ============ ============ =======================
+
+The derivative is 292 cells (0.3%) over the plan, most of it in the
+correlator (+254) and the control unit (+176); the RTL has changed
+since the plan's synthesis at commit 777f7fb, and the difference was not
+traced further. The product's rebuild equals release 1.1's
+synthesized netlist (sha256 ``d8449003...``). At the product's ratio of
+1.17 from synthesis to placement, the derivative would place about
+114,000 cells.

@@ -9,6 +9,7 @@ aligner, the correlation engine and the solver. It prints the constants that
 test_errors holds for each case.
 """
 
+import argparse
 import os
 import sys
 
@@ -18,7 +19,6 @@ import aligner  # noqa: E402
 import correlator  # noqa: E402
 import solver  # noqa: E402
 
-TAPS = 3
 LENGTH = 512
 DELAY_MAX = 32
 PEAK_MIN = 0x8000
@@ -64,10 +64,13 @@ def word(sample):
 
 
 def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--taps", type=int, default=3, help="memory taps; the bench's constants are those of 3")
+    taps = parser.parse_args().taps
     for seed, shift, iterations, energy_min, regularization in CASES:
         x = samples(seed, shift, LENGTH)
         y = feedback(x)
-        result = aligner.run(x, y, LENGTH, DELAY_MAX, energy_min, PEAK_MIN, iterations, taps=TAPS)
+        result = aligner.run(x, y, LENGTH, DELAY_MAX, energy_min, PEAK_MIN, iterations, taps=taps)
         print(f"seed {seed:#x}, shift {shift}, iterations {iterations}, energy_min {energy_min:#x}, "
               f"regularization {regularization:#x}")
         print(f"  aligner error {result.error}, D {result.delay}, mu {result.mu:#06x}, "
@@ -75,9 +78,9 @@ def main():
         if result.error:
             continue
         first, last = result.corr_first, result.corr_last
-        sums = correlator.correlate([word(s) for s in result.y_out], [word(s) for s in x], first, last, TAPS)
-        error, coefs = solver.solve(sums, regularization, taps=TAPS)
-        print(f"  CORR_CYCLES {correlator.cycles(first, last, TAPS)}, solver error {error}")
+        sums = correlator.correlate([word(s) for s in result.y_out], [word(s) for s in x], first, last, taps)
+        error, coefs = solver.solve(sums, regularization, taps=taps)
+        print(f"  CORR_CYCLES {correlator.cycles(first, last, taps)}, solver error {error}")
         if coefs:
             print("  coefficients " + ", ".join(f"{re} {im}" for re, im in coefs))
 
