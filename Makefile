@@ -9,6 +9,8 @@ DESIGN_JSON = $(if $(filter adair_dpd,$(CONFIG)),design.json,designs/$(CONFIG).j
 SIGNOFF_CONFIG = signoff/$(CONFIG).toml
 # a derivative's checks and hand-off files go in folders of their own
 CONFIG_SUBDIR = $(if $(filter adair_dpd,$(CONFIG)),,/$(CONFIG))
+# sign-off empties its output folder, so a derivative's partial runs go beside the product's
+CONFIG_SUFFIX = $(if $(filter adair_dpd,$(CONFIG)),,-$(CONFIG))
 UNIT_TESTS = actuator capture control correlator aligner solver
 
 .PHONY: ci ci-checks model unit bench faults early routed signoff release
@@ -32,22 +34,22 @@ unit:
 
 # function checks of the sign-off command, which need only the sources
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/bench$(CONFIG_SUBDIR)
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/bench$(CONFIG_SUFFIX)
 
 # the project's own checks, each on a copy of the built layout with a planted fault
 faults:
 	$(MAKE) -j $(HANDOFF_JOBS) handoff
-	signoff run $(SIGNOFF_CONFIG) -j 4 --only faults --out $(BUILD_DIR)/signoff/faults$(CONFIG_SUBDIR)
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only faults --out $(BUILD_DIR)/signoff/faults$(CONFIG_SUFFIX)
 
 # constraints and taps on the placed layout
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out $(BUILD_DIR)/signoff/early$(CONFIG_SUBDIR)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out $(BUILD_DIR)/signoff/early$(CONFIG_SUFFIX)
 
 # the routed layout: legal, routed without violations, fully constrained, no negative slack
 routed: final
 	signoff run $(SIGNOFF_CONFIG) -j 8 \
 	  --only structure,placement,macros,grid,routing,parasitics,slack,constrained,sdc,exceptions \
-	  --out $(BUILD_DIR)/signoff/routed$(CONFIG_SUBDIR)
+	  --out $(BUILD_DIR)/signoff/routed$(CONFIG_SUFFIX)
 
 # CI takes both configurations: their layouts side by side through detailed
 # routing, then the checks of each in turn, each part timed
