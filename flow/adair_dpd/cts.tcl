@@ -58,7 +58,8 @@ read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set moves [retune_macro_gates $macro_gate_pairs $macro_clocks {clk_h clk_q} $clock_macro_gate_reach $clock_macro_gate_share \
-  $clock_macro_gate_lateness $clock_macro_gate_climb]
+  $clock_macro_gate_lateness $clock_macro_gate_climb $clock_macro_gate_measure \
+  $clock_macro_gate_pad]
 note $stage "macro gates moved to another feed: [llength $moves]"
 foreach line $moves {
   note $stage "  $line ps from the register window's middle"

@@ -98,6 +98,11 @@ set clock_macro_gate_share 2
 set clock_macro_gate_lateness 30
 # levels that a gate may also climb from its own feed, out of reach
 set clock_macro_gate_climb 0
+# candidate feeds hung and timed for each gate, best first (0: none, the
+# taken delay decides)
+set clock_macro_gate_measure 0
+# buffers that may stand in front of a gate on an early net: {cell count ps}
+set clock_macro_gate_pad {}
 set clock_max_skew 30
 # Divided trees that start earlier than the clk_fs tree by more than this
 # get a root buffer of this kind (about 20 ps at SS) after their gate.

@@ -263,7 +263,13 @@ proc register_window {clock} {
 # that routing adds to a macro pin over this stage's estimate. The delay from
 # the feed to the macro pin is taken as measured on the first feed. At most
 # cap gates share one net two levels up, to keep its edge sharp.
-proc retune_macro_gates {triples taken clocks reach cap lateness {climb 0}} {
+# With measure above 0, that taken delay only ranks the candidates: the gate
+# is hung on each of the best measure ones in turn, the parasitics estimated
+# again and its macro pin timed, and it stays on the one measured nearest the
+# target, its first feed included. A pad of {cell count delay} lets an early
+# net take up to count buffers of that cell in front of the gate, each
+# first taken as delay ps and then as measured.
+proc retune_macro_gates {triples taken clocks reach cap lateness {climb 0} {measure 0} {pad {}}} {
   set block [ord::get_db_block]
   set reach [ord::microns_to_dbu $reach]
   set windows [dict create]
@@ -327,15 +333,55 @@ proc retune_macro_gates {triples taken clocks reach cap lateness {climb 0}} {
     }
     set best $feed
     set best_error [expr {abs($pin_time - $target)}]
+    set ranked {}
     dict for {name item} $candidates {
       lassign $item net level
       if {$level >= 2 && [dict exists $shared $name] && [dict get $shared $name] >= $cap} continue
       set time [net_driver_arrival $net]
       if {![string is double -strict $time]} continue
       set error [expr {abs($time + $delay - $target)}]
-      if {$error < $best_error - 3.0} {
+      lappend ranked [list $error $net]
+      if {!$measure && $error < $best_error - 3.0} {
         set best $net
         set best_error $error
+      }
+    }
+    set pads 0
+    lassign [concat $pad {{} 0 0}] pad_cell pad_count pad_delay
+    if {$measure} {
+      set timed [list [list $feed $pin_time]]
+      foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$measure - 1}]] {
+        set net [lindex $entry 1]
+        if {$net eq $feed} continue
+        $iterm disconnect
+        $iterm connect $net
+        estimate_parasitics -placement
+        set time [get_property $pin arrival_max_rise]
+        if {[string is double -strict $time]} {
+          lappend timed [list $net $time]
+        }
+      }
+      set measured_time $pin_time
+      foreach item $timed {
+        lassign $item net time
+        set count 0
+        if {$pad_count > 0 && $time < $target} {
+          set count [expr {min($pad_count, round(($target - $time) / $pad_delay))}]
+        }
+        set error [expr {abs($time + $count * $pad_delay - $target)}]
+        if {$error < $best_error - 3.0} {
+          set best $net
+          set best_error $error
+          set measured_time $time
+          set pads $count
+        }
+      }
+      $iterm disconnect
+      $iterm connect $feed
+      # the delay from the chosen net's driver, so that the move's line below gives the measured pin
+      set delay [expr {$measured_time - [net_driver_arrival $best]}]
+      if {$best eq $feed} {
+        estimate_parasitics -placement
       }
     }
     if {$best ne $feed} {
@@ -344,6 +390,28 @@ proc retune_macro_gates {triples taken clocks reach cap lateness {climb 0}} {
       }
       $iterm disconnect
       $iterm connect $best
+      if {$measure} {
+        estimate_parasitics -placement
+      }
+    }
+
+    # pad buffers in front of the gate, each timed before the next
+    set added 0
+    set step $pad_delay
+    while {$added < $pads} {
+      set before [get_property $pin arrival_max_rise]
+      if {$target - $before < $step / 2.0} break
+      set clock_pin [get_pins "[$gate getName]/CLK"]
+      insert_buffer -buffer_cell $pad_cell -load_pins $clock_pin \
+        -buffer_name macro_gate_pad_[llength $moves]_$added -net_name macro_gate_pad_net_[llength $moves]_$added
+      estimate_parasitics -placement
+      set step [expr {max(1.0, [get_property $pin arrival_max_rise] - $before)}]
+      incr added
+    }
+    if {$measure && ($best ne $feed || $added)} {
+      lappend moves [format "%s %.1f -> %.1f, %d pad buffers" [$gate getName] [expr {$pin_time - $target}] \
+        [expr {[get_property $pin arrival_max_rise] - $target}] $added]
+    } elseif {$best ne $feed} {
       lappend moves [format "%s %.1f -> %.1f" [$gate getName] [expr {$pin_time - $target}] \
         [expr {[net_driver_arrival $best] + $delay - $target}]]
     }
