@@ -35,11 +35,23 @@ fast      FF (0.77 V, 0 C)      hold
 
 Intermediate files and logs go to ``build/handoff/work/``.
 
+The derivative ``adair_dpd_taps4`` (TAPS = 4) is handed off the same way,
+with ``make CONFIG=adair_dpd_taps4 handoff``. Its views go to
+``build/handoff/adair_dpd_taps4/`` and its intermediate files to the
+``work/`` folder below that. Each of its file names carries
+``adair_dpd_taps4`` where the product's carries ``adair_dpd``, for example
+``adair_dpd_taps4.lef``, ``adair_dpd_taps4_slow.spef``,
+``adair_dpd_taps4_func_slow.lib`` and ``adair_dpd_taps4.func.views.sdc``.
+The cell in every view of both is ``adair_dpd``, because a chip uses one of
+the two blocks. Each Liberty library is named like its file without the
+extension (``adair_dpd_func_slow``, ``adair_dpd_taps4_func_slow``).
+
 Which layout
 ------------
 
-``HANDOFF_LAYOUT`` names the folder of the released layout, by default
-``build/adair_dpd``. Make reads its ``6_final.odb``, ``.def``, ``.gds`` and
+``HANDOFF_LAYOUT`` names the folder of the released layout, by default the
+configuration's flow folder (``build/adair_dpd`` or ``build/adair_dpd_taps4``).
+Make reads its ``6_final.odb``, ``.def``, ``.gds`` and
 ``.v`` as they stand and never rebuilds them: they are no prerequisites of
 any hand-off file, so ``make -n handoff`` shows no flow stage. A stamp
 (``work/layout.sha256``) holds their sha256, so the views are written again
@@ -223,6 +235,10 @@ the model:
   ps. In run release-1.0.1 that raised ``scan_in[4]`` to ``scan_in[6]`` and
   ``scan_en`` for clk_h, and ``scan_in[7]``, ``scan_en`` and ``rsp_ready``
   for clk_q.
+- It gives the cell the die's area, from the final DEF's ``DIEAREA``. The
+  writer puts in the area of the block's cells and macros, 37,637.949 um2
+  on the product's layout against a die of 63,895.9752 um2, and a top that
+  budgets area from the Liberty view would then count the block too small.
 
 Each view is checked against the block. A small top instantiates
 ``adair_dpd`` as the view's cell, with the abstract for its pins, and gets
@@ -347,15 +363,47 @@ flat``.
 view           read in                      checked
 ============== ============================ ==================================
 GDS            KLayout                      pin shapes and labels against the
-                                            DEF and the abstract
+                                            DEF and the abstract, outline,
+                                            sum macros
 LEF abstract   OpenROAD, and the pin check  the wrapper links to it, pins
-                                            against the DEF and the GDS
-netlist, SPEF  OpenROAD                     fails beyond 0.5% of the nets
-                                            without parasitics
+                                            against the DEF and the GDS,
+                                            outline
+netlist, SPEF  OpenROAD, and the pin check  fails beyond 0.5% of the nets
+                                            without parasitics, sum macros
+                                            and correlator lanes
 SDC            OpenROAD                     no warning, worst slacks
-Liberty        OpenROAD                     read without a warning, and the
-                                            wrapper times every port
+Liberty        OpenROAD, and the pin check  read without a warning, and the
+                                            wrapper times every port, outline
 ============== ============================ ==================================
+
+The pin check (``work/pin_check.txt``, copied into ``readback.txt``) also
+compares the outline and the correlator of each configuration. The LEF
+``SIZE``, the bounding box of the stream's top cell and the cell area of
+every Liberty view must agree with the final DEF's ``DIEAREA`` to one DEF
+unit (1 nm, and for the area one unit on the width and on the height).
+TAPS is taken from the configuration's design description, from the define
+``ADAIR_DPD_TAPS`` in its ``defines``, or 3 where it has none, as in the
+RTL. The correlator has two sum macros in each lane (``u_sum_re`` and
+``u_sum_im``), so the netlist and the stream must each hold exactly 2 x
+TAPS instances of ``fakeregfile_64x64``. The netlist must also have
+instances in lane TAPS - 1 and none in lane TAPS, where a lane's instances
+are named ``u_correlator.g_lane[N].*``. A missing file, a statement of the
+netlist or a line of ``pin_check.txt`` that can't be read, and a missing
+section all fail the read-back.
+
+=================================== ==================== ======================================
+check                               adair_dpd            adair_dpd_taps4, trial layout
+=================================== ==================== ======================================
+outline (um)                        357.480 x 178.740    369.900 x 184.950
+TAPS                                3 (``design.json``)  4 (``designs/adair_dpd_taps4.json``)
+``fakeregfile_64x64`` in each view  6                    8
+correlator lanes in the netlist     0 to 2               0 to 3
+=================================== ==================== ======================================
+
+Read with ``design.json`` against the derivative's views, the check reports
+``the netlist holds 8 fakeregfile_64x64 instances, 6 at TAPS = 3`` and the
+same of the stream, and with the product's netlist among the derivative's
+views it reports ``the netlist has no instance in u_correlator.g_lane[3]``.
 
 The SPEF leaves 199 drivers without parasitics, because none of them drives
 a wire: 151 outputs of full adders whose carry or sum is not used (141 CON

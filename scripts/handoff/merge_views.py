@@ -8,10 +8,12 @@ early one where it gives early times (the groups with an sdf_cond). The
 writer also leaves out the clock uncertainty, and the top applies that of
 the clock of the pin. Where a divided clock has a larger setup uncertainty,
 the setup arcs of its captures alone, from a model written with the other
-trees stopped, are raised by the difference.
+trees stopped, are raised by the difference. The writer gives the cell the
+area of its standard cells and macros, which is replaced by the die's.
 """
 
 import argparse
+import math
 import re
 import sys
 
@@ -135,6 +137,22 @@ def sdc_derates(path):
     return found["early"].pop(), found["late"].pop(), found["macro_early"].pop(), found["macro_late"].pop()
 
 
+def die_area(path):
+    """Area of the DEF's DIEAREA in um2, as text to the DEF's precision"""
+    units = None
+    with open(path) as file:
+        for line in file:
+            match = re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", line)
+            if match:
+                units = int(match.group(1))
+            match = re.match(r"\s*DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;", line)
+            if match and units:
+                x1, y1, x2, y2 = (int(value) for value in match.groups())
+                area = (x2 - x1) * (y2 - y1) / units ** 2
+                return ("%.*f" % (2 * math.ceil(math.log10(units)), area)).rstrip("0").rstrip(".")
+    fail("%s has no UNITS ahead of a rectangular DIEAREA" % path)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--model", required=True, help="the model as the writer gives it")
@@ -145,6 +163,7 @@ def main():
     parser.add_argument("--late", type=float, required=True)
     parser.add_argument("--macro-early", type=float, required=True)
     parser.add_argument("--macro-late", type=float, required=True)
+    parser.add_argument("--def", dest="layout", required=True, help="the final DEF, for the die's area")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -200,10 +219,16 @@ def main():
                         "/* Early times stand in the groups with an sdf_cond. */\n"
                         "  /* Clock-to-output and clock insertion derated by scripts/handoff/merge_views.py: early %g, late %g. */" % (
                             arguments.early, arguments.late), 1)
+    area = die_area(arguments.layout)
+    text, cells = re.subn(r'^(\s*cell\s*\("?adair_dpd"?\)\s*\{\s*\n\s*area\s*:\s*)[-+\d.eE]+(\s*;)',
+                          lambda match: match.group(1) + area + match.group(2), text, flags=re.M)
+    if cells != 1:
+        fail("%s gives %d cells adair_dpd with an area first, not one" % (arguments.model, cells))
 
     with open(arguments.out, "w") as file:
         file.write(text)
-    print("merge_views: %s, %s" % (arguments.out, ", ".join("%d %s" % (count, kind) for kind, count in sorted(counts.items()))))
+    print("merge_views: %s, %s, area %s um2" % (arguments.out, ", ".join("%d %s" % (count, kind) for kind, count in sorted(counts.items())),
+                                               area))
 
 
 if __name__ == "__main__":

@@ -10,6 +10,9 @@ import sys
 # period of the clock that the port is timed against.
 BAR_SHARE = 0.01
 
+# sections of pin_check.txt, in order, by their result line
+LAYOUT_SECTIONS = (("pin_check", "pins"), ("outline_check", "outline"), ("taps_check", "taps"))
+
 
 class ReadbackError(Exception):
     pass
@@ -79,6 +82,37 @@ def port_periods(path):
     return ports
 
 
+def layout_sections(path):
+    """[(heading, lines, faults)] of the pin, outline and TAPS checks, every section present and in order"""
+    if not os.path.isfile(path):
+        return [("pins", [], ["%s is missing" % path])]
+    found = []
+    lines = []
+    for number, line in enumerate(open(path).read().splitlines(), 1):
+        lines.append(line)
+        result = re.match(r"(\w+): (pass|FAIL, (\d+) faults)$", line)
+        if not result:
+            continue
+        expected = LAYOUT_SECTIONS[len(found)][0] if len(found) < len(LAYOUT_SECTIONS) else None
+        if result.group(1) != expected:
+            raise ReadbackError("%s:%d: '%s' where %s was expected" % (path, number, line, expected or "the end"))
+        details = [text[len("FAIL: "):] for text in lines if text.startswith("FAIL: ")]
+        faults = ["%s: %s" % (LAYOUT_SECTIONS[len(found)][1], text) for text in details]
+        if len(lines) == len(details) + 1:
+            faults.append("%s: the section of %s is empty" % (LAYOUT_SECTIONS[len(found)][1], result.group(1)))
+        if result.group(2) == "pass" and details:
+            faults.append("%s passes with %d FAIL lines" % (result.group(1), len(details)))
+        elif result.group(3) and int(result.group(3)) != len(details):
+            faults.append("%s counts %s faults and lists %d" % (result.group(1), result.group(3), len(details)))
+        found.append((LAYOUT_SECTIONS[len(found)][1], lines, faults))
+        lines = []
+    if lines:
+        raise ReadbackError("%s: cannot read '%s' after the last section" % (path, lines[0]))
+    for name, heading in LAYOUT_SECTIONS[len(found):]:
+        found.append((heading, [], ["%s has no section %s" % (path, name)]))
+    return found
+
+
 def groups(ports):
     """{(port group, check): worst slack}, a bus counting as one group"""
     found = {}
@@ -90,12 +124,13 @@ def groups(ports):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--name", required=True, help="the configuration")
     parser.add_argument("--work", required=True)
     parser.add_argument("--views", required=True, help="MODE_CORNER names")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
-    lines = ["Read-back of the hand-off views of adair_dpd, written by scripts/handoff/readback.py", ""]
+    lines = ["Read-back of the hand-off views of %s, written by scripts/handoff/readback.py" % arguments.name, ""]
     faults = []
     constraints = ["constraints (SDC, netlist and SPEF in a plain session)",
                    "%-14s %9s %12s %11s %12s" % ("view", "warnings", "setup ps", "hold ps", "unannotated")]
@@ -139,12 +174,17 @@ def main():
                 " *" if difference > bars.get(key, 0.0) else ""))
     comparison.append("* the worst port of the group reads better in the view by more than the bar")
 
-    pins = os.path.join(arguments.work, "pin_check.txt")
-    pin_lines = open(pins).read().splitlines() if os.path.isfile(pins) else []
-    if not pin_lines or pin_lines[-1] != "pin_check: pass":
-        faults.append("pin check did not pass (%s)" % pins)
-
-    lines += constraints + [""] + comparison + ["", "pins"] + pin_lines + [""]
+    # pins, outline and TAPS
+    lines += constraints + [""] + comparison
+    try:
+        sections = layout_sections(os.path.join(arguments.work, "pin_check.txt"))
+    except ReadbackError as error:
+        sections = []
+        faults.append(str(error))
+    for heading, section_lines, section_faults in sections:
+        lines += ["", heading] + section_lines
+        faults += section_faults
+    lines.append("")
     lines += ["FAIL: %s" % fault for fault in faults]
     lines.append("readback: %s" % ("FAIL, %d faults" % len(faults) if faults else "pass"))
     with open(arguments.out, "w") as out:

@@ -63,4 +63,6 @@ if {[info exists ::env(HANDOFF_CAPTURE)] && $::env(HANDOFF_CAPTURE) ne ""} {
 
 report_worst_slack -max
 report_worst_slack -min
-write_timing_model -library_name adair_dpd_${mode}_$corner -cell_name adair_dpd $model
+
+# The library takes the configuration's name, and the cell stays adair_dpd.
+write_timing_model -library_name $::env(HANDOFF_NAME)_${mode}_$corner -cell_name adair_dpd $model
