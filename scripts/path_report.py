@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Worst setup (SS) and hold (FF) paths of adair_dpd by clock, clock pair and port interface, on the sign-off's parasitics."""
+"""Worst setup (SS) and hold (FF) paths of adair_dpd by clock, clock pair, port interface and clock gate enable, on the sign-off's parasitics."""
 
 import argparse
 import json
@@ -16,11 +16,15 @@ NUMBERS = ("slack", "data", "wire")
 CORNER_NAMES = {"slow": "SS", "fast": "FF"}
 CHECKS = {"slow": "setup", "fast": "hold"}
 MODES = ("func", "shift")
+GATE_GROUPS = {"gate enable divider": "divider gates", "gate enable macro": "macro gates"}
 
 # what limits a path
 LONG_WIRE_SHARE = 0.4
 ADDER_TREE = 3
 SKEW = 20.0
+
+# Gate enable slacks are the sign-off's own to this, in ps, or the report fails.
+GATE_TOLERANCE = 0.1
 
 
 def limit_of(row):
@@ -34,14 +38,14 @@ def limit_of(row):
             return "input budget"
         if row["end_kind"] == "port":
             return "output budget"
+        if row["kind"] == "gating":
+            return "clock gate enable"
         if row["start_kind"] == "macro":
             return "SRAM read"
         if row["end_kind"] == "macro":
             return "SRAM input setup"
         if share >= LONG_WIRE_SHARE:
             return "long wire"
-        if row["kind"] == "gating":
-            return "clock gate enable"
         if int(row["adders"]) >= ADDER_TREE:
             return "adder tree"
         if skew > SKEW:
@@ -51,6 +55,8 @@ def limit_of(row):
         return "input hold budget"
     if row["end_kind"] == "port":
         return "output hold budget"
+    if row["kind"] == "gating":
+        return "clock gate enable"
     if skew < -SKEW / 2:
         return "clock skew"
     if int(row["depth"]) == 0:
@@ -117,7 +123,28 @@ def read_rows(result):
         rows.append(row)
     if not any(row["group"].startswith("timer group") for row in rows):
         return None, "%s: no path group in its report" % result["name"]
+    missing = [group for group in GATE_GROUPS if not any(row["group"] == group for row in rows)]
+    if missing:
+        return None, "%s: no %s row in its report" % (result["name"], " or ".join(missing))
     return rows, None
+
+
+def read_gates(path):
+    """{group: set of enable pins} of the gate list that a session writes beside its rows"""
+    gates = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise ValueError("no gate list: %s" % error)
+    for number, line in enumerate(lines, 1):
+        fields = line.split("\t")
+        if len(fields) != 2 or fields[0] not in GATE_GROUPS:
+            raise ValueError("%s line %d: %s" % (path, number, line))
+        gates.setdefault(fields[0], set()).add(fields[1])
+    missing = [group for group in GATE_GROUPS if group not in gates]
+    if missing:
+        raise ValueError("%s lists no pin of %s" % (path, " or ".join(missing)))
+    return gates
 
 
 def read_signoff_groups(path):
@@ -137,7 +164,60 @@ def read_signoff_groups(path):
     return groups
 
 
-def compare(rows, signoff_dir):
+def read_signoff_ends(path, side):
+    """{endpoint pin: worst slack in ps} of one side (max or min) of a sign-off timing record"""
+    ends = {}
+    for number, line in enumerate(open(path), 1):
+        if not line.startswith("slack\t"):
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 7:
+            raise ValueError("%s line %d has %d fields" % (path, number, len(fields)))
+        if fields[1] != side:
+            continue
+        try:
+            slack = float(fields[4]) * 1000.0
+        except ValueError:
+            raise ValueError("%s line %d: no slack in %s" % (path, number, fields[4]))
+        ends[fields[5]] = min(slack, ends.get(fields[5], slack))
+    if not ends:
+        raise ValueError("%s has no %s slack" % (path, side))
+    return ends
+
+
+def compare_gates(rows, gates, signoff_dir, mode, corner_name, check):
+    """comparison lines of the gate enable rows of one session with the sign-off's slack at the same pins"""
+    lines, errors = [], []
+    record = os.path.join(signoff_dir, "timing", mode, corner_name, "sta.tsv")
+    try:
+        ends = read_signoff_ends(record, {"setup": "max", "hold": "min"}[check])
+    except (OSError, ValueError) as error:
+        return lines, ["cannot read the sign-off's end slacks: %s" % error]
+    for group, label in GATE_GROUPS.items():
+        row = rows.get(group)
+        if row is None:
+            errors.append("%s %s has no %s row" % (mode, corner_name, group))
+            continue
+        here = None if row["kind"] == "none" else row["slack"]
+        timed = [ends[pin] for pin in gates[group] if pin in ends]
+        there = min(timed) if timed else None
+        lines.append("%-6s %-6s %-5s %-14s %10s %10s %8s" % (
+            mode, corner_name, check, label, "-" if here is None else number(here, 3),
+            "-" if there is None else number(there, 3),
+            "-" if here is None or there is None else number(here - there, 3)))
+        if here is None and there is None:
+            continue
+        if here is None or there is None:
+            errors.append("%s %s %s: %s has a path and %s has none" % (
+                mode, corner_name, label, "the sign-off" if here is None else "the report",
+                "the report" if here is None else "the sign-off"))
+        elif abs(here - there) > GATE_TOLERANCE:
+            errors.append("%s %s %s: %s ps here and %s ps in the sign-off" % (
+                mode, corner_name, label, number(here, 3), number(there, 3)))
+    return lines, errors
+
+
+def compare(rows, gates, signoff_dir):
     """lines of the comparison with the sign-off's figures, and errors"""
     lines, errors = [], []
     report_path = os.path.join(signoff_dir, "report.json")
@@ -178,6 +258,20 @@ def compare(rows, signoff_dir):
                     mode, corner_name, check, group, "-" if here is None else number(here),
                     "-" if there is None else number(there),
                     "-" if here is None or there is None else number(here - there)))
+                # a gated clock group on either side has no other row to check it, so it must agree here
+                if group == "gated clock" and (here is None or there is None or abs(here - there) > GATE_TOLERANCE):
+                    errors.append("%s %s gated clock group: %s ps here and %s ps in %s" % (
+                        mode, corner_name, "-" if here is None else number(here),
+                        "-" if there is None else number(there), report))
+            session_rows = {row["group"]: row for row in rows if row["mode"] == mode and row["corner"] == corner
+                            and row["group"] in GATE_GROUPS}
+            if (mode, corner) not in gates:
+                errors.append("no gate list of %s %s" % (mode, corner_name))
+                continue
+            gate_lines, gate_errors = compare_gates(session_rows, gates[(mode, corner)], signoff_dir, mode,
+                                                    corner_name, check)
+            lines += gate_lines
+            errors += gate_errors
     return lines, errors
 
 
@@ -216,15 +310,18 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", help="layout DEF (default: the final one of the flow)")
     parser.add_argument("--flow-dir", default="build/adair_dpd")
+    parser.add_argument("--config", help="configuration of the layout (default: the flow folder's name)")
     parser.add_argument("--signoff-dir", default="build/signoff/adair_dpd",
                         help="outputs of a whole sign-off: parasitics/, timing/ and report.json")
     parser.add_argument("--spef-dir", help="SS.spef and FF.spef (default: SIGNOFF_DIR/parasitics)")
     parser.add_argument("--out-dir", default="build/checks")
     parser.add_argument("--modes", default="func,shift")
-    parser.add_argument("--jobs", type=int, default=2, help="sessions side by side, each on 4 threads")
+    parser.add_argument("--jobs", type=int, default=2, help="sessions side by side")
+    parser.add_argument("--threads", type=int, default=2, help="threads of each session")
     parser.add_argument("--no-compare", action="store_true", help="leave out the comparison with the sign-off")
     arguments = parser.parse_args()
 
+    config = arguments.config or os.path.basename(os.path.normpath(arguments.flow_dir))
     layout = arguments.layout or latest_layout(arguments.flow_dir, ("6_final",))
     if not layout or not os.path.exists(layout):
         print("FAIL: no final layout (%s)" % (layout or arguments.flow_dir + "/6_final.def"))
@@ -255,29 +352,41 @@ def main():
         return 1
 
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "path_report.tcl")
-    print("path report on %s" % layout)
-    rows, failures = [], []
+    print("path report of %s on %s" % (config, layout))
+    rows, gates, failures = [], {}, []
     for corner in CORNER_NAMES:
-        results = run_sessions(script, layout, [(mode, corner) for mode in modes], arguments.out_dir, "paths",
-                               {"SPEF_FILE": spef_files[corner], "SEQUENTIAL_LIB_DIR": library_dir}, arguments.jobs)
-        for result in results:
+        cases = [(mode, corner) for mode in modes]
+        gate_files = {case: os.path.join(arguments.out_dir, "paths_%s_%s.gates.txt" % case) for case in cases}
+        for path in gate_files.values():
+            if os.path.exists(path):
+                os.remove(path)
+        results = run_sessions(script, layout, cases, arguments.out_dir, "paths",
+                               {"SPEF_FILE": spef_files[corner], "SEQUENTIAL_LIB_DIR": library_dir}, arguments.jobs,
+                               arguments.threads)
+        for case, result in zip(cases, results):
             found, error = read_rows(result)
             if error:
                 failures.append(error)
-            else:
-                rows += found
+                continue
+            try:
+                gates[case] = read_gates(gate_files[case])
+            except ValueError as error:
+                failures.append("%s: %s" % (result["name"], error))
+                continue
+            rows += found
 
-    lines = ["Worst paths of adair_dpd", "",
+    lines = ["Worst paths of %s" % config, "",
              "Layout %s, parasitics %s, setup at SS and hold at FF." % (layout, spef_dir),
              "Slack, data path delay and skew are in ps. The data path runs from the launch clock pin",
              "or input port to the endpoint, depth counts its cells and wire is the share of its delay",
              "on wires. Skew is launch minus capture clock arrival, each the middle of early and late.", ""]
     lines += table(rows)
     if not arguments.no_compare and rows:
-        compared, errors = compare(rows, arguments.signoff_dir)
+        compared, errors = compare(rows, gates, arguments.signoff_dir)
         failures += errors
         lines += ["", "Worst slack against the sign-off (%s), in ps, of each mode" % arguments.signoff_dir,
-                  "from its figures and of each path group from its timing reports:", ""]
+                  "from its figures, of each path group from its timing reports, and of each kind",
+                  "of clock gate from the slacks that its timing records at the gates' ENA pins:", ""]
         lines += compared
     lines.append("")
     lines += ["FAIL: " + text for text in failures]

@@ -1,4 +1,4 @@
-# Worst paths of adair_dpd by clock, clock pair and port interface, at one mode and corner
+# Worst paths of adair_dpd by clock, clock pair, port interface and clock gate enable, at one mode and corner
 # Run as: LAYOUT_DEF=... SPEF_FILE=... CORNER=slow|fast MODE=func|shift REPORT_FILE=rows.tsv openroad -threads 4 -exit -no_init scripts/path_report.tcl
 
 source [file join [file dirname [file normalize [info script]]] layout_session.tcl]
@@ -93,7 +93,7 @@ proc path_facts {group path_end} {
   set kind check
   if {[$path_end is_path_delay]} {
     set kind max_delay
-  } elseif {[$path_end is_gated_clock]} {
+  } elseif {[$path_end is_gated_clock] || [get_full_name $end_pin] in $::gate_enable_names} {
     set kind gating
   }
   set points [get_property $path_end points]
@@ -174,12 +174,56 @@ proc facts_row {facts} {
     [pin_kind $start_pin] [pin_kind $end_pin] $kind [get_full_name $start_pin] [get_full_name $end_pin]]
 }
 
+# clock gate enables
+# The timer takes the gate's ENA arcs as plain setup and hold checks against
+# CLK, so their path ends have the roles setup and hold and fall into the
+# capture clock's path group. Its gated clock group holds only the checks it
+# infers on logic gates, and none here, so the enables are found by pin. A
+# gate whose output drives a macro pin gates that SRAM's clock, every other
+# one is a divider gate. The macros are told by master, because the timer's
+# is_macro is 0 on them.
+set gate_enables {divider {} macro {}}
+set gate_enable_names {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  set enable [get_pins -of_objects $gate -filter "name == ENA"]
+  set output [get_pins -of_objects $gate -filter "name == GCLK"]
+  if {[llength $enable] != 1 || [llength $output] != 1} {
+    session_fail "clock gate [get_full_name $gate] lacks its ENA or GCLK pin"
+  }
+  set role divider
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    if {[get_property [$load instance] ref_name] in $macro_masters} {
+      set role macro
+    }
+  }
+  dict lappend gate_enables $role $enable
+  lappend gate_enable_names [get_full_name $enable]
+}
+
+set gate_file [file rootname $report_file].gates.txt
+set file [open $gate_file w]
+dict for {role enables} $gate_enables {
+  if {![llength $enables]} {
+    session_fail "the layout has no $role clock gate"
+  }
+  foreach enable $enables {
+    puts $file "gate enable $role\t[get_full_name $enable]"
+  }
+}
+close $file
+
 set rows {}
 
 # timer's own path groups, for the comparison with the sign-off
 set group_facts {}
 foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
-  set name [expr {[$path_end is_path_delay] ? "path delay" : [get_name [$path_end target_clk]]}]
+  if {[$path_end is_path_delay]} {
+    set name "path delay"
+  } elseif {[$path_end is_gated_clock]} {
+    set name "gated clock"
+  } else {
+    set name [get_name [$path_end target_clk]]
+  }
   lappend group_facts [path_facts "timer group $name" $path_end]
 }
 foreach facts $group_facts {
@@ -242,6 +286,17 @@ foreach {interface direction patterns} $interfaces {
     continue
   }
   lappend rows [facts_row [path_facts $group $found]]
+}
+
+# worst enable path of each kind of clock gate
+dict for {role enables} $gate_enables {
+  set group "gate enable $role"
+  set found [worst_of [find_timing_paths -to $enables -path_delay $delay -group_path_count 1 -endpoint_path_count 1]]
+  if {$found eq ""} {
+    lappend rows [list $mode $corner $check $group - - - - - - - - - - none - -]
+  } else {
+    lappend rows [facts_row [path_facts $group $found]]
+  }
 }
 
 set file [open $report_file w]
