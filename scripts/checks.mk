@@ -13,7 +13,7 @@ FINAL_DEF ?= $(FLOW_DIR)/6_final.def
 TIMED_DEF ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.def $(FLOW_DIR)/5_route.def $(FLOW_DIR)/4_cts.def) $(FLOW_DIR)/4_cts.def)
 VT_DEF ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.def $(FLOW_DIR)/5_route.def $(FLOW_DIR)/4_cts.def) $(PLACED_DEF))
 
-.PHONY: layout-checks floorplan-final clock-report crossing-report utilization vt-share m7-reservation power-split path-report placement-picture
+.PHONY: layout-checks floorplan-final clock-report clock-levels crossing-report utilization vt-share m7-reservation power-split path-report placement-picture
 
 layout-checks: utilization vt-share m7-reservation floorplan-final clock-report crossing-report
 
@@ -23,6 +23,14 @@ floorplan-final:
 
 clock-report:
 	python3 scripts/clock_report.py --def $(TIMED_DEF) --flow-dir $(FLOW_DIR) --out-dir $(CHECKS_DIR) --jobs $(CHECK_JOBS)
+
+# each tree level at SS and FF, against the configuration's level budget where it has one
+# The budget is a plan for each level, so a miss fails this target but not layout-checks, which hold
+# the trees to the specification's limits through the clock report.
+CLOCK_BUDGET = $(wildcard flow/$(CONFIG)/clock_budget.toml)
+clock-levels:
+	python3 scripts/clock_levels.py --def $(TIMED_DEF) --flow-dir $(FLOW_DIR) --out-dir $(CHECKS_DIR)/levels --jobs $(CHECK_JOBS) \
+	  $(if $(CLOCK_BUDGET),--budget $(CLOCK_BUDGET))
 
 # LAYOUT_RUN and LAYOUT_COMMIT name the layout in the report's head
 crossing-report:
@@ -55,7 +63,8 @@ power-split:
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(CONFIG)
 
 path-report:
-	python3 scripts/path_report.py --def $(FINAL_DEF) --flow-dir $(FLOW_DIR) --signoff-dir $(SIGNOFF_OUT) --out-dir $(CHECKS_DIR) --jobs $(CHECK_JOBS)
+	python3 scripts/path_report.py --def $(FINAL_DEF) --flow-dir $(FLOW_DIR) --config $(CONFIG) --signoff-dir $(SIGNOFF_OUT) \
+	  --out-dir $(CHECKS_DIR) --jobs $(CHECK_JOBS)
 
 PLACEMENT_PNG ?= runs/placement.png
 
