@@ -22,18 +22,42 @@ report_clock_slacks $stage {clk_fs clk_h clk_q rsp_clk}
 note $stage [format "before: setup %.1f ps, hold %.1f ps, slew misses %d, capacitance misses %d" \
   $setup_slack $hold_slack $slew_misses $capacitance_misses]
 
-if {$setup_slack >= $eco_setup_margin && $hold_slack >= 0 && !$slew_misses && !$capacitance_misses} {
+# macro clock pins
+# Where the clock stage's estimate missed, macro pins that come too early
+# against the registers of their clock get buffers in front of their gates.
+set padded 0
+if {$eco_macro_gate_window > 0} {
+  set nets_before [net_signatures]
+  set cells_before [cell_signatures]
+  global_route -start_incremental
+  foreach line [pad_macro_gates [macro_gates] {clk_h clk_q} $eco_macro_gate_window {*}$eco_macro_gate_pad] {
+    note $stage "  $line"
+    if {![string match "* 0 pad buffers, window*" $line]} {
+      incr padded
+    }
+  }
+  note $stage "macro gates padded: $padded"
+  if {$padded} {
+    set setup_slack [worst_slack -max]
+    set hold_slack [worst_slack -min]
+    note $stage [format "with the pads: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+  }
+}
+
+if {$setup_slack >= $eco_setup_margin && $hold_slack >= 0 && !$slew_misses && !$capacitance_misses && !$padded} {
   check_placement
   note $stage "nothing to repair, layout unchanged"
   save_stage $stage
   exit 0
 }
 
-set nets_before [net_signatures]
-set cells_before [cell_signatures]
+if {$eco_macro_gate_window <= 0} {
+  set nets_before [net_signatures]
+  set cells_before [cell_signatures]
+  global_route -start_incremental
+}
 
 # repair
-global_route -start_incremental
 if {$slew_misses || $capacitance_misses} {
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 }

@@ -119,6 +119,10 @@ set route_setup_margin 15
 set eco_setup_margin 10
 set eco_hold_margin 2
 set eco_slew_margin 5
+# pad buffers for early macro pins on the extracted layout: window in ps
+# from the registers of the pin's clock (0: none), then {cell count first_ps}
+set eco_macro_gate_window 0
+set eco_macro_gate_pad {}
 
 # routing
 set signal_layers M2-M7

@@ -236,11 +236,14 @@ proc net_driver_arrival {net} {
   return ""
 }
 
-# Register clock arrivals of one clock: {min mean max} in ps.
-proc register_window {clock} {
+# Register clock arrivals of one clock: {min mean max} in ps. The macros'
+# clock pins count too, unless registers_only is set.
+proc register_window {clock {registers_only 0}} {
   set times {}
+  set block [ord::get_db_block]
   foreach pin [all_registers -clock_pins] {
     if {[string match ICG* [get_property [$pin instance] ref_name]]} continue
+    if {$registers_only && [[[$block findInst [get_full_name [$pin instance]]] getMaster] isBlock]} continue
     set clocks [lmap item [get_property $pin clocks] { get_name $item }]
     if {$clocks ne [list $clock]} continue
     set time [get_property $pin arrival_max_rise]
@@ -268,13 +271,14 @@ proc register_window {clock} {
 # again and its macro pin timed, and it stays on the one measured nearest the
 # target, its first feed included. A pad of {cell count delay} lets an early
 # net take up to count buffers of that cell in front of the gate, each
-# first taken as delay ps and then as measured.
+# first taken as delay ps and then as measured. When measuring, the window
+# leaves the macro pins out, since they move with the gates.
 proc retune_macro_gates {triples taken clocks reach cap lateness {climb 0} {measure 0} {pad {}}} {
   set block [ord::get_db_block]
   set reach [ord::microns_to_dbu $reach]
   set windows [dict create]
   foreach clock $clocks {
-    lassign [register_window $clock] low mean high
+    lassign [register_window $clock [expr {$measure > 0}]] low mean high
     dict set windows $clock [expr {($low + $high) / 2.0 - $lateness}]
   }
   set registers {}
@@ -417,4 +421,79 @@ proc retune_macro_gates {triples taken clocks reach cap lateness {climb 0} {meas
     }
   }
   return $moves
+}
+
+# On the extracted layout, a macro pin earlier than its clock's latest
+# register less the window takes buffers of pad_cell in front of its gate,
+# one at a time, while the next one still leaves the pin before the earliest
+# register plus the window. The first buffer is taken as step ps, the rest as
+# measured. A pin later than that bound first climbs one level of its feed.
+# Returns one line per gate that is out of the window, moved or padded.
+proc pad_macro_gates {triples clocks window pad_cell max_pads step} {
+  set windows [dict create]
+  foreach clock $clocks {
+    dict set windows $clock [register_window $clock 1]
+  }
+  set lines {}
+  set index 0
+  foreach triple $triples {
+    lassign $triple gate macro macro_pin
+    set pin [get_pins "[$macro getName]/[[$macro_pin getMTerm] getName]"]
+    set clock ""
+    foreach item [get_property $pin clocks] {
+      if {[dict exists $windows [get_name $item]]} {
+        set clock [get_name $item]
+      }
+    }
+    if {$clock eq ""} continue
+    lassign [dict get $windows $clock] low mean high
+    set early_bound [expr {$high - $window}]
+    set late_bound [expr {$low + $window}]
+    set first [get_property $pin arrival_max_rise]
+    if {![string is double -strict $first]} {
+      error "macro pin [get_full_name $pin] has no clock arrival"
+    }
+    set time $first
+
+    # A late pin climbs one level of its feed, if that lands it in the window
+    # or early, where the buffers below can take it back.
+    set climbed 0
+    if {$time > $late_bound} {
+      set iterm [$gate findITerm CLK]
+      set feed [$iterm getNet]
+      set above [net_above $feed]
+      if {$above ne ""} {
+        $iterm disconnect
+        $iterm connect $above
+        set next [get_property $pin arrival_max_rise]
+        if {[string is double -strict $next] && $next <= $late_bound} {
+          set time $next
+          set climbed 1
+        } else {
+          $iterm disconnect
+          $iterm connect $feed
+        }
+      }
+    }
+    set added 0
+    while {$time < $early_bound && $added < $max_pads && $time + $step <= $late_bound} {
+      set name macro_gate_eco_pad_${index}_$added
+      set inserted [insert_buffer -buffer_cell $pad_cell -load_pins [get_pins "[$gate getName]/CLK"] \
+        -buffer_name $name -net_name ${name}_net]
+      set buffer [[ord::get_db_block] findInst [get_full_name $inserted]]
+      $buffer setLocation {*}[$gate getLocation]
+      $buffer setPlacementStatus PLACED
+      set next [get_property $pin arrival_max_rise]
+      set step [expr {max(1.0, $next - $time)}]
+      set time $next
+      incr added
+    }
+    if {$added || $climbed || $time < $early_bound || $time > $late_bound} {
+      lappend lines [format "%s %s: %.1f -> %.1f ps with %d pad buffers%s, window %.1f to %.1f ps" \
+        [$gate getName] $clock $first $time $added [expr {$climbed ? ", one level up" : ""}] \
+        $early_bound $late_bound]
+    }
+    incr index
+  }
+  return $lines
 }
