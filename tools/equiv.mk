@@ -15,7 +15,7 @@ EQUIV_BUDGET ?= 1800
 # through the build symbolic link.
 equiv: $(if $(filter $(FLOW_DIR)/6_final.v,$(EQUIV_NETLIST)),$(FLOW_DIR)/6_final.odb)
 	mkdir -p $(BUILD_DIR)/equiv$(CONFIG_SUBDIR)
-	python3 tools/equiv.py --netlist $(EQUIV_NETLIST) --stages $(EQUIV_STAGES) \
+	python3 tools/equiv.py --netlist $(EQUIV_NETLIST) --stages $(EQUIV_STAGES) --design $(DESIGN_JSON) \
 	  --out "$$(readlink -f $(BUILD_DIR))/equiv$(CONFIG_SUBDIR)" --platform $(PLATFORM_DIR) \
 	  --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET)
 

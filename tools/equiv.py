@@ -103,6 +103,8 @@ def main():
                "--remove-port", SCAN_OUTPUT, "--threads", str(args.threads)]
     for lib in libs:
         command += ["--lib", lib]
+    for name, value in sorted((design.get("defines") or {}).items()):
+        command += ["-D", f"{name}={value}"]
     if run(command + sources, os.path.join(work, "ref.log")) != 0:
         sys.exit(f"equiv: gatesyn ref failed, see {work}/ref.log")
     reference_seconds = time.time() - start
