@@ -7,7 +7,9 @@ ordinary operation, cases of limits, errors and mode changes, and a
 recomputation of the budgets. Rows S1 to S5 are further cases of the same
 kinds, found in the specification after it was written. Rows G1 to G4 are
 the findings of the release 1.1 review of the clock gates that were added
-to meet the power goal (see the specification, Power). Each row gives the
+to meet the power goal (see the specification, Power). Rows D1 to D4 are
+the findings of the review of the derivative at TAPS = 4 (see the
+specification, Derivative at TAPS = 4). Each row gives the
 failing case, its severity, the fix now in the specification, and the test
 or run that covers it. Bench runs are named by
 their plusargs (``test=NAME``) in ``tb/adair_dpd_tb.sv``.
@@ -200,3 +202,48 @@ their plusargs (``test=NAME``) in ``tb/adair_dpd_tb.sv``.
      - the sign-off's unconstrained-endpoint check in shift; the shift rows
        of the path report; the scan shift simulation through every chain
        (run release-1.1)
+   * - D1
+     - At TAPS = 4 the die is about 14 um wider and 7 um taller and the
+       actuator's clk_fs loads grow by 28%, so the product's tree, which
+       closed at 374.8 of 380 ps of clk_fs insertion and 58.1 of 60 ps of
+       clk_h skew, would miss.
+     - high
+     - A budget for each tree level drawn from the product's clock report
+       with the derivative's distances and sink counts
+       (``flow/adair_dpd_taps4/clock_budget.toml``), a trial tree measured
+       against it, and the derivative's own clock settings, aiming at about
+       10 ps to spare on each limit.
+     - the clock report on the derivative's final layout at SS and FF, with
+       at least 22 ps to spare on every limit, and the level report
+       (``make clock-levels``), which misses 14 of the budget's 36 rows
+       (run taps4-clock)
+   * - D2
+     - A TAPS-dependent stage in a shared file would renumber unnamed
+       generate blocks of the TAPS = 3 netlist, and unit gates added as a
+       power reserve would change the product's trees, reopening a product
+       that closed within 2 ps.
+     - high
+     - The product's synthesized netlist, DEF and GDS stay those of release
+       1.1 byte for byte. Derivative-only settings are in
+       ``flow/adair_dpd_taps4/``, and every new flow step is off in the
+       product's settings.
+     - a rebuild at TAPS = 3 after each shared change, its sha256 against
+       release 1.1's (run taps4-clock); the release run compares it again
+   * - D3
+     - As a second level, the derivative would make the product's sign-off
+       depend on it, so one derivative miss would leave the unchanged product
+       not signed off.
+     - high
+     - The derivative is a second sign-off configuration of the same design
+       (``signoff/adair_dpd_taps4.toml``), signed off and released on its
+       own, with its open items under its own name.
+     - a sign-off run per configuration, each with its own verdict
+   * - D4
+     - An extra actuator stage at TAPS = 4 would take the latency to 16
+       cycles, while the testbench checks every output at 15.
+     - high
+     - The latency stays exactly 15 cycles. The longer sum is retimed within
+       the existing stages.
+     - the testbench's latency figure on the derivative's RTL (15 cycles,
+       ``make CONFIG=adair_dpd_taps4 bench``); the netlist runs of the
+       derivative's whole sign-off (run signoff-record-1.2)

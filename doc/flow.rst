@@ -254,6 +254,20 @@ mean clock arrival at a divided domain's registers is more than 12 ps
 earlier than at the clk_fs registers, a BUFx12f goes after that domain's
 divider gate, three at most. The release 1.1 layout has three on each.
 
+The derivative ``adair_dpd_taps4`` reads ``flow/adair_dpd_taps4/setup.tcl``
+after the product's settings and changes only the macro gates. Its feedback
+banks east of the middle have no clk_h register within 25 um, so a gate
+there may take a net up to 40 um away, climb two levels of its own feed, and
+share a net two levels up with five others. Each gate is hung on its twelve
+best candidate nets in turn and timed there with the parasitics estimated
+again (``clock_macro_gate_measure``), and a net that comes too early may
+take up to three BUFx4 in front of the gate (``clock_macro_gate_pad``). The
+target lies 40 ps before the middle of the register window, because against
+extraction this estimate put the derivative's macro pins between 43 ps too
+early and 12 ps too late. The routed ECO completes the job on the extracted
+layout (see ECO). The product keeps every one of these steps off, and its
+rebuild gives release 1.1's layout byte for byte.
+
 After the trees the constraints are read again, so that the port budgets
 count from the registers' mean clock arrival. Repair then runs at SS and FF
 together, once on the placement and once on the global routes.
@@ -333,6 +347,15 @@ one round.
 5. The wires of every net whose pins changed or moved are removed.
 6. ``global_route -end_incremental`` and ``detailed_route``, which routes
    those nets again and keeps the rest.
+
+For the derivative (``eco_macro_gate_window`` above 0) the ECO first
+reads each macro clock pin against the registers of its clock. A pin that is
+more than the window (42 ps) before the latest register gets BUFx4 in front
+of its gate, one at a time, up to three, while the next one still leaves it
+within the window of the earliest register. A pin later than that is moved
+one level up its feed first. The ECO then goes on as above, with hold read
+again, since the pads delay the macros' clocks. In run taps4-clock it padded
+30 gates, moved two, and routed 612 nets again with no router violation.
 
 Fill and the final reports follow in the final stage, which reads
 ``5_eco.odb``. In the run above the ECO found one slew miss at a hold

@@ -21,7 +21,8 @@ Every unit is a module ``dpd_<unit>`` in its own file under ``rtl/``. The
 sizing parameter is ``TAPS``, the number of memory taps, legal from 2 to 5.
 With ``N = 3 * TAPS`` basis functions the actuator holds N complex
 coefficients and the correlation engine has TAPS lanes. The block is built
-at TAPS = 3, as the section Size below explains.
+at TAPS = 3, as the section Size below explains, and the derivative
+``adair_dpd_taps4`` at TAPS = 4 (section Derivative at TAPS = 4).
 
 ============== ========= ==================================================== ====================
 unit           clock     function                                             macros
@@ -617,3 +618,81 @@ Eight chains (``scan_in[7:0]``, ``scan_out[7:0]``) are stitched by location
 after the first global placement, through every register but the
 asynchronously reset ones listed under Resets. No chain ends on a
 synchronizer's first stage.
+
+Derivative at TAPS = 4
+----------------------
+
+The derivative ``adair_dpd_taps4`` is the same RTL built at the planned
+TAPS = 4. It is a second sign-off configuration of the design, not a level of
+its hierarchy: the module is still ``adair_dpd``, with the product's ports,
+clocks, modes, resets, crossings and constraints, and a chip uses one of the
+two blocks. The define ``ADAIR_DPD_TAPS`` sets the parameter (3 where it is
+not defined), and ``designs/adair_dpd_taps4.json`` defines it as 4. Its
+layout is built by the same flow in ``build/adair_dpd_taps4/``, and the
+settings that differ from the product's are in
+``flow/adair_dpd_taps4/setup.tcl``, read after the product's.
+
+======================== ===================== =====================
+item                     adair_dpd             adair_dpd_taps4
+======================== ===================== =====================
+TAPS, coefficients       3, 9                  4, 12
+products a sample        54 in 18 clk_h cycles 90 in 23 clk_h cycles
+correlation lanes        3                     4
+two-port 64x64 macros    6                     8
+SRAM macros              40                    42
+macro clock gates        46                     50
+actuator latency         15 clk_fs cycles      15 clk_fs cycles
+synthesized cells        82,609                97,582
+======================== ===================== =====================
+
+The actuator's longer sum is retimed within the existing stages, so its
+latency stays exactly 15 cycles (the testbench checks every output at 15).
+The interface document lists the register values that depend on TAPS.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The first synthesis at TAPS = 4 gave 97,582 cells (run record
+"First synthesis and the choice of TAPS"), and the layout of run
+taps4-clock places 116,571 standard cells, 1.19 times the synthesized count.
+The outline follows from the synthesized netlist by the method of the flow
+document's section Outline, with the product's margins:
+
+======================================= ====================
+quantity                                value
+======================================= ====================
+planned cells                           14,978 um2
+planned taps                            221 um2
+macros (32 + 8 + 2)                     25,067 um2
+core at 61%                             66,035 um2
+die (2:1)                               369.90 x 184.95 um
+core (die less 2.16 um on each side)    365.58 x 180.63 um
+======================================= ====================
+
+The floorplan is the product's, drawn by the same scripts: the bank rows
+along the north and south edges, centred, the eight two-port macros as four
+pairs in the central row, the solver's pair to the west and the actuator in
+the east beside the dac pins, with the pins on the product's sides.
+
+Clock trees
+~~~~~~~~~~~
+
+The trees meet the limits of the section Clock tree at SS and FF with
+50 macro gates, hung as in the product and then adjusted by the
+derivative's own settings. The feedback banks east of the middle lie under
+the actuator, which has no clk_h registers, so their gates may climb their
+own feed and more gates may share a net. The tree stage hangs each gate on
+its best candidate nets in turn and times it there, and aims 40 ps early,
+because its estimate of a macro pin against the registers errs by up to
+43 ps. The routed ECO then reads the extracted layout and puts one to three
+buffers in front of each gate whose pin is early, and lifts a late gate one
+level (run record "Clock trees of adair_dpd_taps4").
+
+============================================ ======= ======= =======
+item                                         SS      FF      limit
+============================================ ======= ======= =======
+clk_fs insertion                             347.6   207.0   380
+clk_h and clk_q insertion                    392.5   222.3   450
+skew within a domain, worst                  37.7    28.7    60
+crossing arrival difference, worst           35.0    23.9    60
+============================================ ======= ======= =======
