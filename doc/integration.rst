@@ -429,6 +429,40 @@ These figures rest on estimates or on views that are not final:
 * The spacing between instances is derived from pin counts and was not
   routed.
 
+The derivative adair_dpd_taps4
+------------------------------
+
+The derivative ``adair_dpd_taps4`` is the same design at TAPS = 4 (the
+specification's section Derivative at TAPS = 4). It is module ``adair_dpd``
+too, with the same ports, clocks, modes, resets, constraints and register
+map, so a chip uses one of the two blocks, never both. Its registers
+differ only in the values that depend on TAPS (the interface document's
+section Values that depend on TAPS), among them the ID, which reads
+0x44500104.
+
+============================== ===================== =====================
+item                           adair_dpd             adair_dpd_taps4
+============================== ===================== =====================
+outline                        357.48 x 178.74 um    369.90 x 184.95 um
+area                           63,896 um2            68,413 um2
+SRAM macros                    40                    42
+placed standard cells          99,000                116,571
+power, workload at TT, one     160.2 mW              171.3 mW
+power, four instances          640.8 mW              685.3 mW
+views                          ``build/handoff/``    ``build/handoff/adair_dpd_taps4/``
+============================== ===================== =====================
+
+The derivative's figures are those of its whole sign-off (run
+signoff-record-taps4), which still fails the static IR drop (4.16% on VSS
+against 3%, along the rows next to its register files), so its layout is
+not yet signed off. Its pins are on the same edges and layers, in the same order, but their
+positions follow the larger outline (``dac_data`` on the east edge from
+y = 135.612 to 142.236 um, ``fb_data`` on the south edge from x = 272.796
+to 340.860 um, for example), so they are taken from its own LEF. Each of
+its view files carries the configuration's name (``adair_dpd_taps4.lef``,
+``adair_dpd_taps4_func_slow.lib`` and so on), and the read-back checks that
+every view has its outline and TAPS.
+
 Views
 -----
 

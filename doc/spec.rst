@@ -696,3 +696,12 @@ clk_h and clk_q insertion                    392.5   222.3   450
 skew within a domain, worst                  37.7    28.7    60
 crossing arrival difference, worst           35.0    23.9    60
 ============================================ ======= ======= =======
+
+Power
+~~~~~
+
+The derivative draws 171.3 mW on the workload at TT (685.3 mW for four
+instances), against the same goal of 180 mW, so none of the power reserve
+is used and no unit gate is built. Of it, 128.7 mW is in the 42 macros,
+most of it the fixed estimates (run signoff-record-taps4).
+
