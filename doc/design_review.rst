@@ -246,4 +246,4 @@ their plusargs (``test=NAME``) in ``tb/adair_dpd_tb.sv``.
        the existing stages.
      - the testbench's latency figure on the derivative's RTL (15 cycles,
        ``make CONFIG=adair_dpd_taps4 bench``); the netlist runs of the
-       derivative's whole sign-off (run signoff-record-1.2)
+       derivative's whole sign-off (run taps4-record)

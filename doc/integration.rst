@@ -453,7 +453,7 @@ views                          ``build/handoff/``    ``build/handoff/adair_dpd_t
 ============================== ===================== =====================
 
 The derivative's figures are those of its whole sign-off (run
-signoff-record-taps4), which still fails the static IR drop (4.16% on VSS
+taps4-record), which still fails the static IR drop (4.16% on VSS
 against 3%, along the rows next to its register files), so its layout is
 not yet signed off. Its pins are on the same edges and layers, in the same order, but their
 positions follow the larger outline (``dac_data`` on the east edge from

@@ -703,5 +703,5 @@ Power
 The derivative draws 171.3 mW on the workload at TT (685.3 mW for four
 instances), against the same goal of 180 mW, so none of the power reserve
 is used and no unit gate is built. Of it, 128.7 mW is in the 42 macros,
-most of it the fixed estimates (run signoff-record-taps4).
+most of it the fixed estimates (run taps4-record).
 

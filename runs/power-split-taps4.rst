@@ -1,7 +1,7 @@
 Power split of adair_dpd_taps4 against the product
 ==================================================
 
-The derivative's whole sign-off (run signoff-record-taps4) gave 171.3 mW
+The derivative's whole sign-off (run taps4-record) gave 171.3 mW
 for one instance on the workload at TT, 685.3 mW for four, against the goal
 of 180 mW. ``make CONFIG=adair_dpd_taps4 power-split`` split that run's
 power folder (commit b2e88b4), and every split adds up to the sign-off's

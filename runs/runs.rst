@@ -56,4 +56,14 @@ power-split-1.1    e06b27a GDS          +40.0    0      +9.2   0        0     16
 release-1.1        444148d GDS          +40.0    0      +9.2   0        0     release: SIGNOFF PASS, 30 passed,
                                                                               12 of 12 faults; 160.2 mW; layout
                                                                               of signoff-record-1.1
+worst-paths        3ff5aed GDS          +40.0    0      +9.2   0        0     record rewritten for the release
+                                                                              1.1 layout with the gate enable
+                                                                              groups, equal to the sign-off
+taps4-clock        76bbf88 GDS          +31.1    0      +9.1   0        0     derivative, eleven runs to
+                                                                              clk_h pairs 37.7 ps (SS); flow's
+                                                                              reading; record taps4-clock
+taps4-record       76bbf88 GDS          +36.3    0      +8.0   0        0     derivative, whole run with
+                                                                              --record: FAIL on IR drop 4.16%
+                                                                              and TAPS = 3 bench constants;
+                                                                              171.3 mW
 ================== ======= ============ ======== ====== ====== ======== ===== ================================

@@ -6,11 +6,52 @@ and 5 predistorts the transmit samples at clk_fs, and an identification loop
 on the divided clocks clk_h and clk_q captures the actuator output and the
 observed feedback, aligns them, accumulates the indirect-learning
 correlations and solves for new coefficients, which swap in on a frame
-marker. The block is one flat level, `adair_dpd`, built at TAPS = 3.
+marker. The block is one flat level, `adair_dpd`, built at TAPS = 3. The same
+sources build a derivative at TAPS = 4, `adair_dpd_taps4`, as a second
+sign-off configuration of the same module (`signoff/adair_dpd_taps4.toml`);
+a chip uses one of the two.
 
 ![Placement of the release 1.1 layout (commit 444148d, run release-1.1), standard cells coloured by unit: the actuator in the east half and along the south-west, the correlation engine round the register files at the centre, the aligner, the solver, and ingress and control to the west, and the SRAM banks along the north and south edges](runs/placement.png)
 
 Standard cells are coloured by unit; buffers without a unit prefix take the unit most common on their nets, and the clock tree counts with clock generation (`make placement-picture`). The routed layout with its grid is in [runs/layout_routed.png](runs/layout_routed.png).
+
+**Work towards release 1.2** (the derivative at TAPS = 4) stands at the
+commits after 444148d; no release 1.2 has been made. The product is
+unchanged: after every shared change its rebuild at TAPS = 3 gave release
+1.1's synthesized netlist, final DEF and GDS byte for byte (last at commit
+76bbf88). The derivative, 12 coefficients, 90 products a sample in 23 clk_h
+cycles, 42 SRAM macros and 50 macro clock gates, is laid out by the same
+flow with settings of its own (`flow/adair_dpd_taps4/`). Its whole sign-off
+(run taps4-record, [runs/taps4-record.rst](runs/taps4-record.rst))
+passed 23 checks and gave **SIGNOFF FAIL** on the static IR drop (4.16%
+against 3%, along the rows next to its register files) and on the netlist
+runs of the two testbench runs whose constants are those of TAPS = 3, which
+are now pending. Its figures, from that run, run taps4-clock
+([runs/taps4-clock.rst](runs/taps4-clock.rst)) and the own checks on the
+same layout (commit 76bbf88's flow):
+
+| target | specification | adair_dpd_taps4 | by | status |
+|---|---|---|---|---|
+| setup at SS, hold at SS and FF | >= 0 | +36.3 ps (func SS), +7,049.3 ps (shift SS); hold +8.0 ps (FF) | signoff slack | met |
+| skew within each domain, macro clock pins included | <= 60 ps, aim 50 | 37.7 ps (clk_h, SS), 35.0 (clk_q), 10.9 (clk_fs); FF 28.7 at most | scripts/clock_report.py | met |
+| insertion delay, clk_fs | <= 380 ps, aim 370 | 347.6 ps (SS) | scripts/clock_report.py | met |
+| insertion delay, clk_h and clk_q | <= 450 ps, aim 440 | 392.5 and 352.4 ps (SS) | scripts/clock_report.py | met |
+| clk_fs to divided-clock arrival difference at crossings | <= 60 ps, aim 50 | 35.0 ps (SS), 23.9 ps (FF) | scripts/clock_report.py | met |
+| clock tree levels against the level budget | each level within its plan | 22 of 36 rows met, 14 missed | `make clock-levels` | open: the budget's split of levels is not the built one (runs/taps4-clock.rst) |
+| inter-clock paths | listed, slack >= 0 | 10,093 endpoints in 10 structures; setup +73.2 ps (SS), hold +20.8 ps (FF), skew at most 35.0 ps | scripts/crossing_report.py | met |
+| latency, throughput, correlation | 15 cycles exactly, 1,000 a kcycle, <= 23 clk_h cycles a sample | 15, 1,000, 23 | bench figures | met |
+| power, one instance on the workload (TT) | <= 180 mW | 171.3 mW; 685.3 mW for four | signoff power and goals | met |
+| static IR drop per rail | <= 3% | VDD 3.21%, VSS 4.16% | signoff ir | missed |
+| outline | 2:1 at 61% | 369.90 x 184.95 um, 60.8% placed, 62.4% final | scripts/utilization.py | met |
+| placed cells, SRAM macros | about 115,000; 42 | 116,571; 42 | scripts/cell_origin.py, signoff macros | met |
+| SLVT share, M7 reservation | <= 35%; a third | 22.5%; 33.5% under blockages, 53.4% free | scripts/vt_share.py, scripts/m7_reservation.py | met |
+| DRC, LVS, equivalence | clean | pass (signoff drc, lvs, equiv); `make equiv` EQUIVALENT | signoff, make equiv | met |
+| gate-level simulation | every run passes | 16 of 20; config and errors fail as on the RTL | signoff gatesim | pending (tb/pending) |
+| testbench | every run passes | 8 of 10; config and errors carry TAPS = 3 constants | signoff bench | pending (tb/pending) |
+| coverage, mutants | 90%, 85% and 70% | not measured: both need every testbench run to pass | signoff coverage, mutants | pending (tb/pending) |
+| four-state reset, scan shift | pass, eight chains | XPROP PASS; 8 chains of 1,468 and 1,469 flops, 9 passed | make xprop, make scan-shift | met |
+| hand-off views | each read back, outline and TAPS checked | all read back; outline 369.90 x 184.95 um and TAPS 4 in every view | make CONFIG=adair_dpd_taps4 handoff | met |
+| worst-path record with the clock gates' enable groups | listed | product's in [runs/worst-paths.rst](runs/worst-paths.rst); the derivative's not yet written | scripts/path_report.py | open |
 
 **Release 1.1** is commit 444148d, run release-1.1
 ([runs/release-1.1.rst](runs/release-1.1.rst), release note
@@ -88,17 +129,21 @@ byte for byte that of run signoff-record-1.1.
 | DRC, LVS, equivalence, gate-level simulation | clean | pass | signoff drc, lvs, equiv, gatesim | met |
 | coverage, mutants | 90%, 85% and 70% | 100%, 100% and 95% (90% by the locked bench alone, which binds at a release) | signoff coverage, mutants | met |
 | own checks seen to fail | each fails on a planted fault | 12 of 12 caught | signoff faults | met |
-| clock-gating checks of the gates' enables, worst paths in the worst-path record | met at SS and FF in both modes, listed | met (sign-off slack, gating); not listed in the record | signoff slack, scripts/path_report.py | open: the record has no group for the enable paths |
+| clock-gating checks of the gates' enables, worst paths in the worst-path record | met at SS and FF in both modes, listed | setup +128.6 ps (divider gates) and +845.5 ps (macro gates) at SS, hold +212.6 and +83.6 ps at FF, each equal to the sign-off's; record of this layout by the path report of commit 3ff5aed | signoff slack, scripts/path_report.py | met |
 | hand-off views | each read back; no port of a timing view better than flat by more than 1% of its clock's period | all read; constraints give sign-off's slacks exactly; worst port of each group at most 3.9 ps better than flat (bars 6.8, 27.1 and 100 ps), up to 40.7 ps worse | make handoff | met |
 
 Earlier runs and their causes and fixes are in [runs/runs.rst](runs/runs.rst).
 
 ## Status
 
-The project keeps no pending list (neither `signoff/pending` nor
-`tb/pending` exists, which the sign-off reads as empty), and the release
-runs left nothing pending. One item of release 1.1 is open outside the
-sign-off, in the targets table's clock-gating row.
+For the product nothing is pending, and its release runs left nothing
+pending. `tb/pending` lists the derivative's open items alone, each under
+its name with its reason: the testbench's runs config and errors, which
+compare with constants of TAPS = 3 (the ID reset value and the exact
+learning results), their netlist runs, and coverage and mutants, which
+need every run to pass. `python3 tb/exact_learning.py --taps 4` gives
+exactly the derivative's coefficients and gains. The derivative's IR drop
+is not on the list, and its sign-off fails on it.
 
 The RTL changed for release 1.1 in commit 839e737 (the macro clock
 gates); no report or test since has called for a change.
@@ -132,8 +177,19 @@ Known weaknesses, each described in the release note:
   compares 2,591 of its 34,087 points by 20,000 random cycles, not by proof.
 - Scan capture has no constraints and no patterns; only shift is closed and
   tested.
-- The gates' enable paths are judged by the sign-off's clock-gating checks
-  (passed), but the worst-path record has no group for them.
+- The path report classes no path as "SRAM read" or "SRAM input setup",
+  because the timer's is_macro reads 0 on the fakeram instances; such paths
+  are classed by depth.
+- The derivative's IR drop misses 3% because two row rails next to its
+  register files lose their vias to the straps (runs/taps4-record.rst).
+  Moving the macro row clears them but changes the placement, and that
+  layout missed the clock limits; the derivative is not signed off.
+- The derivative's clock trees meet the limits through an ECO that pads
+  early macro clock pins on the extracted layout, because the tree stage's
+  estimate of a macro pin erred by up to 43 ps (runs/taps4-clock.rst).
+- The locked testbench checks the ID and the exact learning results against
+  constants of TAPS = 3, so at TAPS = 4 two runs fail and coverage and
+  mutants cannot be measured on the derivative.
 
 The design is one flat level, so the sign-off's levels check and flat
 timing across a hierarchy do not apply: every path is timed in the one
@@ -167,6 +223,14 @@ Other targets:
 | `make faults` | the hand-off views, then the sign-off's faults check alone: each own check on a copy with a planted fault |
 | `make crossing-report`, `make clock-report`, `make power-split`, `make path-report` | one own check or record on the built layout |
 | `make placement-picture` | `runs/placement.png` from the final DEF |
+| `make clock-levels` | each clock tree level at SS and FF, against the configuration's level budget where it has one |
+
+Every target takes the configuration by `CONFIG=` (`adair_dpd`, the default,
+or `adair_dpd_taps4`): the derivative's layout is built in
+`build/adair_dpd_taps4/`, its own checks and hand-off views go to folders of
+their own (`build/checks/adair_dpd_taps4/`, `build/handoff/adair_dpd_taps4/`),
+and `make CONFIG=adair_dpd_taps4 signoff` or `release` signs it off with
+`signoff/adair_dpd_taps4.toml`.
 
 The sign-off command writes `runs/signoff.csv` only in a run of its own
 (`make signoff SIGNOFF_FLAGS=--record`), because a release run compares its
@@ -190,6 +254,7 @@ result and can be a link to a folder elsewhere.
 | [doc/design_review.rst](doc/design_review.rst) | the review findings, their fixes and the tests that cover them |
 | [doc/integration.rst](doc/integration.rst) | notes for the chip: pins, clocks, reset, budgets, power, views |
 | [doc/handoff.rst](doc/handoff.rst) | how each hand-off view is made and checked |
+| [runs/taps4-clock.rst](runs/taps4-clock.rst), [runs/taps4-record.rst](runs/taps4-record.rst), [runs/power-split-taps4.rst](runs/power-split-taps4.rst) | the derivative's clock closure, whole sign-off and power split |
 | [doc/release-1.1.rst](doc/release-1.1.rst) | release 1.1: the macro clock gates, power, sign-off run, known weaknesses |
 | [doc/release-1.0.1.rst](doc/release-1.0.1.rst) | release 1.0.1: timing views completed by script |
 | [doc/release-1.0.rst](doc/release-1.0.rst) | release 1.0: contents, sign-off run, hand-off files, known weaknesses |
