@@ -30,6 +30,8 @@ are now pending. Its figures, from that run, run taps4-clock
 ([runs/taps4-clock.rst](runs/taps4-clock.rst)) and the own checks on the
 same layout (commit 76bbf88's flow):
 
+![Placement of the derivative adair_dpd_taps4 (commit 76bbf88's flow, run taps4-clock), coloured by unit as above: 369.90 x 184.95 um, the eight register files as four pairs in the central row, the actuator in the east](runs/placement-taps4.png)
+
 | target | specification | adair_dpd_taps4 | by | status |
 |---|---|---|---|---|
 | setup at SS, hold at SS and FF | >= 0 | +36.3 ps (func SS), +7,049.3 ps (shift SS); hold +8.0 ps (FF) | signoff slack | met |
