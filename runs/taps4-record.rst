@@ -90,7 +90,18 @@ the product the rails nearest to that halo lie 0.16 and 0.24 um outside it,
 with vias.
 
 We moved the central row up until both rails cleared the halo by 0.15 um
-(90 nm, in a build folder of its own). That changes the placement, and the
-clock trees of that layout missed the clk_fs insertion (386.0 ps) and the
-clk_h skew (70.8 ps) at SS, so the change was not kept. The IR drop stays
-open on this layout.
+(90 nm, in a build folder of its own, with the rest of the flow as in
+commit 76bbf88). The sign-off's power and IR checks on that layout passed:
+
+.. code-block:: text
+
+   signoff run signoff/adair_dpd_taps4.toml -D layout=<that build>/adair_dpd_taps4 --only power,ir -j 4
+   PASS  power        4 of 4 items passed, 635 s
+   PASS  ir           2 of 2 items passed, 882 s
+   figures: power_mw=171.22 (worst drop 0.614%, 4.30 mV)
+
+The move changes the placement, though, and the clock trees of that layout
+missed the clk_fs insertion (386.0 ps against 380) and the clk_h skew
+(70.8 ps against 60) at SS, so the change was not kept. The IR drop stays
+open on the committed layout, and the move waits for the trees to be
+closed again on its placement.

@@ -184,8 +184,9 @@ Known weaknesses, each described in the release note:
   are classed by depth.
 - The derivative's IR drop misses 3% because two row rails next to its
   register files lose their vias to the straps (runs/taps4-record.rst).
-  Moving the macro row clears them but changes the placement, and that
-  layout missed the clock limits; the derivative is not signed off.
+  Moving the macro row up by 90 nm clears them (0.61% in a trial), but it
+  changes the placement, and that layout missed the clock limits, so the
+  derivative is not signed off.
 - The derivative's clock trees meet the limits through an ECO that pads
   early macro clock pins on the extracted layout, because the tree stage's
   estimate of a macro pin erred by up to 43 ps (runs/taps4-clock.rst).
