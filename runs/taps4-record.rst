@@ -102,6 +102,12 @@ commit 76bbf88). The sign-off's power and IR checks on that layout passed:
 
 The move changes the placement, though, and the clock trees of that layout
 missed the clk_fs insertion (386.0 ps against 380) and the clk_h skew
-(70.8 ps against 60) at SS, so the change was not kept. The IR drop stays
+(70.8 ps against 60) at SS, so the change was not kept. On that placement
+the routed ECO lifted ten late gates one level up their feed, seven of them
+the correlation engine's, and the engine's own registers came out latest
+(``u_correlator.q2[7]`` at 443.1 ps against a window that otherwise ended
+near 400 ps). We take it that those gates' load on the upper nets slowed
+the registers below them, since the ECO times only the lifted gate's macro
+pin, but this was not traced further. The IR drop stays
 open on the committed layout, and the move waits for the trees to be
 closed again on its placement.
