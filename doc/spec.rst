@@ -640,13 +640,13 @@ products a sample        54 in 18 clk_h cycles 90 in 23 clk_h cycles
 correlation lanes        3                     4
 two-port 64x64 macros    6                     8
 SRAM macros              40                    42
-macro clock gates        46                     50
+macro clock gates        46                    50
 actuator latency         15 clk_fs cycles      15 clk_fs cycles
-synthesized cells        82,609                97,582
+synthesized instances    82,609                97,582
 ======================== ===================== =====================
 
-The actuator's longer sum is retimed within the existing stages, so its
-latency stays exactly 15 cycles (the testbench checks every output at 15).
+Synthesized instances count the SRAM macros. The actuator's longer sum is
+retimed within the existing stages, so its latency stays exactly 15 cycles (the testbench checks every output at 15).
 The interface document lists the register values that depend on TAPS.
 
 Size and outline
