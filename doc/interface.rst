@@ -164,21 +164,33 @@ The product ``adair_dpd`` is built at TAPS = 3 and the derivative
 TAPS = 4). Both are module ``adair_dpd`` with the same ports and the same
 register map; these values differ, with N = 3 TAPS coefficients:
 
-======================= ======================== ========================
-value                   adair_dpd (TAPS = 3)     adair_dpd_taps4 (TAPS = 4)
-======================= ======================== ========================
-ID reset value          0x44500103               0x44500104
-COEF[j] addresses       0x10 to 0x18 (N = 9)     0x10 to 0x1B (N = 12)
-COEF addresses above    read 0, writes ignored   read 0, writes ignored
-the last                (0x19 to 0x1F)           (0x1C to 0x1F)
-2N floor of M           18                       24
-L_min (DELAY_MAX + 3    DELAY_MAX + 5 + M        DELAY_MAX + 6 + M
-+ TAPS - 1 + M)
-CORR_CYCLES per         18 clk_h cycles          23 clk_h cycles
-correlated sample       (54 products, 3 lanes)   (90 products, 4 lanes)
-GAIN_RESULT, COEF       solved for 9 unknowns    solved for 12 unknowns
-after learning
-======================= ======================== ========================
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - adair_dpd (TAPS = 3)
+     - adair_dpd_taps4 (TAPS = 4)
+   * - ID reset value
+     - 0x44500103
+     - 0x44500104
+   * - COEF[j] addresses
+     - 0x10 to 0x18 (N = 9)
+     - 0x10 to 0x1B (N = 12)
+   * - COEF addresses above the last, which read 0 and ignore writes
+     - 0x19 to 0x1F
+     - 0x1C to 0x1F
+   * - 2N floor of M
+     - 18
+     - 24
+   * - L_min = DELAY_MAX + 3 + (TAPS - 1) + M
+     - DELAY_MAX + 5 + M
+     - DELAY_MAX + 6 + M
+   * - CORR_CYCLES per correlated sample
+     - 18 clk_h cycles (54 products, 3 lanes)
+     - 23 clk_h cycles (90 products, 4 lanes)
+   * - unknowns solved for GAIN_RESULT and COEF
+     - 9
+     - 12
 
 The STATUS bits, error codes, commands and every other register are the
 same in both. MIN_SAMPLES resets to 24 in both, so M is 24 at reset in
