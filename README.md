@@ -53,7 +53,7 @@ same layout (commit 76bbf88's flow):
 | coverage, mutants | 90%, 85% and 70% | not measured: both need every testbench run to pass | signoff coverage, mutants | pending (tb/pending) |
 | four-state reset, scan shift | pass, eight chains | XPROP PASS; 8 chains of 1,468 and 1,469 flops, 9 passed | make xprop, make scan-shift | met |
 | hand-off views | each read back, outline and TAPS checked | all read back; outline 369.90 x 184.95 um and TAPS 4 in every view | make CONFIG=adair_dpd_taps4 handoff | met |
-| worst-path record with the clock gates' enable groups | listed | product's in [runs/worst-paths.rst](runs/worst-paths.rst); the derivative's not yet written | scripts/path_report.py | open |
+| worst-path record with the clock gates' enable groups | listed | [runs/worst-paths-taps4.rst](runs/worst-paths-taps4.rst): gate enables +181.2 and +717.7 ps setup (SS), +194.6 and +61.9 ps hold (FF), each equal to the sign-off's | scripts/path_report.py | met |
 
 **Release 1.1** is commit 444148d, run release-1.1
 ([runs/release-1.1.rst](runs/release-1.1.rst), release note
