@@ -108,6 +108,13 @@ the correlation engine's, and the engine's own registers came out latest
 (``u_correlator.q2[7]`` at 443.1 ps against a window that otherwise ended
 near 400 ps). We take it that those gates' load on the upper nets slowed
 the registers below them, since the ECO times only the lifted gate's macro
-pin, but this was not traced further. The IR drop stays
+pin, but this was not traced further. A second trial on the same
+placement, in which the ECO keeps a lift only if the latest register of the
+clock moves by at most 2 ps, lifted two gates, and the clk_h registers
+then ended at 410.3 ps and the pairs at 61.8 ps (SS). The clk_fs insertion
+stayed at 385.6 ps: on that placement the clk_fs registers come out about
+40 ps later than on the committed one (376.8 to 385.6 ps against 336.6 to
+347.6 ps), which has not been traced. Neither trial's settings are
+committed. The IR drop stays
 open on the committed layout, and the move waits for the trees to be
 closed again on its placement.
