@@ -204,17 +204,20 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's self-tests, the unit tests, the four-state
+It runs the reference model's self-tests and the unit tests, then builds
+the layouts of both configurations side by side at full size through
+detailed routing, and then, for each configuration in turn, the four-state
 reset check, the sign-off command's lock, design, bench, coverage and mutant
-checks, the layout flow at full size through detailed routing, the
-floorplan check, the sign-off command's early checks on the placed layout
-and its checks of the routed layout (structure, placement, macros, grid,
-routing, parasitics, slack and constraints), the equivalence of the routed
-netlist with the RTL, and the scan shift through every chain. On a clean
-clone with an empty HOME it passed in 70 minutes at commit 93270d6, while
-the release run of 444148d shared the machine (34 minutes alone at commit
-cae5d0e, before the gates). Commits after 93270d6 change only documents
-and run records.
+checks, the floorplan check, the sign-off command's early checks on the
+placed layout and its checks of the routed layout (structure, placement,
+macros, grid, routing, parasitics, slack and constraints), the equivalence
+of the routed netlist with the RTL, and the scan shift through every chain.
+For the derivative the bench, coverage and mutant checks end OPEN on the
+rows of `tb/pending`. On a clean clone with an empty HOME it passed in 7,712
+s at commit e36d710, while the derivative's whole sign-off and other runs
+shared the machine: the two layouts took 237 and 298 s, the product's
+checks 3,479 s and the derivative's 3,752 s. Commits after e36d710 change
+only documents, run records, the rows of `tb/pending` and the README.
 
 Other targets:
 
