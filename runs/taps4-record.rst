@@ -118,3 +118,18 @@ stayed at 385.6 ps: on that placement the clk_fs registers come out about
 committed. The IR drop stays
 open on the committed layout, and the move waits for the trees to be
 closed again on its placement.
+
+Pending rows
+------------
+
+The IR drop and the four netlist runs are now rows of ``tb/pending``, each
+with its figure and cause (the sign-off reads one list, so no
+``signoff/pending`` exists). A run of those checks alone on the same layout
+read them as open, so every row covers a failing item:
+
+.. code-block:: text
+
+   signoff run signoff/adair_dpd_taps4.toml --only power,ir,gatesim -j 8
+   PASS  power        4 of 4 items passed, 813 s
+   OPEN  gatesim      16 of 20 items passed, 980 s
+   OPEN  ir           0 of 2 items passed, 1012 s

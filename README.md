@@ -25,10 +25,15 @@ flow with settings of its own (`flow/adair_dpd_taps4/`). Its whole sign-off
 (run taps4-record, [runs/taps4-record.rst](runs/taps4-record.rst))
 passed 23 checks and gave **SIGNOFF FAIL** on the static IR drop (4.16%
 against 3%, along the rows next to its register files) and on the netlist
-runs of the two testbench runs whose constants are those of TAPS = 3, which
-are now pending. Its figures, from that run, run taps4-clock
-([runs/taps4-clock.rst](runs/taps4-clock.rst)) and the own checks on the
-same layout (commit 76bbf88's flow):
+runs of the two testbench runs whose constants are those of TAPS = 3. Both
+are now listed in `tb/pending`, so the same layout reads OPEN, not signed
+off. Every figure below is of the one layout that commit 76bbf88's flow
+builds (final DEF sha256 `fbddf49c...`, which the CI clone of e36d710
+rebuilt identically): the sign-off's figures from run taps4-record, the
+clock figures from run taps4-clock
+([runs/taps4-clock.rst](runs/taps4-clock.rst)), the records and own checks
+from the scripts of commit e36d710 on that layout. Closed rows read met,
+open ones missed, open or pending:
 
 ![Placement of the derivative adair_dpd_taps4 (commit 76bbf88's flow, run taps4-clock), coloured by unit as above: 369.90 x 184.95 um, the eight register files as four pairs in the central row, the actuator in the east](runs/placement-taps4.png)
 
@@ -43,7 +48,7 @@ same layout (commit 76bbf88's flow):
 | inter-clock paths | listed, slack >= 0 | 10,093 endpoints in 10 structures; setup +73.2 ps (SS), hold +20.8 ps (FF), skew at most 35.0 ps | scripts/crossing_report.py | met |
 | latency, throughput, correlation | 15 cycles exactly, 1,000 a kcycle, <= 23 clk_h cycles a sample | 15, 1,000, 23 | bench figures | met |
 | power, one instance on the workload (TT) | <= 180 mW | 171.3 mW; 685.3 mW for four | signoff power and goals | met |
-| static IR drop per rail | <= 3% | VDD 3.21%, VSS 4.16% | signoff ir | missed |
+| static IR drop per rail | <= 3% | VDD 3.21%, VSS 4.16% (run taps4-record); 0.61% with the register-file row 90 nm higher, a trial not kept | signoff ir | missed, pending (tb/pending) |
 | outline | 2:1 at 61% | 369.90 x 184.95 um, 60.8% placed, 62.4% final | scripts/utilization.py | met |
 | placed cells, SRAM macros | about 115,000; 42 | 116,571; 42 | scripts/cell_origin.py, signoff macros | met |
 | SLVT share, M7 reservation | <= 35%; a third | 22.5%; 33.5% under blockages, 53.4% free | scripts/vt_share.py, scripts/m7_reservation.py | met |
@@ -143,9 +148,11 @@ pending. `tb/pending` lists the derivative's open items alone, each under
 its name with its reason: the testbench's runs config and errors, which
 compare with constants of TAPS = 3 (the ID reset value and the exact
 learning results), their netlist runs, and coverage and mutants, which
-need every run to pass. `python3 tb/exact_learning.py --taps 4` gives
-exactly the derivative's coefficients and gains. The derivative's IR drop
-is not on the list, and its sign-off fails on it.
+need every run to pass, and the derivative's static IR drop on both rails,
+with its figure, cause and the one fix tried so far.
+`python3 tb/exact_learning.py --taps 4` gives exactly the derivative's
+coefficients and gains. The sign-off allows one list, so the derivative's
+layout items stand in `tb/pending` too, and no `signoff/pending` exists.
 
 The RTL changed for release 1.1 in commit 839e737 (the macro clock
 gates); no report or test since has called for a change.
