@@ -180,6 +180,21 @@ VSS, still at the register files. The M6 straps take twice the share of M6
 that they did at 5.4 um. The router finished without violations, but the
 clk_fs setup slack fell by 14 to 16 ps on the routed and final layouts.
 
+In pdngen the core's M5 straps stop about 50 nm short of a grid's halo, so
+a row rail that runs less than about 0.1 um outside the halo gets no M2 to
+M5 via where it passes a macro row. The product's rails stand 0.20 um above
+and below the register files' halo. In the derivative's taller core they
+stand 0.06 and 0.07 um from it, so the two rails next to the central row had
+no via over the row's 92 um, and the whole sign-off of run taps4-record read
+3.21% on VDD and 4.16% on VSS there, against 0.6% everywhere else. The
+derivative's route stage (``route_regfile_grid_halo`` of 1.8 um) removes the
+grid and builds it again with the register files' grid halo 0.2 um smaller,
+so that the straps reach past those rails; the rows and taps keep the 2 um
+halo. It does so after the trees and not at the floorplan, because the
+placer's routing estimate reads the grid: built so from the floorplan, every
+cell moved and the trees that the derivative's settings close missed by up
+to 60 ps (clk_h skew 120 ps at SS). The product leaves its grid as built.
+
 A third of the M7 tracks stay free for the top's bus. The M7 grid repeats
 every 19.2 um (300 tracks of 64 nm) with a VDD and a VSS strap, 0.544 um
 wide and 9.6 um apart. In each gap from a VDD strap to the next VSS strap a

@@ -54,7 +54,7 @@ $(FLOW_STAMPS)/1_synth.sha256: $(FLOW_RTL) $(FLOW_SDC) tools/synth.tcl $(DESIGN_
 	$(write_stamp)
 
 $(FLOW_STAMPS)/2_floorplan.sha256: $(FLOW_DIR)/1_synth.v $(FLOW_SDC) flow/adair_dpd/floorplan.tcl \
-    flow/adair_dpd/pdn.tcl $(FLOW_SCRIPTS) flow_inputs
+    flow/adair_dpd/pdn.tcl flow/adair_dpd/pdn_grid.tcl $(FLOW_SCRIPTS) flow_inputs
 	$(write_stamp)
 
 $(FLOW_STAMPS)/3_place.sha256: $(FLOW_DIR)/2_floorplan.odb $(FLOW_SDC) flow/adair_dpd/place.tcl \
@@ -64,7 +64,8 @@ $(FLOW_STAMPS)/3_place.sha256: $(FLOW_DIR)/2_floorplan.odb $(FLOW_SDC) flow/adai
 $(FLOW_STAMPS)/4_cts.sha256: $(FLOW_DIR)/3_place.odb $(FLOW_SDC) flow/adair_dpd/cts.tcl $(FLOW_SCRIPTS) flow_inputs
 	$(write_stamp)
 
-$(FLOW_STAMPS)/5_route.sha256: $(FLOW_DIR)/4_cts.odb $(FLOW_SDC) flow/adair_dpd/route.tcl $(FLOW_SCRIPTS) flow_inputs
+$(FLOW_STAMPS)/5_route.sha256: $(FLOW_DIR)/4_cts.odb $(FLOW_SDC) flow/adair_dpd/route.tcl \
+    flow/adair_dpd/pdn_grid.tcl $(FLOW_SCRIPTS) flow_inputs
 	$(write_stamp)
 
 $(FLOW_STAMPS)/5_eco.sha256: $(FLOW_DIR)/5_route.odb $(FLOW_SDC) flow/adair_dpd/eco.tcl $(FLOW_SCRIPTS) flow_inputs

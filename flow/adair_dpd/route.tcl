@@ -6,6 +6,17 @@ start_summary $stage
 open_stage 4_cts {slow fast} propagated
 set_dont_use $dont_use_cells
 
+# A derivative may rebuild the grid here with a register-file grid halo of
+# its own; placement and trees then stand as they were built on the
+# floorplan's grid.
+if {$route_regfile_grid_halo ne ""} {
+  pdngen -ripup
+  pdngen -reset
+  set regfile_grid_halo $route_regfile_grid_halo
+  source $script_dir/pdn_grid.tcl
+  note $stage [format "grid rebuilt with a register-file grid halo of %.2f um" $regfile_grid_halo]
+}
+
 global_route -congestion_report_file $flow_dir/reports/5_route_congestion.rpt
 estimate_parasitics -global_routing
 report_clock_slacks $stage {clk_fs clk_h clk_q rsp_clk}

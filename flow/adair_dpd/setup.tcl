@@ -129,6 +129,10 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # power grid, M7 reservation for the top
+# halo of the register files' grid, inside which the core straps stop
+set regfile_grid_halo $halo
+# the same halo for a grid rebuilt before routing ({}: the grid stays)
+set route_regfile_grid_halo {}
 set m7_pitch 0.064
 set m7_period_tracks 300
 # least width of a blockage, in tracks

@@ -34,3 +34,16 @@ set clock_macro_gate_lateness 40
 # earliest register here read 60.1 ps there.
 set eco_macro_gate_window 42
 set eco_macro_gate_pad {BUFx4_ASAP7_75t_L 3 25}
+
+# power grid
+# The core's M5 straps stop about 50 nm short of the register files' grid
+# halo. The central row's halo edges lie 0.07 um above and 0.06 um below the
+# nearest row rails, so those two rails got no M2-M5 via over the row's 92 um
+# and dropped 3.2% (VDD) and 4.2% (VSS) at the middle of their M1/M2 run.
+# The rows keep the 2 um halo; the grid's halo is 0.2 um less, so the straps
+# reach past those rails as they do in the product, whose rails stand 0.20 um
+# from the halo. The grid is rebuilt so before routing, not at the
+# floorplan: the placer's routing estimate reads the grid, and with the
+# smaller halo from the start every cell moved and the trees closed on this
+# placement missed by up to 60 ps.
+set route_regfile_grid_halo 1.8
