@@ -58,3 +58,61 @@ reason = "rst_n clears dac_valid and rsp_valid and sets the divided domains' res
 
 # own checks on a copy with a planted fault, called as scripts because some of their make targets start the flow;
 # needs names the built file that each reads, which a large build folder would otherwise not copy
+# The product's faults that depend on no coordinate of its layout, planted in
+# the derivative's layout and checked with its settings. The floorplan faults
+# that move or turn a macro or a gate name the product's coordinates and are
+# not repeated here; the hand-off fault reads the product's view names.
+[[fault]]
+name = "floorplan_pin_side"
+needs = ["build/adair_dpd_taps4/3_place.def"]
+build = "python3 tests/faults/floorplan_pin_side.py build/adair_dpd_taps4/3_place.def"
+command = "python3 scripts/check_floorplan.py build/adair_dpd_taps4/3_place.def --settings flow/adair_dpd/setup.tcl --settings flow/adair_dpd_taps4/setup.tcl"
+says = "port dac_valid is at"
+
+[[fault]]
+name = "utilization_upsized"
+needs = ["build/adair_dpd_taps4/3_place.def"]
+build = "python3 tests/faults/utilization_upsized.py build/adair_dpd_taps4/3_place.def"
+command = "python3 scripts/utilization.py --def build/adair_dpd_taps4/3_place.def"
+says = "is outside 61.0"
+
+[[fault]]
+name = "vt_slvt_swap"
+needs = ["build/adair_dpd_taps4/6_final.def"]
+build = "python3 tests/faults/vt_slvt_swap.py build/adair_dpd_taps4/6_final.def"
+command = "python3 scripts/vt_share.py --def build/adair_dpd_taps4/6_final.def --flow-dir build/adair_dpd_taps4"
+says = "SLVT share"
+
+[[fault]]
+name = "m7_reserved_wire"
+needs = ["build/adair_dpd_taps4/6_final.def"]
+build = "python3 tests/faults/m7_reserved_wire.py build/adair_dpd_taps4/6_final.def"
+command = "python3 scripts/m7_reservation.py --def build/adair_dpd_taps4/6_final.def --flow-dir build/adair_dpd_taps4"
+says = "tracks under the routing blockages carry a wire or via"
+
+[[fault]]
+name = "xprop_unreset"
+patch = "tests/faults/xprop_unreset.patch"
+command = "make CONFIG=adair_dpd_taps4 xprop"
+says = "rsp_valid is unknown"
+
+[[fault]]
+name = "clock_late_pin"
+needs = ["build/adair_dpd_taps4/6_final.def"]
+build = "python3 tests/faults/clock_late_pin.py build/adair_dpd_taps4/6_final.def"
+command = "python3 scripts/clock_report.py --def build/adair_dpd_taps4/6_final.def --flow-dir build/adair_dpd_taps4 --out-dir build/checks/adair_dpd_taps4 --jobs 1 --case func:slow"
+says = "clk_fs skew"
+
+[[fault]]
+name = "scan_chain_cut"
+needs = ["build/adair_dpd_taps4/6_final.v"]
+build = "python3 tests/faults/scan_chain_cut.py build/adair_dpd_taps4/6_final.v"
+command = "bash tests/scan/run.sh build/adair_dpd_taps4/6_final.v"
+says = "chain error: chain"
+
+[[fault]]
+name = "unclassified_crossing"
+needs = ["build/adair_dpd_taps4/6_final.def"]
+patch = "tests/faults/unclassified_crossing.patch"
+command = "python3 scripts/crossing_report.py --def build/adair_dpd_taps4/6_final.def --flow-dir build/adair_dpd_taps4 --out-dir build/checks/fault --jobs 1"
+says = "FAIL: unclassified crossing"
