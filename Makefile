@@ -52,19 +52,15 @@ routed: final
 	  --out $(BUILD_DIR)/signoff/routed$(CONFIG_SUFFIX)
 
 # CI takes both configurations: their layouts side by side through detailed
-# routing, then the checks of both side by side, each part timed, its log in
-# the build folder and its last lines printed
+# routing, then the checks of each in turn, each part timed
 CI_CONFIGS = adair_dpd adair_dpd_taps4
 ci: model unit
 	$(MAKE) -j 2 $(addprefix ci-layout-,$(CI_CONFIGS))
-	$(MAKE) -j 2 $(addprefix ci-checks-,$(CI_CONFIGS))
-
-ci-checks-%:
-	@mkdir -p $(BUILD_DIR)
-	@start=$$(date +%s); \
-	$(MAKE) CONFIG=$* ci-checks > $(BUILD_DIR)/ci-checks-$*.log 2>&1 || { tail -60 $(BUILD_DIR)/ci-checks-$*.log; echo "ci: checks of $* failed"; exit 1; }; \
-	grep -E "^(SIGNOFF|XPROP|EQUIV|[0-9]+ passed)|EQUIVALENT" $(BUILD_DIR)/ci-checks-$*.log | sed "s/^/$*: /"; \
-	echo "ci: checks of $* took $$(( $$(date +%s) - start )) s"
+	for config in $(CI_CONFIGS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) CONFIG=$$config ci-checks || exit 1; \
+	  echo "ci: checks of $$config took $$(( $$(date +%s) - start )) s"; \
+	done
 
 ci-layout-%:
 	@mkdir -p $(BUILD_DIR)

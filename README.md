@@ -213,20 +213,18 @@ The test command, which CI runs, is
 
 It runs the reference model's self-tests and the unit tests, then builds
 the layouts of both configurations side by side at full size through
-detailed routing, and then, for both configurations side by side, the
-four-state reset check, the sign-off command's lock, design, bench, coverage
-and mutant checks, the floorplan check, the sign-off command's early checks
-on the placed layout and its checks of the routed layout (structure,
-placement, macros, grid, routing, parasitics, slack and constraints), the
-equivalence of the routed netlist with the RTL, and the scan shift through
-every chain. Each configuration's checks write their log to
-`build/ci-checks-CONFIG.log`; CI prints the verdict lines and the time of
-each. For the derivative the bench, coverage and mutant checks end OPEN on
-the rows of `tb/pending`. With the checks of the two configurations in
-turn, a clean clone with an empty HOME passed in 7,712 s at commit e36d710,
-while the derivative's whole sign-off and other runs shared the machine:
-the two layouts took 237 and 298 s, the product's checks 3,479 s and the
-derivative's 3,752 s.
+detailed routing, and then, for each configuration in turn, the four-state
+reset check, the sign-off command's lock, design, bench, coverage and mutant
+checks, the floorplan check, the sign-off command's early checks on the
+placed layout and its checks of the routed layout (structure, placement,
+macros, grid, routing, parasitics, slack and constraints), the equivalence
+of the routed netlist with the RTL, and the scan shift through every chain.
+For the derivative the bench, coverage and mutant checks end OPEN on the
+rows of `tb/pending`. On a clean clone with an empty HOME it passed in 7,712
+s at commit e36d710, while the derivative's whole sign-off and other runs
+shared the machine: the two layouts took 237 and 298 s, the product's
+checks 3,479 s and the derivative's 3,752 s. Commits after e36d710 change
+only documents, run records, the rows of `tb/pending` and the README.
 
 Other targets:
 
