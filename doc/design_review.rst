@@ -216,7 +216,8 @@ their plusargs (``test=NAME``) in ``tb/adair_dpd_tb.sv``.
      - the clock report on the derivative's final layout at SS and FF, with
        at least 22 ps to spare on every limit, and the level report
        (``make clock-levels``), which misses 14 of the budget's 36 rows
-       (run taps4-clock)
+       (run taps4-clock); the clock report again on the layout whose grid
+       was rebuilt before routing, every limit met (run taps4-grid)
    * - D2
      - A TAPS-dependent stage in a shared file would renumber unnamed
        generate blocks of the TAPS = 3 netlist, and unit gates added as a
@@ -246,4 +247,4 @@ their plusargs (``test=NAME``) in ``tb/adair_dpd_tb.sv``.
        the existing stages.
      - the testbench's latency figure on the derivative's RTL (15 cycles,
        ``make CONFIG=adair_dpd_taps4 bench``); the netlist runs of the
-       derivative's whole sign-off (run taps4-record)
+       derivative's whole sign-off (runs taps4-record and taps4-record-2)

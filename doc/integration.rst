@@ -452,10 +452,11 @@ power, four instances          640.8 mW              685.3 mW
 views                          ``build/handoff/``    ``build/handoff/adair_dpd_taps4/``
 ============================== ===================== =====================
 
-The derivative's figures are those of its whole sign-off (run
-taps4-record), which still fails the static IR drop (4.16% on VSS
-against 3%, along the rows next to its register files), so its layout is
-not yet signed off. Its pins are on the same edges and layers, in the same order, but their
+The derivative's figures are those of its whole sign-off on the released
+layout (run taps4-record-2). Its static IR drop is 0.61% on each rail,
+judged as for the product; it is not signed off only because the locked
+testbench checks two results against constants of TAPS = 3 (see the
+README's open items). Its pins are on the same edges and layers, in the same order, but their
 positions follow the larger outline (``dac_data`` on the east edge from
 y = 135.612 to 142.236 um, ``fb_data`` on the south edge from x = 272.796
 to 340.860 um, for example), so they are taken from its own LEF. Each of

@@ -686,16 +686,31 @@ its best candidate nets in turn and times it there, and aims 40 ps early,
 because its estimate of a macro pin against the registers errs by up to
 43 ps. The routed ECO then reads the extracted layout and puts one to three
 buffers in front of each gate whose pin is early, and lifts a late gate one
-level (run record "Clock trees of adair_dpd_taps4").
+level (run record "Clock trees of adair_dpd_taps4"). The figures below
+are of the released layout, whose grid was rebuilt before routing (run
+record "Derivative IR drop: the register files' grid halo").
 
 ============================================ ======= ======= =======
 item                                         SS      FF      limit
 ============================================ ======= ======= =======
-clk_fs insertion                             347.6   207.0   380
-clk_h and clk_q insertion                    392.5   222.3   450
-skew within a domain, worst                  37.7    28.7    60
-crossing arrival difference, worst           35.0    23.9    60
+clk_fs insertion                             348.1   207.0   380
+clk_h and clk_q insertion                    391.6   223.0   450
+skew within a domain, worst                  34.6    28.6    60
+crossing arrival difference, worst           35.4    25.0    60
 ============================================ ======= ======= =======
+
+Power grid
+~~~~~~~~~~
+
+The grid is the product's, with one difference. In the derivative's taller
+core the row rails next to the central register files stand only 0.06 and
+0.07 um outside their 2 um halo, where the core's M5 straps, which stop
+about 50 nm short of a grid's halo, leave no room for a via. Before routing
+the derivative's grid is built again with the register files' grid halo at
+1.8 um, so those rails get their vias as in the product, whose rails stand
+0.20 um from the halo. The rows keep the 2 um halo, and the placement and
+trees are those built on the floorplan's grid. The static drop is then
+0.61% on each rail, against 3.21% and 4.16% without the change.
 
 Power
 ~~~~~

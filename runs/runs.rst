@@ -66,4 +66,13 @@ taps4-record       76bbf88 GDS          +36.3    0      +8.0   0        0     de
                                                                               --record: FAIL on IR drop 4.16%
                                                                               and TAPS = 3 bench constants;
                                                                               171.3 mW
+taps4-grid         ae993e5 GDS          +39.2    0      +9.5   0        0     derivative, grid rebuilt before
+                                                                              routing: IR 0.61% both rails;
+                                                                              placement and trees unchanged;
+                                                                              flow's reading; clocks met
+taps4-faults       cce3264 GDS          -        -      -      -        -     derivative's eight planted
+                                                                              faults, faults 8 of 8
+taps4-record-2     cce3264 GDS          +44.8    0      +9.4   0        0     derivative, whole run with
+                                                                              --record: OPEN on the TAPS = 3
+                                                                              bench constants alone; 171.4 mW
 ================== ======= ============ ======== ====== ====== ======== ===== ================================
