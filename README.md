@@ -15,42 +15,39 @@ a chip uses one of the two.
 
 Standard cells are coloured by unit; buffers without a unit prefix take the unit most common on their nets, and the clock tree counts with clock generation (`make placement-picture`). The routed layout with its grid is in [runs/layout_routed.png](runs/layout_routed.png).
 
-**Work towards release 1.2** (the derivative at TAPS = 4) stands at the
-commits after 444148d; no release 1.2 has been made. The product is
-unchanged: after every shared change its rebuild at TAPS = 3 gave release
-1.1's synthesized netlist, final DEF and GDS byte for byte (last at commit
-76bbf88). The derivative, 12 coefficients, 90 products a sample in 23 clk_h
-cycles, 42 SRAM macros and 50 macro clock gates, is laid out by the same
-flow with settings of its own (`flow/adair_dpd_taps4/`). Its whole sign-off
-(run taps4-record, [runs/taps4-record.rst](runs/taps4-record.rst))
-passed 23 checks and gave **SIGNOFF FAIL** on the static IR drop (4.16%
-against 3%, along the rows next to its register files) and on the netlist
-runs of the two testbench runs whose constants are those of TAPS = 3. Both
-are now listed in `tb/pending`, so the same layout reads OPEN, not signed
-off. Every figure below is of the one layout that commit 76bbf88's flow
-builds (final DEF sha256 `fbddf49c...`, which the CI clone of e36d710
-rebuilt identically): the sign-off's figures from run taps4-record, the
-clock figures from run taps4-clock
-([runs/taps4-clock.rst](runs/taps4-clock.rst)), the records and own checks
-from the scripts of commit e36d710 on that layout. Closed rows read met,
-open ones missed, open or pending:
+**Release 1.2** (the derivative at TAPS = 4) is being made from the
+commits after 444148d. The product is unchanged: after every shared change
+its rebuild at TAPS = 3 gave release 1.1's synthesized netlist, final DEF
+and GDS byte for byte (last at commit ae993e5). The derivative, 12
+coefficients, 90 products a sample in 23 clk_h cycles, 42 SRAM macros and
+50 macro clock gates, is laid out by the same flow with settings of its own
+(`flow/adair_dpd_taps4/`). Its whole sign-off (run taps4-record-2,
+[runs/taps4-record-2.rst](runs/taps4-record-2.rst)) passed 25 checks and
+reads **SIGNOFF OPEN**: only the bench, coverage, mutant and netlist-run
+checks are open, all on the rows of `tb/pending` for the two testbench runs
+whose constants are those of TAPS = 3. Every figure below is of the layout
+that commit ae993e5's flow builds (final DEF sha256 `1081a67d...`): the
+sign-off's from run taps4-record-2, the clock figures from run taps4-grid
+([runs/taps4-grid.rst](runs/taps4-grid.rst)), the other records and own
+checks as named in each row. Closed rows read met, open ones missed, open
+or pending:
 
 ![Placement of the derivative adair_dpd_taps4 (commit 76bbf88's flow, run taps4-clock), coloured by unit as above: 369.90 x 184.95 um, the eight register files as four pairs in the central row, the actuator in the east](runs/placement-taps4.png)
 
 | target | specification | adair_dpd_taps4 | by | status |
 |---|---|---|---|---|
-| setup at SS, hold at SS and FF | >= 0 | +36.3 ps (func SS), +7,049.3 ps (shift SS); hold +8.0 ps (FF) | signoff slack | met |
-| skew within each domain, macro clock pins included | <= 60 ps, aim 50 | 37.7 ps (clk_h, SS), 35.0 (clk_q), 10.9 (clk_fs); FF 28.7 at most | scripts/clock_report.py | met |
-| insertion delay, clk_fs | <= 380 ps, aim 370 | 347.6 ps (SS) | scripts/clock_report.py | met |
-| insertion delay, clk_h and clk_q | <= 450 ps, aim 440 | 392.5 and 352.4 ps (SS) | scripts/clock_report.py | met |
-| clk_fs to divided-clock arrival difference at crossings | <= 60 ps, aim 50 | 35.0 ps (SS), 23.9 ps (FF) | scripts/clock_report.py | met |
+| setup at SS, hold at SS and FF | >= 0 | +44.8 ps (SS); hold +9.4 ps (FF) | signoff slack | met |
+| skew within each domain, macro clock pins included | <= 60 ps, aim 50 | 34.6 ps (clk_h, SS), 33.3 (clk_q), 10.9 (clk_fs); FF 28.6 at most | scripts/clock_report.py | met |
+| insertion delay, clk_fs | <= 380 ps, aim 370 | 348.1 ps (SS) | scripts/clock_report.py | met |
+| insertion delay, clk_h and clk_q | <= 450 ps, aim 440 | 391.6 and 351.4 ps (SS, macro pins included) | scripts/clock_report.py | met |
+| clk_fs to divided-clock arrival difference at crossings | <= 60 ps, aim 50 | 35.4 ps (SS), 25.0 ps (FF) | scripts/clock_report.py | met |
 | clock tree levels against the level budget | each level within its plan | 22 of 36 rows met, 14 missed | `make clock-levels` | open: the budget's split of levels is not the built one (runs/taps4-clock.rst) |
 | inter-clock paths | listed, slack >= 0 | 10,093 endpoints in 10 structures; setup +73.2 ps (SS), hold +20.8 ps (FF), skew at most 35.0 ps | scripts/crossing_report.py | met |
 | latency, throughput, correlation | 15 cycles exactly, 1,000 a kcycle, <= 23 clk_h cycles a sample | 15, 1,000, 23 | bench figures | met |
-| power, one instance on the workload (TT) | <= 180 mW | 171.3 mW; 685.3 mW for four | signoff power and goals | met |
-| static IR drop per rail | <= 3% | VDD 3.21%, VSS 4.16% (run taps4-record); 0.61% with the register-file row 90 nm higher, a trial not kept | signoff ir | missed, pending (tb/pending) |
-| outline | 2:1 at 61% | 369.90 x 184.95 um, 60.8% placed, 62.4% final | scripts/utilization.py | met |
-| placed cells, SRAM macros | about 115,000; 42 | 116,571; 42 | scripts/cell_origin.py, signoff macros | met |
+| power, one instance on the workload (TT) | <= 180 mW | 171.4 mW; 685.6 mW for four | signoff power and goals | met |
+| static IR drop per rail | <= 3% | 0.61% on VDD and on VSS (run taps4-record: 3.21% and 4.16% before the grid change) | signoff ir | met |
+| outline | 2:1 at 61% | 369.90 x 184.95 um, 60.8% placed, 62.5% final | scripts/utilization.py, signoff placement | met |
+| placed cells, SRAM macros | about 115,000; 42 | 116,710; 42 | signoff placement, signoff macros | met |
 | SLVT share, M7 reservation | <= 35%; a third | 22.5%; 33.5% under blockages, 53.4% free | scripts/vt_share.py, scripts/m7_reservation.py | met |
 | DRC, LVS, equivalence | clean | pass (signoff drc, lvs, equiv); `make equiv` EQUIVALENT | signoff, make equiv | met |
 | gate-level simulation | every run passes | 16 of 20; config and errors fail as on the RTL | signoff gatesim | pending (tb/pending) |
@@ -148,11 +145,9 @@ pending. `tb/pending` lists the derivative's open items alone, each under
 its name with its reason: the testbench's runs config and errors, which
 compare with constants of TAPS = 3 (the ID reset value and the exact
 learning results), their netlist runs, and coverage and mutants, which
-need every run to pass, and the derivative's static IR drop on both rails,
-with its figure, cause and the one fix tried so far.
-`python3 tb/exact_learning.py --taps 4` gives exactly the derivative's
-coefficients and gains. The sign-off allows one list, so the derivative's
-layout items stand in `tb/pending` too, and no `signoff/pending` exists.
+need every run to pass. `python3 tb/exact_learning.py --taps 4` gives
+exactly the derivative's coefficients and gains. The sign-off allows one
+list, so no `signoff/pending` exists.
 
 The RTL changed for release 1.1 in commit 839e737 (the macro clock
 gates); no report or test since has called for a change.
@@ -189,11 +184,6 @@ Known weaknesses, each described in the release note:
 - The path report classes no path as "SRAM read" or "SRAM input setup",
   because the timer's is_macro reads 0 on the fakeram instances; such paths
   are classed by depth.
-- The derivative's IR drop misses 3% because two row rails next to its
-  register files lose their vias to the straps (runs/taps4-record.rst).
-  Moving the macro row up by 90 nm clears them (0.61% in a trial), but it
-  changes the placement, and that layout missed the clock limits, so the
-  derivative is not signed off.
 - The derivative's clock trees meet the limits through an ECO that pads
   early macro clock pins on the extracted layout, because the tree stage's
   estimate of a macro pin erred by up to 43 ps (runs/taps4-clock.rst).
