@@ -75,4 +75,11 @@ taps4-faults       cce3264 GDS          -        -      -      -        -     de
 taps4-record-2     cce3264 GDS          +44.8    0      +9.4   0        0     derivative, whole run with
                                                                               --record: OPEN on the TAPS = 3
                                                                               bench constants alone; 171.4 mW
+release-1.2        185a8f5 GDS          +40.0    0      +9.2   0        0     product: SIGNOFF PASS, 30 passed,
+                                                                              12 of 12 faults; layout of
+                                                                              release 1.1 byte for byte
+release-1.2        185a8f5 GDS          +44.8    0      +9.4   0        0     derivative: SIGNOFF FAIL (not
+                                                                              signed off) on bench, coverage,
+                                                                              mutants, gatesim (tb/pending);
+                                                                              layout of taps4-record-2
 ================== ======= ============ ======== ====== ====== ======== ===== ================================

@@ -8,7 +8,12 @@ functional mode (+40.045 ps and +9.160 ps in the path report, the same as
 in the sign-off). This record lists the worst path of each clock, each clock
 pair, each port interface and each kind of clock gate enable behind those
 two figures, and what limits each one. It replaces the record of release
-1.0's layout (commit 06236db, run signoff-full2, +33.6 ps and +9.0 ps).
+1.0's layout (commit 06236db, run signoff-full2, +33.6 ps and +9.0 ps). The
+product's release 1.2 layout (commit 185a8f5, run release-1.2) is this layout
+byte for byte; the path report of that run wrote 5,181 paths, and its worst
+slack of each mode, path group and kind of clock gate equalled the
+sign-off's and the figures here (+40.045 ps, +9.160 ps; gate enables
++128.593 and +845.506 ps setup, +212.639 and +83.570 ps hold).
 
 The SPEF and the timing reports came from a partial sign-off run of the
 same layout, in which the parasitics and slack checks both passed. The path

@@ -15,24 +15,33 @@ a chip uses one of the two.
 
 Standard cells are coloured by unit; buffers without a unit prefix take the unit most common on their nets, and the clock tree counts with clock generation (`make placement-picture`). The routed layout with its grid is in [runs/layout_routed.png](runs/layout_routed.png).
 
-**Release 1.2** (the derivative at TAPS = 4) is being made from the
-commits after 444148d. The product is unchanged: after every shared change
-its rebuild at TAPS = 3 gave release 1.1's synthesized netlist, final DEF
-and GDS byte for byte (last at commit ae993e5). The derivative, 12
-coefficients, 90 products a sample in 23 clk_h cycles, 42 SRAM macros and
-50 macro clock gates, is laid out by the same flow with settings of its own
-(`flow/adair_dpd_taps4/`). Its whole sign-off (run taps4-record-2,
-[runs/taps4-record-2.rst](runs/taps4-record-2.rst)) passed 25 checks and
-reads **SIGNOFF OPEN**: only the bench, coverage, mutant and netlist-run
-checks are open, all on the rows of `tb/pending` for the two testbench runs
-whose constants are those of TAPS = 3. Every figure below is of the layout
-that commit ae993e5's flow builds (final DEF sha256 `1081a67d...`): the
-sign-off's from run taps4-record-2, the clock figures from run taps4-grid
-([runs/taps4-grid.rst](runs/taps4-grid.rst)), the other records and own
-checks as named in each row. Closed rows read met, open ones missed, open
-or pending:
+**Release 1.2** is commit 185a8f5, run release-1.2
+([runs/release-1.2.rst](runs/release-1.2.rst), release note
+[doc/release-1.2.rst](doc/release-1.2.rst)). It adds the derivative at
+TAPS = 4, `adair_dpd_taps4`: 12 coefficients, 90 products a sample in 23
+clk_h cycles, 42 SRAM macros and 50 macro clock gates, laid out by the same
+flow with settings of its own (`flow/adair_dpd_taps4/`). The product is
+unchanged: from a clean checkout of commit 185a8f5, `make release` gave its
+synthesized netlist, final DEF, GDS and final netlist of release 1.1 byte
+for byte and **SIGNOFF PASS** (30 passed, 4 with nothing to judge, nothing
+pending, 12 of 12 planted faults caught), with every figure of release 1.1
+and the hand-off read-back passed. From another clean checkout, `make
+CONFIG=adair_dpd_taps4 release` gave the derivative's layout of run
+taps4-record-2 byte for byte and **SIGNOFF FAIL (not signed off)**: 26
+checks passed, and bench, coverage, mutants and gatesim failed, which are
+the rows of `tb/pending` for the two locked testbench runs whose constants
+are those of TAPS = 3 (the ID reset value and the exact learning results);
+the run of its own with `--record` (run taps4-record-2,
+[runs/taps4-record-2.rst](runs/taps4-record-2.rst)) read them as open and
+the verdict as SIGNOFF OPEN. The derivative is therefore not signed off.
+Every other target below is met, and its hand-off views read back with its
+outline and TAPS. Every figure below is of the release layout (final DEF
+sha256 `1081a67d...`): the sign-off's and the own checks' from run
+release-1.2, equal to those of runs taps4-record-2 and taps4-grid
+([runs/taps4-grid.rst](runs/taps4-grid.rst)). Closed rows read met, open
+ones missed, open or pending:
 
-![Placement of the derivative adair_dpd_taps4 (commit 76bbf88's flow, run taps4-clock), coloured by unit as above: 369.90 x 184.95 um, the eight register files as four pairs in the central row, the actuator in the east](runs/placement-taps4.png)
+![Placement of the derivative adair_dpd_taps4 (the release 1.2 layout, commit 185a8f5, run release-1.2), coloured by unit as above: 369.90 x 184.95 um, the eight register files as four pairs in the central row, the actuator in the east](runs/placement-taps4.png)
 
 | target | specification | adair_dpd_taps4 | by | status |
 |---|---|---|---|---|
@@ -42,20 +51,20 @@ or pending:
 | insertion delay, clk_h and clk_q | <= 450 ps, aim 440 | 391.6 and 351.4 ps (SS, macro pins included) | scripts/clock_report.py | met |
 | clk_fs to divided-clock arrival difference at crossings | <= 60 ps, aim 50 | 35.4 ps (SS), 25.0 ps (FF) | scripts/clock_report.py | met |
 | clock tree levels against the level budget | each level within its plan | 22 of 36 rows met, 14 missed | `make clock-levels` | open: the budget's split of levels is not the built one (runs/taps4-clock.rst) |
-| inter-clock paths | listed, slack >= 0 | 10,093 endpoints in 10 structures; setup +73.2 ps (SS), hold +20.8 ps (FF), skew at most 35.0 ps | scripts/crossing_report.py | met |
+| inter-clock paths | listed, slack >= 0 | 10,093 endpoints in 10 structures; setup +67.2 ps (SS), hold +20.8 ps (FF), skew at most 35.4 ps | scripts/crossing_report.py | met |
 | latency, throughput, correlation | 15 cycles exactly, 1,000 a kcycle, <= 23 clk_h cycles a sample | 15, 1,000, 23 | bench figures | met |
 | power, one instance on the workload (TT) | <= 180 mW | 171.4 mW; 685.6 mW for four | signoff power and goals | met |
 | static IR drop per rail | <= 3% | 0.61% on VDD and on VSS (run taps4-record: 3.21% and 4.16% before the grid change) | signoff ir | met |
 | outline | 2:1 at 61% | 369.90 x 184.95 um, 60.8% placed, 62.5% final | scripts/utilization.py, signoff placement | met |
 | placed cells, SRAM macros | about 115,000; 42 | 116,710; 42 | signoff placement, signoff macros | met |
-| SLVT share, M7 reservation | <= 35%; a third | 22.5%; 33.5% under blockages, 53.4% free | scripts/vt_share.py, scripts/m7_reservation.py | met |
+| SLVT share, M7 reservation | <= 35%; a third | 22.8%; 33.5% under blockages, 53.3% free | scripts/vt_share.py, scripts/m7_reservation.py | met |
 | DRC, LVS, equivalence | clean | pass (signoff drc, lvs, equiv); `make equiv` EQUIVALENT | signoff, make equiv | met |
 | gate-level simulation | every run passes | 16 of 20; config and errors fail as on the RTL | signoff gatesim | pending (tb/pending) |
 | testbench | every run passes | 8 of 10; config and errors carry TAPS = 3 constants | signoff bench | pending (tb/pending) |
 | coverage, mutants | 90%, 85% and 70% | not measured: both need every testbench run to pass | signoff coverage, mutants | pending (tb/pending) |
 | four-state reset, scan shift | pass, eight chains | XPROP PASS; 8 chains of 1,468 and 1,469 flops, 9 passed | make xprop, make scan-shift | met |
 | hand-off views | each read back, outline and TAPS checked | all read back; outline 369.90 x 184.95 um and TAPS 4 in every view | make CONFIG=adair_dpd_taps4 handoff | met |
-| worst-path record with the clock gates' enable groups | listed | [runs/worst-paths-taps4.rst](runs/worst-paths-taps4.rst): gate enables +181.2 and +717.7 ps setup (SS), +194.6 and +61.9 ps hold (FF), each equal to the sign-off's | scripts/path_report.py | met |
+| worst-path record with the clock gates' enable groups | listed | [runs/worst-paths-taps4.rst](runs/worst-paths-taps4.rst): release layout, 6,021 paths: gate enables +182.7 and +739.4 ps setup (SS), +193.0 and +63.5 ps hold (FF), each equal to the sign-off's | scripts/path_report.py | met |
 
 **Release 1.1** is commit 444148d, run release-1.1
 ([runs/release-1.1.rst](runs/release-1.1.rst), release note
@@ -105,7 +114,8 @@ requirements' 85,000 placed cells and 42 SRAM macros were estimates at TAPS
 the layout meets.
 
 Every figure below is from run release-1.1 at commit 444148d, whose layout is
-byte for byte that of run signoff-record-1.1.
+byte for byte that of run signoff-record-1.1 and of the product in run
+release-1.2 (commit 185a8f5), which gave the same figures.
 
 | target | specification | measured | by | status |
 |---|---|---|---|---|
