@@ -58,10 +58,10 @@ reason = "rst_n clears dac_valid and rsp_valid and sets the divided domains' res
 
 # own checks on a copy with a planted fault, called as scripts because some of their make targets start the flow;
 # needs names the built file that each reads, which a large build folder would otherwise not copy
-# The product's faults that depend on no coordinate of its layout, planted in
-# the derivative's layout and checked with its settings. The floorplan faults
-# that move or turn a macro or a gate name the product's coordinates and are
-# not repeated here; the hand-off fault reads the product's view names.
+# The product's faults, planted in the derivative's layout and checked with its
+# settings. Those that move or turn a macro or a gate have scripts of their own
+# (tests/faults/taps4_*.py) with the derivative's coordinates; the hand-off
+# fault reads the derivative's views under their own names.
 [[fault]]
 name = "floorplan_pin_side"
 needs = ["build/adair_dpd_taps4/3_place.def"]
@@ -116,3 +116,34 @@ needs = ["build/adair_dpd_taps4/6_final.def"]
 patch = "tests/faults/unclassified_crossing.patch"
 command = "python3 scripts/crossing_report.py --def build/adair_dpd_taps4/6_final.def --flow-dir build/adair_dpd_taps4 --out-dir build/checks/fault --jobs 1"
 says = "FAIL: unclassified crossing"
+
+[[fault]]
+name = "floorplan_macro_moved"
+needs = ["build/adair_dpd_taps4/3_place.def"]
+build = "python3 tests/faults/taps4_floorplan_macro_moved.py build/adair_dpd_taps4/3_place.def"
+command = "python3 scripts/check_floorplan.py build/adair_dpd_taps4/3_place.def --settings flow/adair_dpd/setup.tcl --settings flow/adair_dpd_taps4/setup.tcl"
+says = "not flush with the north edge"
+
+[[fault]]
+name = "floorplan_macro_turned"
+needs = ["build/adair_dpd_taps4/3_place.def"]
+build = "python3 tests/faults/taps4_floorplan_macro_turned.py build/adair_dpd_taps4/3_place.def"
+command = "python3 scripts/check_floorplan.py build/adair_dpd_taps4/3_place.def --settings flow/adair_dpd/setup.tcl --settings flow/adair_dpd_taps4/setup.tcl"
+says = "is S, wanted FN"
+
+[[fault]]
+name = "floorplan_gate_in_channel"
+needs = ["build/adair_dpd_taps4/6_final.def"]
+build = "python3 tests/faults/taps4_floorplan_gate_in_channel.py build/adair_dpd_taps4/6_final.def"
+command = "python3 scripts/check_floorplan.py build/adair_dpd_taps4/6_final.def --gates --settings flow/adair_dpd/setup.tcl --settings flow/adair_dpd_taps4/setup.tcl"
+says = "lies in a channel or halo"
+
+[[fault]]
+name = "view_derate_dropped"
+needs = ["build/handoff/adair_dpd_taps4/adair_dpd_taps4_func_slow.lib", "build/handoff/adair_dpd_taps4/adair_dpd_taps4.lef",
+  "build/handoff/adair_dpd_taps4/work/wrapper_func_slow.v", "build/handoff/adair_dpd_taps4/work/wrapper_func_slow.sdc",
+  "build/handoff/adair_dpd_taps4/work/check_func_slow.tsv", "build/handoff/adair_dpd_taps4/work/check_func_slow.effective.sdc",
+  "build/handoff/adair_dpd_taps4/work/pin_check.txt"]
+build = "python3 tests/faults/view_derate_dropped.py build/handoff/adair_dpd_taps4/adair_dpd_taps4_func_slow.lib"
+command = "env HANDOFF_NAME=adair_dpd_taps4 HANDOFF_DIR=build/handoff/adair_dpd_taps4 bash scripts/handoff/check_view.sh func_slow"
+says = "func_slow: dac_valid setup reads"
