@@ -446,14 +446,14 @@ item                           adair_dpd             adair_dpd_taps4
 outline                        357.48 x 178.74 um    369.90 x 184.95 um
 area                           63,896 um2            68,413 um2
 SRAM macros                    40                    42
-placed standard cells          99,000                116,571
-power, workload at TT, one     160.2 mW              171.3 mW
-power, four instances          640.8 mW              685.3 mW
+placed standard cells          99,000                116,710
+power, workload at TT, one     160.2 mW              171.4 mW
+power, four instances          640.8 mW              685.6 mW
 views                          ``build/handoff/``    ``build/handoff/adair_dpd_taps4/``
 ============================== ===================== =====================
 
-The derivative's figures are those of its whole sign-off on the released
-layout (run taps4-record-2). Its static IR drop is 0.61% on each rail,
+The derivative's figures are those of its whole sign-off on the release
+1.2 layout (run release-1.2, whose layout is that of run taps4-record-2). Its static IR drop is 0.61% on each rail,
 judged as for the product; it is not signed off only because the locked
 testbench checks two results against constants of TAPS = 3 (see the
 README's open items). Its pins are on the same edges and layers, in the same order, but their

@@ -653,8 +653,9 @@ Size and outline
 ~~~~~~~~~~~~~~~~
 
 The first synthesis at TAPS = 4 gave 97,582 cells (run record
-"First synthesis and the choice of TAPS"), and the layout of run
-taps4-clock places 116,571 standard cells, 1.19 times the synthesized count.
+"First synthesis and the choice of TAPS"), and the release 1.2
+layout (run release-1.2) places 116,710 standard cells, 1.20 times the
+synthesized count (116,571 in run taps4-clock, before the grid change).
 The outline follows from the synthesized netlist by the method of the flow
 document's section Outline, with the product's margins:
 
@@ -715,8 +716,9 @@ trees are those built on the floorplan's grid. The static drop is then
 Power
 ~~~~~
 
-The derivative draws 171.3 mW on the workload at TT (685.3 mW for four
+The derivative draws 171.4 mW on the workload at TT (685.6 mW for four
 instances), against the same goal of 180 mW, so none of the power reserve
 is used and no unit gate is built. Of it, 128.7 mW is in the 42 macros,
-most of it the fixed estimates (run taps4-record).
+most of it the fixed estimates (run release-1.2; run taps4-record, before
+the grid change, read 171.3 mW).
 

@@ -106,6 +106,32 @@ names the built file that its check reads:
 
    PASS  faults       10 of 10 items passed, 903 s
 
+The derivative
+--------------
+
+The derivative's sign-off configuration (``signoff/adair_dpd_taps4.toml``)
+plants the same faults in the derivative's layout and checks them with its
+settings. At commit cce3264 it held the eight that name no coordinate of the
+product's layout (run taps4-faults, faults 8 of 8, 1,170 s; the release 1.2
+sign-off, run release-1.2, again 8 of 8). Commit eadca24 added the other
+four: ``tests/faults/taps4_floorplan_macro_moved.py``,
+``taps4_floorplan_macro_turned.py`` and ``taps4_floorplan_gate_in_channel.py``
+move north bank 5 of the derivative (x 127.290 um) 2.16 um off the north
+edge, turn it from FN to S, and put its clock gate in the 5 um channel to
+bank 6, and ``view_derate_dropped`` reads the derivative's views under
+their own names. Before they were listed, each was tried by hand on a copy
+of the release 1.2 layout: the floorplan check passed on the clean copies
+and failed on the faulty ones with "not flush with the north edge", "is S,
+wanted FN" and "lies in a channel or halo", and the view check passed on a
+clean copy of the derivative's hand-off folder and failed on the faulty
+view with "func_slow: dac_valid setup reads 27.2 ps better in the view than
+flat". The faults check alone on the release 1.2 layout (run
+taps4-faults-2, ``signoff run signoff/adair_dpd_taps4.toml -j 4 --only
+faults`` in a checkout of commit 185a8f5 with the configuration and scripts
+of commit eadca24)::
+
+   PASS  faults       12 of 12 items passed, 1385 s
+
 Changes to the checks
 ---------------------
 

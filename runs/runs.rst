@@ -82,4 +82,7 @@ release-1.2        185a8f5 GDS          +44.8    0      +9.4   0        0     de
                                                                               signed off) on bench, coverage,
                                                                               mutants, gatesim (tb/pending);
                                                                               layout of taps4-record-2
+taps4-faults-2     eadca24 GDS          -        -      -      -        -     derivative's twelve planted
+                                                                              faults on the release 1.2
+                                                                              layout, faults 12 of 12
 ================== ======= ============ ======== ====== ====== ======== ===== ================================

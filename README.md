@@ -35,7 +35,14 @@ the run of its own with `--record` (run taps4-record-2,
 [runs/taps4-record-2.rst](runs/taps4-record-2.rst)) read them as open and
 the verdict as SIGNOFF OPEN. The derivative is therefore not signed off.
 Every other target below is met, and its hand-off views read back with its
-outline and TAPS. Every figure below is of the release layout (final DEF
+outline and TAPS. What changed for release 1.2 is in its release note: the
+TAPS define, the derivative's sign-off configuration, layout settings and
+clock level budget, the shared flow's options that are off in the
+product's settings, and the per-configuration make targets and hand-off
+folders. Open: the four checks above (the locked testbench's TAPS = 3
+constants; coverage and mutants not measured on the derivative), and 14 of
+the 36 rows of the derivative's clock level budget, whose limits are all
+met. Every figure below is of the release layout (final DEF
 sha256 `1081a67d...`): the sign-off's and the own checks' from run
 release-1.2, equal to those of runs taps4-record-2 and taps4-grid
 ([runs/taps4-grid.rst](runs/taps4-grid.rst)). Closed rows read met, open
@@ -267,7 +274,8 @@ result and can be a link to a folder elsewhere.
 | [doc/design_review.rst](doc/design_review.rst) | the review findings, their fixes and the tests that cover them |
 | [doc/integration.rst](doc/integration.rst) | notes for the chip: pins, clocks, reset, budgets, power, views |
 | [doc/handoff.rst](doc/handoff.rst) | how each hand-off view is made and checked |
-| [runs/taps4-clock.rst](runs/taps4-clock.rst), [runs/taps4-record.rst](runs/taps4-record.rst), [runs/power-split-taps4.rst](runs/power-split-taps4.rst) | the derivative's clock closure, whole sign-off and power split |
+| [runs/taps4-clock.rst](runs/taps4-clock.rst), [runs/taps4-grid.rst](runs/taps4-grid.rst), [runs/taps4-record-2.rst](runs/taps4-record-2.rst), [runs/power-split-taps4.rst](runs/power-split-taps4.rst), [runs/worst-paths-taps4.rst](runs/worst-paths-taps4.rst) | the derivative's clock closure, grid, whole sign-off, power split and worst paths |
+| [doc/release-1.2.rst](doc/release-1.2.rst) | release 1.2: the derivative at TAPS = 4, both sign-off runs, open items |
 | [doc/release-1.1.rst](doc/release-1.1.rst) | release 1.1: the macro clock gates, power, sign-off run, known weaknesses |
 | [doc/release-1.0.1.rst](doc/release-1.0.1.rst) | release 1.0.1: timing views completed by script |
 | [doc/release-1.0.rst](doc/release-1.0.rst) | release 1.0: contents, sign-off run, hand-off files, known weaknesses |
