@@ -20,15 +20,14 @@ commit 185a8f5 with an empty HOME) shared the machine.
 Times
 -----
 
-==================================== ========== =========== ========== ===========
-step                                 product    time        derivative time
-                                     start                  start
-==================================== ========== =========== ========== ===========
-flow, synthesis to GDS               13:29:03   3 min 16 s  13:29:03   4 min 35 s
-hand-off views and read-back         13:32:19   7 min 33 s  13:33:38   9 min 7 s
-whole sign-off with release bars     13:39:53   103 min 8 s 13:42:45   116 min 37 s
-own checks and records               15:23      55 min 39 s    15:40:43   73 min 16 s
-==================================== ========== =========== ========== ===========
+================================ ============= =========== ================ ============
+step                             product start time        derivative start time
+================================ ============= =========== ================ ============
+flow, synthesis to GDS           13:29:03      3 min 16 s  13:29:03         4 min 35 s
+hand-off views and read-back     13:32:19      7 min 33 s  13:33:38         9 min 7 s
+whole sign-off with release bars 13:39:53      103 min 8 s 13:42:45         116 min 37 s
+own checks and records           15:23:01      55 min 39 s 15:40:43         73 min 16 s
+================================ ============= =========== ================ ============
 
 The product's command ended at 16:18:40 with exit code 0 (10,177 s,
 10.4 GB resident at most). The derivative's
