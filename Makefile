@@ -46,19 +46,22 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out $(BUILD_DIR)/signoff/early$(CONFIG_SUFFIX)
 
 # the routed layout: legal, routed without violations, fully constrained, no negative slack
+ROUTED_CHECKS ?= structure,placement,macros,grid,routing,parasitics,slack,constrained,sdc,exceptions
 routed: final
-	signoff run $(SIGNOFF_CONFIG) -j 8 \
-	  --only structure,placement,macros,grid,routing,parasitics,slack,constrained,sdc,exceptions \
-	  --out $(BUILD_DIR)/signoff/routed$(CONFIG_SUFFIX)
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only $(ROUTED_CHECKS) --out $(BUILD_DIR)/signoff/routed$(CONFIG_SUFFIX)
 
 # CI takes both configurations: their layouts side by side through detailed
-# routing, then the checks of each in turn, each part timed
+# routing, then the checks of each in turn, each part timed. On the routed
+# layout CI leaves out the constraint audits (constrained, sdc, exceptions),
+# which run single-threaded for about an hour a configuration; the early check
+# runs them on the placed layout, and every whole sign-off on the routed one.
+CI_ROUTED_CHECKS = structure,placement,macros,grid,routing,parasitics,slack
 CI_CONFIGS = adair_dpd adair_dpd_taps4
 ci: model unit
 	$(MAKE) -j 2 $(addprefix ci-layout-,$(CI_CONFIGS))
 	for config in $(CI_CONFIGS); do \
 	  start=$$(date +%s); \
-	  $(MAKE) CONFIG=$$config ci-checks || exit 1; \
+	  $(MAKE) CONFIG=$$config ROUTED_CHECKS=$(CI_ROUTED_CHECKS) ci-checks || exit 1; \
 	  echo "ci: checks of $$config took $$(( $$(date +%s) - start )) s"; \
 	done
 

@@ -223,15 +223,23 @@ the layouts of both configurations side by side at full size through
 detailed routing, and then, for each configuration in turn, the four-state
 reset check, the sign-off command's lock, design, bench, coverage and mutant
 checks, the floorplan check, the sign-off command's early checks on the
-placed layout and its checks of the routed layout (structure, placement,
-macros, grid, routing, parasitics, slack and constraints), the equivalence
-of the routed netlist with the RTL, and the scan shift through every chain.
-For the derivative the bench, coverage and mutant checks end OPEN on the
-rows of `tb/pending`. On a clean clone with an empty HOME it passed in 7,712
-s at commit e36d710, while the derivative's whole sign-off and other runs
-shared the machine: the two layouts took 237 and 298 s, the product's
-checks 3,479 s and the derivative's 3,752 s. Commits after e36d710 change
-only documents, run records, the rows of `tb/pending` and the README.
+placed layout (constraints and taps), its checks of the routed layout
+(structure, placement, macros, grid, routing, parasitics and slack), the
+equivalence of the routed netlist with the RTL, and the scan shift through
+every chain. For the derivative the bench, coverage and mutant checks end
+OPEN on the rows of `tb/pending`. The constraint audits of the routed layout
+(constrained, sdc, exceptions) are left out of CI, since they run
+single-threaded for about an hour a configuration; `make routed` alone, and
+every whole sign-off, runs them. With them, on a clean clone of commit
+185a8f5 with an empty HOME, CI passed in 10,895 s on this machine while the
+release runs shared it for its first 85 minutes: the two layouts took 340
+and 417 s, the product's checks 4,834 s and the derivative's 5,408 s, of
+which the routed audits took about 2,900 s each. That is too close to CI's
+limit of 180 minutes, so CI now leaves them out. The routed checks without
+them, run on that clone's layouts side by side, passed in 437 s (product)
+and 576 s (derivative); from those figures the whole CI should take about
+5,100 s on this machine, but CI in this form was not run as a whole before
+it landed.
 
 Other targets:
 
