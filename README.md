@@ -57,7 +57,7 @@ ones missed, open or pending:
 | insertion delay, clk_fs | <= 380 ps, aim 370 | 348.1 ps (SS) | scripts/clock_report.py | met |
 | insertion delay, clk_h and clk_q | <= 450 ps, aim 440 | 391.6 and 351.4 ps (SS, macro pins included) | scripts/clock_report.py | met |
 | clk_fs to divided-clock arrival difference at crossings | <= 60 ps, aim 50 | 35.4 ps (SS), 25.0 ps (FF) | scripts/clock_report.py | met |
-| clock tree levels against the level budget | each level within its plan | 22 of 36 rows met, 14 missed | `make clock-levels` | open: the budget's split of levels is not the built one (runs/taps4-clock.rst) |
+| clock tree levels against the level budget | each level within its plan | 22 of 36 rows met, 14 missed (release layout, run release-1.2, after the release run) | `make clock-levels` | open: the budget's split of levels is not the built one (runs/taps4-clock.rst) |
 | inter-clock paths | listed, slack >= 0 | 10,093 endpoints in 10 structures; setup +67.2 ps (SS), hold +20.8 ps (FF), skew at most 35.4 ps | scripts/crossing_report.py | met |
 | latency, throughput, correlation | 15 cycles exactly, 1,000 a kcycle, <= 23 clk_h cycles a sample | 15, 1,000, 23 | bench figures | met |
 | power, one instance on the workload (TT) | <= 180 mW | 171.4 mW; 685.6 mW for four | signoff power and goals | met |
@@ -234,8 +234,8 @@ every whole sign-off, runs them. With them, on a clean clone of commit
 185a8f5 with an empty HOME, CI passed in 10,895 s on this machine while the
 release runs shared it for its first 85 minutes: the two layouts took 340
 and 417 s, the product's checks 4,834 s and the derivative's 5,408 s, of
-which the routed audits took about 2,900 s each. That is too close to CI's
-limit of 180 minutes, so CI now leaves them out. The routed checks without
+which the routed audits took about 2,900 s each. That is 95 s over CI's
+limit of 180 minutes (10,800 s), so CI now leaves them out. The routed checks without
 them, run on that clone's layouts side by side, passed in 437 s (product)
 and 576 s (derivative); from those figures the whole CI should take about
 5,100 s on this machine, but CI in this form was not run as a whole before
