@@ -119,6 +119,7 @@ min = 1000
 # (90 in 23 at TAPS = 4)
 [[goal]]
 figure = "bench_corr_cycles_per_sample"
+min = 18
 max = 18
 
 # outline fixed at RTL freeze: 2:1, 357.48 by 178.74 um, 61% placed

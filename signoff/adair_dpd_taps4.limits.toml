@@ -119,7 +119,15 @@ min = 1000
 # and clk_h cycle, so at TAPS = 4 the 90 products of a sample take 23 cycles
 [[goal]]
 figure = "bench_corr_cycles_per_sample"
+min = 23
 max = 23
+
+# outline of release 1.2: 2:1, 369.90 by 184.95 um, 61% placed
+# utilization of the derivative's netlist at TAPS = 4
+[[goal]]
+figure = "die_area_um2"
+min = 68350
+max = 68450
 
 # power of one instance on the workload run at TT, the same thermal budget
 # as adair_dpd; the per-macro estimates above are added whatever the activity
