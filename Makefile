@@ -13,7 +13,7 @@ CONFIG_SUBDIR = $(if $(filter adair_dpd,$(CONFIG)),,/$(CONFIG))
 CONFIG_SUFFIX = $(if $(filter adair_dpd,$(CONFIG)),,-$(CONFIG))
 UNIT_TESTS = actuator capture control correlator aligner solver
 
-.PHONY: ci ci-checks model unit bench faults early routed signoff release
+.PHONY: ci ci-checks model unit tables bench faults early routed signoff release
 
 include flow/flow.mk
 include tools/sim.mk
@@ -31,6 +31,18 @@ unit:
 	  bash tests/unit/$$unit/run.sh > $(BUILD_DIR)/unit/$$unit.log 2>&1 || { tail -20 $(BUILD_DIR)/unit/$$unit.log; exit 1; }; \
 	  echo "$$unit: $$(tail -1 $(BUILD_DIR)/unit/$$unit.log)"; \
 	done
+
+# the testbench's exact learning tables: written again by their generator, tb/exact_learning.py,
+# and compared with the committed file; any difference fails
+tables:
+	mkdir -p $(BUILD_DIR)/tables
+	python3 tb/exact_learning.py --write $(BUILD_DIR)/tables/adair_dpd_exact_tables.sv
+	@if cmp -s tb/adair_dpd_exact_tables.sv $(BUILD_DIR)/tables/adair_dpd_exact_tables.sv; then \
+	  echo "tables: tb/adair_dpd_exact_tables.sv equals its generator's output"; \
+	else \
+	  diff tb/adair_dpd_exact_tables.sv $(BUILD_DIR)/tables/adair_dpd_exact_tables.sv | head -20; \
+	  echo "tables: FAIL: tb/adair_dpd_exact_tables.sv differs from tb/exact_learning.py's output"; exit 1; \
+	fi
 
 # function checks of the sign-off command, which need only the sources
 bench:
@@ -57,7 +69,7 @@ routed: final
 # runs them on the placed layout, and every whole sign-off on the routed one.
 CI_ROUTED_CHECKS = structure,placement,macros,grid,routing,parasitics,slack
 CI_CONFIGS = adair_dpd adair_dpd_taps4
-ci: model unit
+ci: model unit tables
 	$(MAKE) -j 2 $(addprefix ci-layout-,$(CI_CONFIGS))
 	for config in $(CI_CONFIGS); do \
 	  start=$$(date +%s); \

@@ -44,6 +44,7 @@
   "bench": {
     "top": "adair_dpd_tb",
     "files": [
+      "tb/adair_dpd_exact_tables.sv",
       "tb/adair_dpd_tb.sv"
     ],
     "inc": [],
@@ -51,16 +52,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=swap",
-      "+test=phases",
-      "+test=resets +verilator+rand+reset+2",
-      "+test=learning +delay=19.7",
-      "+test=learning +delay=20.3",
-      "+test=errors",
-      "+test=markers",
-      "+test=config",
-      "+test=ownership"
+      "+test=workload +taps=3",
+      "+test=swap +taps=3",
+      "+test=phases +taps=3",
+      "+test=resets +verilator+rand+reset+2 +taps=3",
+      "+test=learning +delay=19.7 +taps=3",
+      "+test=learning +delay=20.3 +taps=3",
+      "+test=errors +taps=3",
+      "+test=markers +taps=3",
+      "+test=config +taps=3",
+      "+test=ownership +taps=3"
     ]
   },
   "spec": "doc/spec.rst",

@@ -47,6 +47,7 @@
   "bench": {
     "top": "adair_dpd_tb",
     "files": [
+      "tb/adair_dpd_exact_tables.sv",
       "tb/adair_dpd_tb.sv"
     ],
     "inc": [],
@@ -54,16 +55,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=swap",
-      "+test=phases",
-      "+test=resets +verilator+rand+reset+2",
-      "+test=learning +delay=19.7",
-      "+test=learning +delay=20.3",
-      "+test=errors",
-      "+test=markers",
-      "+test=config",
-      "+test=ownership"
+      "+test=workload +taps=4",
+      "+test=swap +taps=4",
+      "+test=phases +taps=4",
+      "+test=resets +verilator+rand+reset+2 +taps=4",
+      "+test=learning +delay=19.7 +taps=4",
+      "+test=learning +delay=20.3 +taps=4",
+      "+test=errors +taps=4",
+      "+test=markers +taps=4",
+      "+test=config +taps=4",
+      "+test=ownership +taps=4"
     ]
   },
   "spec": "doc/spec.rst",

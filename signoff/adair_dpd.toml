@@ -142,3 +142,11 @@ needs = ["build/handoff/adair_dpd_func_slow.lib", "build/handoff/adair_dpd.lef",
 build = "python3 tests/faults/view_derate_dropped.py"
 command = "bash scripts/handoff/check_view.sh func_slow"
 says = "func_slow: dac_valid setup reads"
+
+# the bench told the other configuration's TAPS (+taps=4 in every run): the
+# start-up check of the ID register's TAPS field must fail the run
+[[fault]]
+name = "bench_wrong_taps"
+patch = "tests/faults/bench_wrong_taps.patch"
+command = "bash tb/run.sh test=config"
+says = "its TAPS field is not the build's TAPS 4"

@@ -147,3 +147,11 @@ needs = ["build/handoff/adair_dpd_taps4/adair_dpd_taps4_func_slow.lib", "build/h
 build = "python3 tests/faults/view_derate_dropped.py build/handoff/adair_dpd_taps4/adair_dpd_taps4_func_slow.lib"
 command = "env HANDOFF_NAME=adair_dpd_taps4 HANDOFF_DIR=build/handoff/adair_dpd_taps4 bash scripts/handoff/check_view.sh func_slow"
 says = "func_slow: dac_valid setup reads"
+
+# the bench told the other configuration's TAPS (+taps=3 in every run): the
+# start-up check of the ID register's TAPS field must fail the run
+[[fault]]
+name = "bench_wrong_taps"
+patch = "tests/faults/taps4_bench_wrong_taps.patch"
+command = "env BENCH_DESIGN=designs/adair_dpd_taps4.json bash tb/run.sh test=config"
+says = "its TAPS field is not the build's TAPS 3"

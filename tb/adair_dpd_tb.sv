@@ -100,13 +100,15 @@ module adair_dpd_tb;
   localparam int E_BAD_LENGTH     = 12;
 
   localparam logic [23:0] ID_UPPER = 24'h4450_01;
-  localparam logic [31:0] ID_RESET = 32'h4450_0103;
   localparam logic [31:0] COEF_ONE = 32'h0400_0000;
   localparam logic [31:0] COEF_MASK = 32'h0FFF_0FFF;
   localparam logic [31:0] MARKER_WORD = 32'h1000_0000;
   localparam logic [31:0] LEARN_EVENT = 32'h6000_0000;
 
-  // TAPS as the design reports it in ID
+  // The build's TAPS, given to every run by the plusarg +taps=N from the
+  // configuration's design description and never read back from the design.
+  // At the start of every run the ID register's TAPS field is compared with
+  // it; test=config compares the whole reset value {ID_UPPER, TAPS}.
   int          taps;
   int          coefs;
   logic [31:0] ID_VALUE;
@@ -1827,6 +1829,8 @@ module adair_dpd_tb;
     logic [31:0] status, value;
     logic [31:0] kept [MAX_N];
     int unsigned capture_end;
+    int exact_row0 [2 * MAX_N];
+    int exact_row1 [2 * MAX_N];
 
     default_pa();
     source_on = 1'b1;
@@ -1845,13 +1849,22 @@ module adair_dpd_tb;
     impulse_learn(1'b1, E_PIVOT);
     check_coefficients(shadow_model);
 
-    // exact results from the reference models
-    exact_learn(64'h0000_0001_2345_6789, 2, 6, 32'h0001_0000, 32'h0, {10'd0, 6'd12, 16'h0200}, 32'h0021_F0E9,
-                '{1088, -10, 64, 27, -605, -27, 4, 274, 11, -25, -84, -360, -69, -1, 86, 25, 197, -67,
-                  0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0});
-    exact_learn(64'h0000_0002_2345_6789, 12, 0, 32'h1, 32'h1, {10'd0, 6'd12, 16'h8000}, 32'h0356_F29E,
-                '{340, -15, 0, 0, 0, 0, 330, -75, 0, 0, 0, 0, -47, 78, 0, 0, 0, 0,
-                  0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0});
+    // exact results from the reference models, from the tables of the build's
+    // TAPS (tb/adair_dpd_exact_tables.sv, written by tb/exact_learning.py)
+    if (!adair_dpd_exact_tables::exact_known(taps)) begin
+      fail($sformatf("no exact learning table for TAPS = %0d", taps));
+    end else begin
+      for (int k = 0; k < 2 * MAX_N; k++) begin
+        exact_row0[k] = adair_dpd_exact_tables::exact_coefficient(taps, 0, k);
+        exact_row1[k] = adair_dpd_exact_tables::exact_coefficient(taps, 1, k);
+      end
+      exact_learn(64'h0000_0001_2345_6789, 2, 6, 32'h0001_0000, 32'h0,
+                  adair_dpd_exact_tables::exact_delay_result(taps, 0),
+                  adair_dpd_exact_tables::exact_gain_result(taps, 0), exact_row0);
+      exact_learn(64'h0000_0002_2345_6789, 12, 0, 32'h1, 32'h1,
+                  adair_dpd_exact_tables::exact_delay_result(taps, 1),
+                  adair_dpd_exact_tables::exact_gain_result(taps, 1), exact_row1);
+    end
 
     write_register(REG_MIN_SAMPLES, 32'd40);
     background(8);
@@ -2030,7 +2043,7 @@ module adair_dpd_tb;
     background(32);
 
     // reset values
-    check_register(REG_ID, ID_RESET);
+    check_register(REG_ID, {ID_UPPER, 8'(taps)});
     check_register(REG_CONTROL, 32'h1);
     check_register(REG_STATUS, 32'h0);
     check_register(REG_CAPTURE_LENGTH, 32'd8192);
@@ -2343,13 +2356,18 @@ module adair_dpd_tb;
   // run
 
   logic [32:0] start_outputs;
+  bit          taps_given;
 
   initial begin
     logic [31:0] seed;
     running = 1'b0;
-    taps = 3;
-    coefs = 9;
-    ID_VALUE = {ID_UPPER, 8'd3};
+    // the build's TAPS; a run without the plusarg, or with a TAPS outside 2 to MAX_TAPS, fails
+    taps = 0;
+    if (!$value$plusargs("taps=%d", taps)) taps = 0;
+    taps_given = taps >= 2 && taps <= MAX_TAPS;
+    if (!taps_given) taps = 3;
+    coefs = 3 * taps;
+    ID_VALUE = {ID_UPPER, 8'(taps)};
     // a falling rst_n edge, so that the asynchronous resets act from any start state
     rst_n = 1'b1;
     #0.05;
@@ -2430,14 +2448,14 @@ module adair_dpd_tb;
     end
     else power_on_reset();
     read_register(REG_ID, seed);
-    if (seed[31:8] !== ID_UPPER || seed[7:0] < 2 || seed[7:0] > MAX_TAPS) begin
-      fail($sformatf("ID reads %h", seed));
-    end else begin
-      taps = seed[7:0];
-      coefs = 3 * taps;
-      ID_VALUE = seed;
-    end
-    case (test_name)
+    note($sformatf("ID reads %h; the build's TAPS is %0d", seed, taps));
+    if (!taps_given)
+      fail("the run needs the build's TAPS as +taps=N, N from 2 to 5, from the design description");
+    else if (seed[31:8] !== ID_UPPER || seed[7:0] !== 8'(taps))
+      fail($sformatf("ID reads %h: its TAPS field is not the build's TAPS %0d", seed, taps));
+    if (!taps_given) begin
+      // no test without the build's TAPS
+    end else case (test_name)
       "workload":  test_workload();
       "swap":      test_swap();
       "phases":    test_phases();

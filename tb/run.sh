@@ -1,40 +1,63 @@
 #!/bin/bash
-# Build the top-level testbench in Verilator and run every bench entry.
-# Usage: tb/run.sh [test ...]   (no argument runs them all)
+# Build the top-level testbench in Verilator and run every bench entry of a
+# design description, as the sign-off does: its RTL files and defines, its
+# bench files and its runs (plusargs, each with the build's +taps=N).
+# Usage: [BENCH_DESIGN=designs/NAME.json] [TAPS=N] tb/run.sh [test ...]
+#   BENCH_DESIGN  the design description (default design.json, the product)
+#   TAPS          build at another TAPS: -DADAIR_DPD_TAPS=N, and every run's
+#                 +taps= set to N (the range runs at TAPS = 2 and 5)
+#   test ...      run only the entries whose name holds one of these
 set -uo pipefail
 cd "$(dirname "$0")/.."
 root=$PWD
 
+design=${BENCH_DESIGN:-design.json}
 build=${BENCH_BUILD:-build/bench}
 period_ns=0.678168
 mkdir -p "$build"
-
-# design files from design.json, else every RTL file with the package first
-if [ -f design.json ]; then
-  design_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-else
-  design_files="rtl/dpd_pkg.sv $(ls rtl/*.sv | grep -v dpd_pkg.sv)"
+if [ ! -f "$design" ]; then
+  echo "no design description $design"
+  exit 1
 fi
-models=$(ls models/*.v models/*.sv 2>/dev/null)
 
-runs=(
-  "+test=workload"
-  "+test=swap"
-  "+test=phases"
-  "+test=resets +verilator+rand+reset+2"
-  "+test=learning +delay=19.7"
-  "+test=learning +delay=20.3"
-  "+test=errors"
-  "+test=markers"
-  "+test=config"
-  "+test=ownership"
-)
+read_design() {
+  python3 - "$design" "$1" <<'PY'
+import json, sys
+design = json.load(open(sys.argv[1]))
+part = sys.argv[2]
+if part == "files":
+    print(" ".join(design["files"] + design["bench"]["files"]))
+elif part == "defines":
+    print(" ".join(f"{name}={value}" for name, value in design.get("defines", {}).items()))
+elif part == "runs":
+    for entry in design["bench"]["plusargs"]:
+        print(entry)
+PY
+}
 
 files=()
-for f in $design_files $models tb/adair_dpd_tb.sv; do files+=("$root/$f"); done
+for f in $(read_design files); do files+=("$root/$f"); done
+for f in models/*.v models/*.sv; do [ -f "$f" ] && files+=("$root/$f"); done
+defines=()
+for d in $(read_design defines); do
+  [ -n "${TAPS:-}" ] && [[ "$d" == ADAIR_DPD_TAPS=* ]] && continue
+  defines+=("-D$d")
+done
+[ -n "${TAPS:-}" ] && defines+=("-DADAIR_DPD_TAPS=$TAPS")
+mapfile -t runs < <(read_design runs)
+if [ ${#runs[@]} -eq 0 ]; then
+  echo "no bench runs in $design"
+  exit 1
+fi
+if [ -n "${TAPS:-}" ]; then
+  for i in "${!runs[@]}"; do
+    runs[$i]=$(echo "${runs[$i]}" | sed -E "s/\+taps=[0-9]+/+taps=$TAPS/")
+  done
+fi
+echo "design $design, defines: ${defines[*]:-none}"
 
 start=$(date +%s)
-if ! verilator --binary --timing -j 4 -Wno-fatal --top-module adair_dpd_tb \
+if ! verilator --binary --timing -j 4 -Wno-fatal --top-module adair_dpd_tb "${defines[@]}" \
      --Mdir "$build/obj_dir" -o adair_dpd_tb "${files[@]}" > "$build/build.log" 2>&1; then
   grep -A3 '%Error' "$build/build.log" | head -40
   echo "build failed, see $build/build.log"
@@ -53,7 +76,7 @@ for entry in "${runs[@]}"; do
     for pick in "$@"; do [[ "$name" == *"$pick"* ]] && wanted=1; done
     [ $wanted -eq 1 ] || continue
   fi
-  log="$build/${name//[=,.]/_}.log"
+  log="$build/${name//[=,.+]/_}.log"
   begin=$(date +%s.%N)
   # shellcheck disable=SC2086
   timeout 600 "$build/obj_dir/adair_dpd_tb" $entry +period_ns=$period_ns > "$log" 2>&1
@@ -67,9 +90,10 @@ for entry in "${runs[@]}"; do
     failed=$((failed + 1))
     verdict=FAIL
   fi
-  printf '%-32s %-5s %6.2f s  %s\n' "$name" "$verdict" "$seconds" "$(grep -m1 'BENCH FAIL' "$log")"
+  printf '%-40s %-5s %6.2f s  %s\n' "$name" "$verdict" "$seconds" "$(grep -m1 'BENCH FAIL' "$log")"
+  grep -m1 'ID reads' "$log" | sed 's/^/    /'
   grep '^FIGURE' "$log" | sed 's/^/    /'
 done
 printf 'simulation %.1f s in total\n' "$total"
 echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+[ $failed -eq 0 ] && [ $passed -gt 0 ]
