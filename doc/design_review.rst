@@ -9,7 +9,10 @@ kinds, found in the specification after it was written. Rows G1 to G4 are
 the findings of the release 1.1 review of the clock gates that were added
 to meet the power goal (see the specification, Power). Rows D1 to D4 are
 the findings of the review of the derivative at TAPS = 4 (see the
-specification, Derivative at TAPS = 4). Each row gives the
+specification, Derivative at TAPS = 4). Rows E1 to E5 are the findings of
+the release 1.2.1 review of the plan to mend the testbench so that one bench
+serves both configurations, read for ways in which the mended bench could be
+weaker than the one before it or pass a wrong build. Each row gives the
 failing case, its severity, the fix now in the specification, and the test
 or run that covers it. Bench runs are named by
 their plusargs (``test=NAME``) in ``tb/adair_dpd_tb.sv``.
@@ -248,3 +251,55 @@ their plusargs (``test=NAME``) in ``tb/adair_dpd_tb.sv``.
      - the testbench's latency figure on the derivative's RTL (15 cycles,
        ``make CONFIG=adair_dpd_taps4 bench``); the netlist runs of the
        derivative's whole sign-off (runs taps4-record and taps4-record-2)
+   * - E1
+     - Every source of TAPS was a design description that fell back to 3: if
+       the derivative's description lost its define and plusarg, synthesis,
+       RTL, bench, read-back and every goal would pass at TAPS = 3 (18
+       correlation cycles is under a maximum of 23, and the derivative had
+       no die-area goal).
+     - high
+     - A run without ``+taps`` fails. The limits take the correlation
+       cycles exactly (18 in the product, 23 in the derivative) and the
+       derivative's die area (68,350 to 68,450 um2, its release 1.2
+       outline).
+     - the bench's start-up check (a run with no ``+taps`` fails, run
+       bench-taps); the goals of the sign-off of each configuration (run
+       release-1.2.1)
+   * - E2
+     - Result tables outside the bench could drift, or be copied from the
+       design's own mismatch lines.
+     - high
+     - The tables are written only by ``tb/exact_learning.py --write``;
+       ``make tables`` writes them again in CI and fails on any difference;
+       their TAPS = 3 rows equal the earlier constants bit for bit; they are
+       released with the bench by their sha256.
+     - ``make tables`` in ``make ci``; one table entry changed by one LSB
+       fails both ``make tables`` and ``test=errors`` (run bench-taps)
+   * - E3
+     - The derivative's mutant draw may leave survivors, and checks in the
+       further bench do not count at a release.
+     - medium
+     - Checks that answer a survivor go into the main bench and are listed
+       with their mutant. Coverage and mutants of the derivative are
+       measured before the release, and every check that depends on the
+       bench runs again after its last edit.
+     - the coverage and mutants checks of both configurations (runs
+       bench-taps and release-1.2.1)
+   * - E4
+     - Locking the bench after the releases could lock a file that no
+       release ran; locking it before would leave a survivor unanswerable.
+     - medium
+     - Both releases run from one commit after the last bench edit, and the
+       release note gives the sha256 of its bench and tables.
+     - run release-1.2.1 (release note, section Testbench)
+   * - E5
+     - A plusarg that reached ``test=config`` alone would leave every other
+       run taking TAPS from the design, and wrong-TAPS cases would be one-off
+       records.
+     - high
+     - Every run compares the ID register's TAPS field with ``+taps`` at
+       start-up, the exact learning tables are picked by it, and a bench
+       told the other TAPS is a planted fault of each configuration's
+       sign-off.
+     - the planted fault ``bench_wrong_taps`` of ``signoff/adair_dpd.toml``
+       and ``signoff/adair_dpd_taps4.toml`` (run release-1.2.1)

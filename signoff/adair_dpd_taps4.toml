@@ -34,7 +34,7 @@ model = ["models/fakeram7_128x64.v"]
 [[extra_bench]]
 top = "adair_dpd_gates_tb"
 files = ["tests/bench/adair_dpd_gates_tb.sv"]
-plusargs = ["+seed=1"]
+plusargs = ["+seed=1 +taps=4"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -2448,7 +2448,8 @@ module adair_dpd_tb;
     end
     else power_on_reset();
     read_register(REG_ID, seed);
-    note($sformatf("ID reads %h; the build's TAPS is %0d", seed, taps));
+    if (taps_given) note($sformatf("ID reads %h; the build's TAPS is %0d", seed, taps));
+    else note($sformatf("ID reads %h; no build TAPS was given", seed));
     if (!taps_given)
       fail("the run needs the build's TAPS as +taps=N, N from 2 to 5, from the design description");
     else if (seed[31:8] !== ID_UPPER || seed[7:0] !== 8'(taps))

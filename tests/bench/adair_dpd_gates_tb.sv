@@ -134,7 +134,11 @@ module adair_dpd_gates_tb;
   localparam int DELAY_MAX = 12;
   localparam int LOOP_DELAY = 5;
 
-  localparam int KIND_MONITORS [3] = '{32, 12, 2};
+  // monitors of each kind: 32 capture bank clock pins, two clock pins on each of the two
+  // sum register files of each of the TAPS correlation lanes, and 2 solver factor pins;
+  // TAPS is the build's, told by the plusarg +taps=N and never read from the design
+  int taps;
+  int kind_monitors [3];
   localparam string KIND_NAMES [3] = '{"capture banks", "correlation sums", "solver factor"};
 
   logic        clk_fs;
@@ -391,6 +395,10 @@ module adair_dpd_gates_tb;
     root_period_ns = period_ns;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    taps = 0;
+    if (!$value$plusargs("taps=%d", taps) || taps < 2 || taps > 5)
+      fail("the run needs the build's TAPS as +taps=N, N from 2 to 5");
+    kind_monitors = '{32, 4 * taps, 2};
     prng_state = {32'h9E37_79B9, seed};
     fs_on = 1'b1;
     scan_on = 1'b0;
@@ -414,9 +422,9 @@ module adair_dpd_gates_tb;
     for (int kind = 0; kind < 3; kind++) begin
       $display("%s: %0d monitors, %0d accesses, %0d idle edges", KIND_NAMES[kind], monitors[kind],
                accesses[kind], idle_edges[kind]);
-      if (monitors[kind] != KIND_MONITORS[kind])
+      if (monitors[kind] != kind_monitors[kind])
         fail($sformatf("%0d monitors on the %s, expected %0d", monitors[kind], KIND_NAMES[kind],
-                       KIND_MONITORS[kind]));
+                       kind_monitors[kind]));
       if (accesses[kind] == 0 || idle_edges[kind] == 0)
         fail($sformatf("the run gave the %s no access or no idle edge", KIND_NAMES[kind]));
     end
