@@ -2,12 +2,13 @@
 # Unbounded proof that an aligner mutant changes no output of the aligner
 # under the start that the control unit gives it, by SymbiYosys, with the
 # multipliers of both copies replaced by free products.
-# Usage: tb/mutants/aligner_formal.sh [PATCH] [TASK]
+# Usage: [TAPS=N] tb/mutants/aligner_formal.sh [PATCH] [TASK]   (TAPS 3 unless given)
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 patch_file=$(readlink -f "${1:-tb/mutants/aligner_start_reset.patch}")
 task=${2:-prove}
-work=$(readlink -f build)/aligner_formal/$(basename "$patch_file" .patch)
+taps=${TAPS:-3}
+work=$(readlink -f build)/aligner_formal/$(basename "$patch_file" .patch)-taps$taps
 rm -rf "$work"
 mkdir -p "$work/mutant/rtl"
 cp rtl/dpd_aligner_divider.sv rtl/dpd_aligner.sv "$work/mutant/rtl/"
@@ -39,6 +40,11 @@ cat "$work/mutant/rtl/dpd_aligner_divider.sv" "$work/mutant/dpd_aligner_abstract
   sed -E 's/\bdpd_aligner(_divider)?\b/dpd_aligner\1_mutant/g' > "$work/mutant.sv"
 cp rtl/dpd_pkg.sv rtl/dpd_aligner_divider.sv \
   tb/mutants/aligner_formal.sv tb/mutants/aligner_formal.sby "$work/"
+sed -i -E "s/--top aligner_formal\$/--top aligner_formal -G TAPS=$taps/" "$work/aligner_formal.sby"
+if ! grep -q -- "-G TAPS=$taps\$" "$work/aligner_formal.sby"; then
+  echo "aligner_formal: TAPS = $taps was not set in the proof script"
+  exit 1
+fi
 
 status=0
 (cd "$work" && timeout 3600 sby -f aligner_formal.sby "$task") > "$work/sby.log" 2>&1 || status=$?
