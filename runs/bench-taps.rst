@@ -52,14 +52,14 @@ are the survivors of release 1.1, which the testbench notes (section
 Surviving mutants) show that no test can kill. No check was added to the
 bench for them. The proof that mutant 90 changes no output of the aligner
 was run again at TAPS = 4 (``TAPS=4 tb/mutants/aligner_formal.sh``, commit
-after 9551ee1)::
+1ad791f, which adds the TAPS option)::
 
     summary: engine_0 (smtbmc z3) returned pass for basecase
     summary: engine_0 (smtbmc z3) returned pass for induction
     summary: successful proof by k-induction.
     aligner_formal: PASS
 
-It took 168 s. The proof of mutant 97 against the final netlist (``make
+It took 168 s, and the same script at TAPS = 3 passed again in 192 s. The proof of mutant 97 against the final netlist (``make
 mutant-equiv-scan``) was not run on the derivative.
 
 Seen to fail

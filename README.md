@@ -157,14 +157,9 @@ Earlier runs and their causes and fixes are in [runs/runs.rst](runs/runs.rst).
 
 ## Status
 
-For the product nothing is pending, and its release runs left nothing
-pending. `tb/pending` lists the derivative's open items alone, each under
-its name with its reason: the testbench's runs config and errors, which
-compare with constants of TAPS = 3 (the ID reset value and the exact
-learning results), their netlist runs, and coverage and mutants, which
-need every run to pass. `python3 tb/exact_learning.py --taps 4` gives
-exactly the derivative's coefficients and gains. The sign-off allows one
-list, so no `signoff/pending` exists.
+`tb/pending` is the project's one pending list (the sign-off allows one, so
+no `signoff/pending` exists). It is empty: neither configuration has an
+open item of the sign-off.
 
 The RTL changed for release 1.1 in commit 839e737 (the macro clock
 gates); no report or test since has called for a change.
@@ -204,9 +199,14 @@ Known weaknesses, each described in the release note:
 - The derivative's clock trees meet the limits through an ECO that pads
   early macro clock pins on the extracted layout, because the tree stage's
   estimate of a macro pin erred by up to 43 ps (runs/taps4-clock.rst).
-- The locked testbench checks the ID and the exact learning results against
-  constants of TAPS = 3, so at TAPS = 4 two runs fail and coverage and
-  mutants cannot be measured on the derivative.
+- The testbench passes at TAPS = 3 and 4, the two configurations. Built at
+  the ends of the range that the requirements accept, it fails 3 of 10 runs
+  at TAPS = 2 and 1 of 10 at TAPS = 5, each on a bench constant that holds
+  at TAPS = 3 and 4 only, not on the RTL (see "Limits of the TAPS range"
+  below and runs/bench-taps.rst).
+- The clock-gate bench (`tests/bench/adair_dpd_gates_tb.sv`) counts for
+  coverage and mutants but not at a release, and no gate enable stuck open
+  was in either configuration's mutant draw.
 
 The design is one flat level, so the sign-off's levels check and flat
 timing across a hierarchy do not apply: every path is timed in the one
