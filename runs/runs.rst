@@ -85,4 +85,21 @@ release-1.2        185a8f5 GDS          +44.8    0      +9.4   0        0     de
 taps4-faults-2     eadca24 GDS          -        -      -      -        -     derivative's twelve planted
                                                                               faults on the release 1.2
                                                                               layout, faults 12 of 12
+bench-taps         9551ee1 RTL          -        -      -      -        -     bench told TAPS: both benches 10
+                                                                              of 10, coverage 100%, mutants
+                                                                              100% and 90% in both
+                                                                              configurations (product at
+                                                                              f91c4a7)
+taps-range         9551ee1 RTL          -        -      -      -        -     bench built at TAPS = 2: 7 of
+                                                                              10; at TAPS = 5: 9 of 10, each
+                                                                              miss a bench constant
+taps4-record-3     9551ee1 GDS          +44.8    0      +9.4   0        0     derivative, --record: SIGNOFF
+                                                                              PASS, 29 passed; rows of
+                                                                              runs/signoff.csv unchanged
+release-1.2.1      9551ee1 GDS          +40.0    0      +9.2   0        0     product: SIGNOFF PASS, 30
+                                                                              passed, 13 of 13 faults; layout
+                                                                              of release 1.1 byte for byte
+release-1.2.1      9551ee1 GDS          +44.8    0      +9.4   0        0     derivative: SIGNOFF PASS, 30
+                                                                              passed, 13 of 13 faults; layout
+                                                                              of release 1.2 byte for byte
 ================== ======= ============ ======== ====== ====== ======== ===== ================================
