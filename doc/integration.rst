@@ -452,11 +452,11 @@ power, four instances          640.8 mW              685.6 mW
 views                          ``build/handoff/``    ``build/handoff/adair_dpd_taps4/``
 ============================== ===================== =====================
 
-The derivative's figures are those of its whole sign-off on the release
-1.2 layout (run release-1.2, whose layout is that of run taps4-record-2). Its static IR drop is 0.61% on each rail,
-judged as for the product; it is not signed off only because the locked
-testbench checks two results against constants of TAPS = 3 (see the
-README's open items). Its pins are on the same edges and layers, in the same order, but their
+The derivative's figures are those of its release sign-off on the release
+1.2 layout (runs release-1.2 and release-1.2.1, the same layout). Its static
+IR drop is 0.61% on each rail, judged as for the product. It is signed off
+from release 1.2.1 on (SIGNOFF PASS with the release bars, run
+release-1.2.1). Its pins are on the same edges and layers, in the same order, but their
 positions follow the larger outline (``dac_data`` on the east edge from
 y = 135.612 to 142.236 um, ``fb_data`` on the south edge from x = 272.796
 to 340.860 um, for example), so they are taken from its own LEF. Each of

@@ -125,3 +125,19 @@ own checks and records           22:50:30      42 min 42 s 23:10:31         52 m
 The product's command ended with exit code 0 after 8,929 s (8.4 GB
 resident at most in one process), the derivative's with exit code 0 after
 10,715 s (9.3 GB). Nothing failed.
+
+CI
+--
+
+After both release runs ended, ``bash .ci/run`` ran on a clean clone of
+commit 9551ee1 with an empty HOME and nothing else on the machine. It
+passed in 4,503 s (exit 0)::
+
+    ci: layout of adair_dpd through detailed routing took 166 s
+    ci: layout of adair_dpd_taps4 through detailed routing took 250 s
+    ci: checks of adair_dpd took 1763 s
+    ci: checks of adair_dpd_taps4 took 2341 s
+
+The derivative's bench, coverage and mutant checks passed in 480 s
+(mutants 100% and 90%). Memory in use peaked at 27.2 GB, sampled every
+10 s, and the largest single process held 7.9 GB.

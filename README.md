@@ -15,63 +15,79 @@ a chip uses one of the two.
 
 Standard cells are coloured by unit; buffers without a unit prefix take the unit most common on their nets, and the clock tree counts with clock generation (`make placement-picture`). The routed layout with its grid is in [runs/layout_routed.png](runs/layout_routed.png).
 
-**Release 1.2** is commit 185a8f5, run release-1.2
-([runs/release-1.2.rst](runs/release-1.2.rst), release note
-[doc/release-1.2.rst](doc/release-1.2.rst)). It adds the derivative at
-TAPS = 4, `adair_dpd_taps4`: 12 coefficients, 90 products a sample in 23
-clk_h cycles, 42 SRAM macros and 50 macro clock gates, laid out by the same
-flow with settings of its own (`flow/adair_dpd_taps4/`). The product is
-unchanged: from a clean checkout of commit 185a8f5, `make release` gave its
-synthesized netlist, final DEF, GDS and final netlist of release 1.1 byte
-for byte and **SIGNOFF PASS** (30 passed, 4 with nothing to judge, nothing
-pending, 12 of 12 planted faults caught), with every figure of release 1.1
-and the hand-off read-back passed. From another clean checkout, `make
-CONFIG=adair_dpd_taps4 release` gave the derivative's layout of run
-taps4-record-2 byte for byte and **SIGNOFF FAIL (not signed off)**: 26
-checks passed, and bench, coverage, mutants and gatesim failed, which are
-the rows of `tb/pending` for the two locked testbench runs whose constants
-are those of TAPS = 3 (the ID reset value and the exact learning results);
-the run of its own with `--record` (run taps4-record-2,
-[runs/taps4-record-2.rst](runs/taps4-record-2.rst)) read them as open and
-the verdict as SIGNOFF OPEN. The derivative is therefore not signed off.
-Every other target below is met, and its hand-off views read back with its
-outline and TAPS. What changed for release 1.2 is in its release note: the
-TAPS define, the derivative's sign-off configuration, layout settings and
-clock level budget, the shared flow's options that are off in the
-product's settings, and the per-configuration make targets and hand-off
-folders. Open: the four checks above (the locked testbench's TAPS = 3
-constants; coverage and mutants not measured on the derivative), and 14 of
-the 36 rows of the derivative's clock level budget, whose limits are all
-met. Every figure below is of the release layout (final DEF
-sha256 `1081a67d...`): the sign-off's and the own checks' from run
-release-1.2, equal to those of runs taps4-record-2 and taps4-grid
-([runs/taps4-grid.rst](runs/taps4-grid.rst)). Closed rows read met, open
-ones missed, open or pending:
+**Release 1.2.1** is commit 9551ee1, run release-1.2.1
+([runs/release-1.2.1.rst](runs/release-1.2.1.rst), release note
+[doc/release-1.2.1.rst](doc/release-1.2.1.rst)). One testbench now serves
+both configurations: every run is told the build's TAPS by the plusarg
+`+taps=N` of the configuration's design description, checks the ID
+register against it at start-up, and takes its exact learning results from
+tables for TAPS = 2 to 5 that `tb/exact_learning.py` generates. Neither
+layout changed. From two clean checkouts of commit 9551ee1, `make release`
+gave the product's synthesized netlist, final DEF, GDS and final netlist of
+release 1.1 byte for byte and **SIGNOFF PASS adair_dpd: 30 passed** (4 with
+nothing to judge, nothing pending, 13 of 13 planted faults caught), and
+`make CONFIG=adair_dpd_taps4 release` gave the derivative's synthesized
+netlist, final DEF, GDS and final netlist of release 1.2 byte for byte and
+**SIGNOFF PASS
+adair_dpd_taps4: 30 passed** (4 with nothing to judge, nothing pending, 13
+of 13 planted faults caught, goals 7 of 7). Both sets of hand-off views read
+back. The derivative's coverage and mutants were measured for the first time: lines
+and branches 100%, mutants 100% and control mutants 90% by the top-level
+bench alone (bars 90%, 85% and 70%). A bench told the other
+configuration's TAPS is a planted fault of each sign-off, and both caught
+it. The derivative's rows of `runs/signoff.csv` come from its whole run
+with `--record` on the same commit (run taps4-record-3,
+[runs/taps4-record-3.rst](runs/taps4-record-3.rst), SIGNOFF PASS), whose
+figures equal the rows already recorded. The bench's checks, the range
+runs at TAPS = 2 and 5 and the new checks seen to fail are in
+[runs/bench-taps.rst](runs/bench-taps.rst).
+
+The derivative's figures below are of its release layout (final DEF
+sha256 `1081a67d...`), from the sign-off and own checks of run
+release-1.2.1, which equal those of run release-1.2 on the same layout.
+The clock rows give their margin to the requirements' limits:
 
 ![Placement of the derivative adair_dpd_taps4 (the release 1.2 layout, commit 185a8f5, run release-1.2), coloured by unit as above: 369.90 x 184.95 um, the eight register files as four pairs in the central row, the actuator in the east](runs/placement-taps4.png)
 
 | target | specification | adair_dpd_taps4 | by | status |
 |---|---|---|---|---|
 | setup at SS, hold at SS and FF | >= 0 | +44.8 ps (SS); hold +9.4 ps (FF) | signoff slack | met |
-| skew within each domain, macro clock pins included | <= 60 ps, aim 50 | 34.6 ps (clk_h, SS), 33.3 (clk_q), 10.9 (clk_fs); FF 28.6 at most | scripts/clock_report.py | met |
-| insertion delay, clk_fs | <= 380 ps, aim 370 | 348.1 ps (SS) | scripts/clock_report.py | met |
-| insertion delay, clk_h and clk_q | <= 450 ps, aim 440 | 391.6 and 351.4 ps (SS, macro pins included) | scripts/clock_report.py | met |
-| clk_fs to divided-clock arrival difference at crossings | <= 60 ps, aim 50 | 35.4 ps (SS), 25.0 ps (FF) | scripts/clock_report.py | met |
-| clock tree levels against the level budget | each level within its plan | 22 of 36 rows met, 14 missed (release layout, run release-1.2, after the release run) | `make clock-levels` | open: the budget's split of levels is not the built one (runs/taps4-clock.rst) |
+| skew within each domain, macro clock pins included | <= 60 ps | 34.6 ps (clk_h, SS), 33.3 (clk_q), 10.9 (clk_fs); FF 28.6 at most | scripts/clock_report.py | met, 25.4 ps to spare |
+| insertion delay, clk_fs | <= 380 ps | 348.1 ps (SS) | scripts/clock_report.py | met, 31.9 ps to spare |
+| insertion delay, clk_h and clk_q | <= 450 ps | 391.6 and 351.4 ps (SS, macro pins included) | scripts/clock_report.py | met, 58.4 ps to spare |
+| clk_fs to divided-clock arrival difference at crossings | <= 60 ps | 35.4 ps (SS), 25.0 ps (FF) | scripts/clock_report.py | met, 24.6 ps to spare |
 | inter-clock paths | listed, slack >= 0 | 10,093 endpoints in 10 structures; setup +67.2 ps (SS), hold +20.8 ps (FF), skew at most 35.4 ps | scripts/crossing_report.py | met |
-| latency, throughput, correlation | 15 cycles exactly, 1,000 a kcycle, <= 23 clk_h cycles a sample | 15, 1,000, 23 | bench figures | met |
+| latency, throughput | 15 cycles exactly, 1,000 a kcycle | 15, 1,000 | bench figures, signoff goals | met |
+| correlation engine | exactly 23 clk_h cycles a sample | 23 | bench figure, signoff goals | met |
 | power, one instance on the workload (TT) | <= 180 mW | 171.4 mW; 685.6 mW for four | signoff power and goals | met |
-| static IR drop per rail | <= 3% | 0.61% on VDD and on VSS (run taps4-record: 3.21% and 4.16% before the grid change) | signoff ir | met |
+| static IR drop per rail | <= 3% | 0.61% on VDD and on VSS | signoff ir | met |
+| die area | 68,350 to 68,450 um2 | 68,413 um2 | signoff goals | met |
 | outline | 2:1 at 61% | 369.90 x 184.95 um, 60.8% placed, 62.5% final | scripts/utilization.py, signoff placement | met |
 | placed cells, SRAM macros | about 115,000; 42 | 116,710; 42 | signoff placement, signoff macros | met |
 | SLVT share, M7 reservation | <= 35%; a third | 22.8%; 33.5% under blockages, 53.3% free | scripts/vt_share.py, scripts/m7_reservation.py | met |
-| DRC, LVS, equivalence | clean | pass (signoff drc, lvs, equiv); `make equiv` EQUIVALENT | signoff, make equiv | met |
-| gate-level simulation | every run passes | 16 of 20; config and errors fail as on the RTL | signoff gatesim | pending (tb/pending) |
-| testbench | every run passes | 8 of 10; config and errors carry TAPS = 3 constants | signoff bench | pending (tb/pending) |
-| coverage, mutants | 90%, 85% and 70% | not measured: both need every testbench run to pass | signoff coverage, mutants | pending (tb/pending) |
-| four-state reset, scan shift | pass, eight chains | XPROP PASS; 8 chains of 1,468 and 1,469 flops, 9 passed | make xprop, make scan-shift | met |
+| DRC, LVS, equivalence | clean | pass (signoff drc, lvs, equiv); `make equiv` EQUIVALENT (run release-1.2, same netlist) | signoff, make equiv | met |
+| testbench, gate-level simulation | every run passes | 10 of 10; 20 of 20 | signoff bench, gatesim | met |
+| coverage, mutants | 90%, 85% and 70% | 100% lines and branches; 100% and 90% | signoff coverage, mutants | met |
+| four-state reset, scan shift | pass, eight chains | XPROP PASS; 8 chains of 1,468 and 1,469 flops | make xprop, make scan-shift | met |
+| own checks seen to fail | each fails on a planted fault | 13 of 13 caught, the bench told TAPS = 3 among them | signoff faults | met |
 | hand-off views | each read back, outline and TAPS checked | all read back; outline 369.90 x 184.95 um and TAPS 4 in every view | make CONFIG=adair_dpd_taps4 handoff | met |
-| worst-path record with the clock gates' enable groups | listed | [runs/worst-paths-taps4.rst](runs/worst-paths-taps4.rst): release layout, 6,021 paths: gate enables +182.7 and +739.4 ps setup (SS), +193.0 and +63.5 ps hold (FF), each equal to the sign-off's | scripts/path_report.py | met |
+| worst-path record with the clock gates' enable groups | listed | [runs/worst-paths-taps4.rst](runs/worst-paths-taps4.rst) (run release-1.2; run release-1.2.1 wrote 6,021 paths again): gate enables +182.7 and +739.4 ps setup (SS), +193.0 and +63.5 ps hold (FF), each equal to the sign-off's | scripts/path_report.py | met |
+
+The derivative's clock level budget was the trial tree's planning aid, not
+a limit. Its report is kept as a record of plan against built, with the
+cause of each of the 14 rows of 36 that differ
+([runs/taps4-clock-levels.rst](runs/taps4-clock-levels.rst)).
+
+**Release 1.2** is commit 185a8f5, run release-1.2
+([runs/release-1.2.rst](runs/release-1.2.rst), release note
+[doc/release-1.2.rst](doc/release-1.2.rst)). It added the derivative at
+TAPS = 4, `adair_dpd_taps4`: 12 coefficients, 90 products a sample in 23
+clk_h cycles, 42 SRAM macros and 50 macro clock gates, laid out by the same
+flow with settings of its own (`flow/adair_dpd_taps4/`). The product was
+unchanged and gave **SIGNOFF PASS** on its release 1.1 layout. The
+derivative gave **SIGNOFF FAIL (not signed off)**: bench, coverage, mutants
+and gatesim failed on the testbench's TAPS = 3 constants (the ID reset
+value and the exact learning results), while every other target was met.
 
 **Release 1.1** is commit 444148d, run release-1.1
 ([runs/release-1.1.rst](runs/release-1.1.rst), release note
@@ -121,8 +137,10 @@ requirements' 85,000 placed cells and 42 SRAM macros were estimates at TAPS
 the layout meets.
 
 Every figure below is from run release-1.1 at commit 444148d, whose layout is
-byte for byte that of run signoff-record-1.1 and of the product in run
-release-1.2 (commit 185a8f5), which gave the same figures.
+byte for byte that of run signoff-record-1.1 and of the product in runs
+release-1.2 (commit 185a8f5) and release-1.2.1 (commit 9551ee1), which gave
+the same figures. The planted faults and the testbench's figures are from
+run release-1.2.1.
 
 | target | specification | measured | by | status |
 |---|---|---|---|---|
@@ -136,7 +154,7 @@ release-1.2 (commit 185a8f5), which gave the same figures.
 | inter-clock paths, each with slack and skew | listed, slack >= 0 | 9,137 endpoints in 10 structures; setup +62.9 ps (SS), hold +9.6 ps (FF), skew at most 30.0 ps | scripts/crossing_report.py | met |
 | actuator port-to-port latency | <= 16 clk_fs cycles | 15 | bench figure | met |
 | actuator throughput | 1,000 samples per 1,000 cycles | 1,000 | bench figure | met |
-| correlation engine | <= 18 clk_h cycles a sample at TAPS = 3 (one complex multiply-accumulate per lane and cycle) | 18 | bench figure | met |
+| correlation engine | exactly 18 clk_h cycles a sample at TAPS = 3 (one complex multiply-accumulate per lane and cycle) | 18 | bench figure, signoff goals | met |
 | power, one instance on the workload (TT) | <= 180 mW | 160.2 mW, of which 111.0 mW fixed macro estimates; 640.8 mW for four (release 1.0: 243.9 mW) | signoff power and goals, scripts/power_split.py | met |
 | resets at minimum length, alone and together, from a random start, in each cycle of a transfer | every case checked | pass | test=resets, tb/README.rst | met |
 | SLVT share | <= 35% of cells | 32.3% | scripts/vt_share.py | met |
@@ -148,8 +166,8 @@ release-1.2 (commit 185a8f5), which gave the same figures.
 | M7 tracks kept for the top | one third | 33.5% under blockages, 58.5% free | scripts/m7_reservation.py | met |
 | static IR drop per rail | <= 3% | VDD 0.58%, VSS 0.52% | signoff ir | met |
 | DRC, LVS, equivalence, gate-level simulation | clean | pass | signoff drc, lvs, equiv, gatesim | met |
-| coverage, mutants | 90%, 85% and 70% | 100%, 100% and 95% (90% by the locked bench alone, which binds at a release) | signoff coverage, mutants | met |
-| own checks seen to fail | each fails on a planted fault | 12 of 12 caught | signoff faults | met |
+| coverage, mutants | 90%, 85% and 70% | 100% lines and branches; 100% and 90% by the top-level bench alone, which binds at a release | signoff coverage, mutants | met |
+| own checks seen to fail | each fails on a planted fault | 13 of 13 caught, the bench told TAPS = 4 among them | signoff faults | met |
 | clock-gating checks of the gates' enables, worst paths in the worst-path record | met at SS and FF in both modes, listed | setup +128.6 ps (divider gates) and +845.5 ps (macro gates) at SS, hold +212.6 and +83.6 ps at FF, each equal to the sign-off's; record of this layout by the path report of commit 3ff5aed | signoff slack, scripts/path_report.py | met |
 | hand-off views | each read back; no port of a timing view better than flat by more than 1% of its clock's period | all read; constraints give sign-off's slacks exactly; worst port of each group at most 3.9 ps better than flat (bars 6.8, 27.1 and 100 ps), up to 40.7 ps worse | make handoff | met |
 
@@ -175,12 +193,14 @@ Known weaknesses, each described in the release note:
   draw one stayed a survivor. The further bench
   (`tests/bench/adair_dpd_gates_tb.sv`) catches such mutants by hand, and
   counts for coverage and mutants except at a release.
-- At a release, where only the locked bench counts, control mutants 90
+- At a release, where only the top-level bench counts, control mutants 90
   (the aligner's `start_q` reset value) and 97 (`~scan_mode` stuck at 1 in
-  the clk_fs domain reset) survive, 18 of 20 caught against a bar of 14.
-  The further bench catches 97 in every run, and 90 in RTL simulation only;
-  after release 1.0, mutant 90 was proved unable to change any output of
-  the aligner (run mutant90-proof, [runs/mutants.rst](runs/mutants.rst)).
+  the clk_fs domain reset) survive, 18 of 20 caught against a bar of 14, in
+  both configurations, which draw the same mutants. The further bench
+  catches 97 in every run, and 90 in RTL simulation only; after release
+  1.0, mutant 90 was proved unable to change any output of the aligner
+  (run mutant90-proof, [runs/mutants.rst](runs/mutants.rst)), and the same
+  proof passes at TAPS = 4 ([runs/bench-taps.rst](runs/bench-taps.rst)).
 - The timing views read up to 3.9 ps better than the flat block at the
   worst port of a group and up to 40.7 ps worse at the response ports,
   which lose the flat check's credit for the clock tree shared by launch
@@ -204,9 +224,26 @@ Known weaknesses, each described in the release note:
   at TAPS = 2 and 1 of 10 at TAPS = 5, each on a bench constant that holds
   at TAPS = 3 and 4 only, not on the RTL (see "Limits of the TAPS range"
   below and runs/bench-taps.rst).
-- The clock-gate bench (`tests/bench/adair_dpd_gates_tb.sv`) counts for
-  coverage and mutants but not at a release, and no gate enable stuck open
-  was in either configuration's mutant draw.
+
+### Limits of the TAPS range
+
+The requirements accept TAPS from 2 to 5, and two configurations are built
+and signed off (3 and 4). Built at the ends of the range, the RTL gives the
+ID, latency and correlation cycles that the specification gives (0x44500102
+and 14 clk_h cycles a sample at TAPS = 2, 0x44500105 and 27 at TAPS = 5),
+and the exact learning runs match their tables, but the testbench misses
+four runs, each on a constant of its own that holds at TAPS = 3 and 4 only
+(run taps-range, commit 9551ee1, [runs/bench-taps.rst](runs/bench-taps.rst)):
+
+| run | TAPS | cause |
+|---|---|---|
+| test=errors | 2 and 5 | the capture lengths that must be refused or taken (60, 62, 76, 78) are fixed; L_min depends on TAPS and is 60 and 76 at TAPS = 2, 69 and 79 at TAPS = 5 |
+| test=errors | 2 | the impulse case expects ZERO_GAIN, but at TAPS = 2 the gain sums start at n = 1, take in the impulse and end on PIVOT, as the reference model does |
+| test=ownership | 2 | the refused host write goes to COEF[7], which does not exist when N = 6, so the write is ignored and nothing is refused |
+| test=learning +delay=19.7 | 2 | the linear-loop bound of 10 units on higher-order parts was set at TAPS = 3; a two-tap fit gives 20, in the RTL and in a double-precision model alike |
+
+A build at TAPS = 2 or 5 therefore needs those bench constants derived from
+TAPS before it can be signed off. These misses do not hold release 1.2.1.
 
 The design is one flat level, so the sign-off's levels check and flat
 timing across a hierarchy do not apply: every path is timed in the one
@@ -218,28 +255,27 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's self-tests and the unit tests, then builds
-the layouts of both configurations side by side at full size through
-detailed routing, and then, for each configuration in turn, the four-state
-reset check, the sign-off command's lock, design, bench, coverage and mutant
-checks, the floorplan check, the sign-off command's early checks on the
-placed layout (constraints and taps), its checks of the routed layout
-(structure, placement, macros, grid, routing, parasitics and slack), the
-equivalence of the routed netlist with the RTL, and the scan shift through
-every chain. For the derivative the bench, coverage and mutant checks end
-OPEN on the rows of `tb/pending`. The constraint audits of the routed layout
-(constrained, sdc, exceptions) are left out of CI, since they run
-single-threaded for about an hour a configuration; `make routed` alone, and
-every whole sign-off, runs them. With them, on a clean clone of commit
-185a8f5 with an empty HOME, CI passed in 10,895 s on this machine while the
-release runs shared it for its first 85 minutes: the two layouts took 340
-and 417 s, the product's checks 4,834 s and the derivative's 5,408 s, of
-which the routed audits took about 2,900 s each. That is 95 s over CI's
-limit of 180 minutes (10,800 s), so CI now leaves them out. The routed checks without
-them, run on that clone's layouts side by side, passed in 437 s (product)
-and 576 s (derivative); from those figures the whole CI should take about
-5,100 s on this machine, but CI in this form was not run as a whole before
-it landed.
+It runs the reference model's self-tests and the unit tests, writes the
+testbench's exact learning tables again and compares them with the
+committed file (`make tables`), then builds the layouts of both
+configurations side by side at full size through detailed routing, and
+then, for each configuration in turn, the four-state reset check, the
+sign-off command's lock, design, bench, coverage and mutant checks, the
+floorplan check, the sign-off command's early checks on the placed layout
+(constraints and taps), its checks of the routed layout (structure,
+placement, macros, grid, routing, parasitics and slack), the equivalence of
+the routed netlist with the RTL, and the scan shift through every chain.
+The constraint audits of the routed layout (constrained, sdc, exceptions)
+are left out of CI, since they run single-threaded for about an hour a
+configuration; `make routed` alone, and every whole sign-off, runs them.
+
+On a clean clone of commit 9551ee1 (release 1.2.1), with an empty HOME and
+nothing else on the machine, `bash .ci/run` passed in 4,503 s (75 min 3 s),
+under the limit of 180 minutes: the two layouts took 166 and 250 s side by
+side, the product's checks 1,763 s and the derivative's 2,341 s, of which
+its bench, coverage and mutant checks, now run to the end, took 480 s. Memory in use peaked at 27.2 GB of 47 GB, sampled every 10 s, during
+the derivative's checks; the largest single process held 7.9 GB. No check
+had to move.
 
 Other targets:
 
@@ -283,6 +319,8 @@ result and can be a link to a folder elsewhere.
 | [doc/integration.rst](doc/integration.rst) | notes for the chip: pins, clocks, reset, budgets, power, views |
 | [doc/handoff.rst](doc/handoff.rst) | how each hand-off view is made and checked |
 | [runs/taps4-clock.rst](runs/taps4-clock.rst), [runs/taps4-grid.rst](runs/taps4-grid.rst), [runs/taps4-record-2.rst](runs/taps4-record-2.rst), [runs/power-split-taps4.rst](runs/power-split-taps4.rst), [runs/worst-paths-taps4.rst](runs/worst-paths-taps4.rst) | the derivative's clock closure, grid, whole sign-off, power split and worst paths |
+| [doc/release-1.2.1.rst](doc/release-1.2.1.rst) | release 1.2.1: one testbench for both configurations, both signed off, the testbench's sha256 |
+| [runs/release-1.2.1.rst](runs/release-1.2.1.rst), [runs/bench-taps.rst](runs/bench-taps.rst), [runs/taps4-record-3.rst](runs/taps4-record-3.rst), [runs/taps4-clock-levels.rst](runs/taps4-clock-levels.rst) | the release 1.2.1 run, the testbench's checks and range runs, the derivative's record run, and its clock levels against the budget |
 | [doc/release-1.2.rst](doc/release-1.2.rst) | release 1.2: the derivative at TAPS = 4, both sign-off runs, open items |
 | [doc/release-1.1.rst](doc/release-1.1.rst) | release 1.1: the macro clock gates, power, sign-off run, known weaknesses |
 | [doc/release-1.0.1.rst](doc/release-1.0.1.rst) | release 1.0.1: timing views completed by script |
