@@ -44,10 +44,12 @@ runs at TAPS = 2 and 5 and the new checks seen to fail are in
 
 The derivative's figures below are of its release layout (final DEF
 sha256 `1081a67d...`), from the sign-off and own checks of run
-release-1.2.1, which equal those of run release-1.2 on the same layout.
+release-1.2.1 at commit 9551ee1, which equal those of run release-1.2
+(commit 185a8f5) on the same layout. Every row is closed (met); nothing of
+the derivative is open or pending.
 The clock rows give their margin to the requirements' limits:
 
-![Placement of the derivative adair_dpd_taps4 (the release 1.2 layout, commit 185a8f5, run release-1.2), coloured by unit as above: 369.90 x 184.95 um, the eight register files as four pairs in the central row, the actuator in the east](runs/placement-taps4.png)
+![Placement of the derivative adair_dpd_taps4 (the release 1.2 layout, commit 185a8f5, run release-1.2, which release 1.2.1 rebuilt byte for byte), coloured by unit as above: 369.90 x 184.95 um, the eight register files as four pairs in the central row, the actuator in the east](runs/placement-taps4.png)
 
 | target | specification | adair_dpd_taps4 | by | status |
 |---|---|---|---|---|
