@@ -35,8 +35,9 @@ The sample and feedback ports are sampled on the rising edge of clk_fs, the
 response ports change and are sampled on the rising edge of rsp_clk. A
 response word moves when ``rsp_valid`` and ``rsp_ready`` are both 1 at a
 rising edge of rsp_clk. ``rsp_valid`` stays 1 and ``rsp_data`` stays
-unchanged until the word moves. rsp_clk stops low while ``rst_n`` is
-asserted and until the dividers restart.
+unchanged until the word moves. rsp_clk stops low from the first clk_fs
+edge after ``rst_n`` is asserted until the dividers restart. That edge can
+still raise it once, with ``rsp_valid`` already 0.
 
 Samples and bubbles
 -------------------
@@ -50,8 +51,11 @@ In every clk_fs cycle the slot on ``smp_data`` is one of:
 Each slot leaves on ``dac_data`` exactly 15 cycles later. A sample leaves
 with ``dac_valid`` = 1; a tagged word or an empty slot leaves as a bubble
 with ``dac_valid`` = 0 and ``dac_data`` = 0, and enters the tap delay lines
-as zero. While the clk_fs domain is in reset, ``dac_valid`` is 0 and
-``dac_data`` is 0.
+as zero. When ``rst_n`` is asserted, ``dac_valid`` is 0 at once.
+``dac_data`` is a synchronous register, so it can take one more value on
+the first clk_fs edge after that and is 0 from the second. A soft reset of
+clk_fs turns a span of slots into bubbles, given with the RESET's timing
+under Configuration packets.
 
 Configuration packets
 ---------------------
@@ -86,21 +90,25 @@ others          1      ignored; STATUS.BAD_OPCODE is set
 A MARKER in cycle t leaves as the bubble on ``dac_data`` in cycle t + 15. A
 RESET in cycle t holds the clk_fs domain in reset from cycle t + 3 to
 t + 34, 32 cycles, and the divided domains over the clk_h and clk_q cycles
-that start in that span (16 and 8 cycles). WRITE, READ and COMMAND pass
-through the configuration FIFO (16 entries, clk_fs to clk_q) into a command
-stage of one entry, and are executed in order, one each clk_q cycle, when
-the response FIFO has room for a response packet. The sustained rate of
-WRITE, READ and COMMAND packets is one each 4 clk_fs cycles. With the
-response stream stopped, the block holds 21 READ packets: 4 answered in the
-response FIFO, 1 in the command stage and 16 in the FIFO. A packet that
-arrives when the FIFO is full is dropped and STATUS.CFG_OVERFLOW is set. The
-second word of a WRITE is the next tagged word, whatever its opcode field
-holds. A soft reset of clk_fs drops the packets that are still in the FIFO or half
-received in its first cycle (t + 3), among them a packet whose last word
-comes in the cycle after the RESET word, and an entry that waits in the
-command stage for room in the response FIFO. It sets
-STATUS.TRANSFER_DROPPED when it drops any. Tagged words from the second
-cycle after the RESET word until the reset ends are not taken.
+that start in that span (16 and 8 cycles). The output of cycle t + 3 is the
+last that can be valid, and the slots of cycles t - 11 to t + 34 leave as
+bubbles. WRITE, READ and COMMAND pass through the configuration FIFO (16
+entries, clk_fs to clk_q) into a command stage of one entry, and are
+executed in order, one each clk_q cycle, when the response FIFO has room for
+a response packet. WRITE and COMMAND packets are sustained at one each 4
+clk_fs cycles, and READ packets at one each 8 while ``rsp_ready`` is held
+at 1, because each answer is two words and the response stream moves one
+word each rsp_clk cycle. With the response stream stopped, the block holds
+21 READ packets: 4 answered in the response FIFO, 1 in the command stage and
+16 in the FIFO. A packet whose last word arrives when the FIFO is full is
+dropped and STATUS.CFG_OVERFLOW is set. The second word of a WRITE is the
+next tagged word, whatever its opcode field holds. A soft reset of clk_fs
+drops the packets that are still in the FIFO or half received in its first
+cycle (t + 3), among them a packet whose last word comes in the cycle after
+the RESET word, and an entry that waits in the command stage for room in the
+response FIFO. It sets STATUS.TRANSFER_DROPPED when it drops any. Tagged
+words from the second cycle after the RESET word until the reset ends are
+not taken.
 
 Responses
 ---------
@@ -111,7 +119,8 @@ Every response is a packet of two words, a header and a data word:
 packet         header                           data
 ============== ================================ ==============================
 READ response  ``{4'h3, 4'h0, address, 16'h0}``  the register's value
-learn event    ``{4'h6, 4'h0, 8'h00, 16'h0}``    STATUS at the end of learning
+learn event    ``{4'h6, 4'h0, 8'h00, 16'h0}``    STATUS as the run ends, with
+                                                 LEARN_BUSY 0
 ============== ================================ ==============================
 
 A learn event is sent when a learning run ends, with success or with an
@@ -127,7 +136,9 @@ Registers
 ---------
 
 Registers are 32 bits, in the clk_q domain. Unused bits read 0, and writes
-to them are ignored. A READ of an unmapped address returns 0.
+to them are ignored. A READ of an unmapped address returns 0, and a
+WRITE to one is ignored. Registers 0x03 to 0x09 must not be written while
+LEARN_BUSY is 1.
 
 ======= ================ ==== ============ =========================================================
 address name             type reset        fields
@@ -154,7 +165,12 @@ address name             type reset        fields
 COEF[j] reads the shadow bank. Coefficient j multiplies basis function j,
 with j = 3k + (p - 1)/2 for tap k and order p. The identity is COEF[0] =
 ``{4'h0, 12'd1024, 4'h0, 12'd0}`` and 0 elsewhere. A WRITE to DELAY_MAX
-outside 2 to 63 is clamped into that range.
+takes bits 5:0 alone and writes 2 in place of 0 or 1.
+
+DELAY_RESULT and GAIN_RESULT take the aligner's results when it ends, with
+or without an error, and keep them until it next ends, so GAIN_RESULT still
+holds the aligner's gain after a solver error. CORR_CYCLES counts while a
+correlation run goes on and keeps its count until the next run.
 
 Values that depend on TAPS
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -212,7 +228,8 @@ bit   name                meaning
 16    CFG_OVERFLOW        sticky: a packet was dropped at a full configuration FIFO
 17    BAD_OPCODE          sticky: a header with an unknown opcode was received
 18    COEF_REFUSED        sticky: a COEF write or a COMMIT was refused
-19    TRANSFER_DROPPED    sticky: a soft reset dropped a transfer or a pending commit
+19    TRANSFER_DROPPED    sticky: a soft reset of clk_fs, without one of clk_q, dropped
+                          a configuration packet or a pending commit
 20    SATURATED           sticky: an output sample was saturated
 ===== =================== ========================================================
 
@@ -233,7 +250,7 @@ code name             cause
 8    CLIP             a coefficient would clip to 12 bits
 9    RESET_ABORT      a soft reset of a domain that the run depends on
 10   ABORTED          an ABORT command
-11   BANK_BUSY        the host owns the shadow bank
+11   BANK_BUSY        the host owns the shadow bank, or a commit is pending
 12   BAD_LENGTH       CAPTURE_LENGTH is odd, above 8192 or below L_min
 ==== ================ =======================================================
 
@@ -248,7 +265,8 @@ COEF write while a commit is pending    refused, COEF_REFUSED
 COEF write while the solver owns        refused, COEF_REFUSED
 the bank
 solver result while the host owns       not written; the run ends with BANK_BUSY
-the bank
+the shadow bank, or a commit is
+pending
 host COEF write and solver take in      the solver takes the bank; the write is refused
 one clk_q cycle
 LEARN while learning                    ignored; the run in progress goes on
@@ -268,6 +286,7 @@ soft reset of clk_h                     configuration and response paths unaffec
                                         learning ends with RESET_ABORT
 soft reset of clk_q                     registers, status, shadow bank and owner to reset
                                         values; configuration and response FIFOs emptied;
-                                        pending commit cancelled; learning stops
+                                        pending commit cancelled; learning stops, with
+                                        no learn event
 READ during learning                    answered; results read as they stand
 ======================================= ======================================================
