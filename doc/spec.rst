@@ -175,16 +175,21 @@ scan_rsp_clk    port rsp_clk         scan_clk_q   output of the clk_q gate
 The macro gates are found by query on the netlist. Each one's master is the
 shift copy of the divider gate that is reached by walking back from the
 macro gate's clock pin through the tree's buffers and inverters. The
-constraints stop with an error unless they find exactly 46. Every macro
-clock pin then has a clock in both modes.
+constraints count the macro gates found and the macro clock pins, and stop
+with an error unless the counts are equal, 46 in the product and 50 in the
+derivative. Every macro clock pin then has a clock in both modes.
 
 Resets
 ------
 
 ``rst_n`` asserts asynchronously and is released through a two-stage
-synchronizer on clk_fs. While the synchronized reset ``rst_fs_sync`` is
-asserted the phase counter is held at 0 and both divider gates stay closed,
-so clk_h, clk_q and rsp_clk stop low. The clk_fs domain reset ``rst_fs`` is
+synchronizer on clk_fs. The phase counter is reset to 0 on the first clk_fs
+edge after ``rst_n`` falls and held there while the synchronized reset
+``rst_fs_sync`` is asserted. The divider gates have already latched their
+enables for that edge, so a divided clock that was due to rise on it still
+rises once. When ``rst_n`` falls in the low phase before a clk_q edge,
+rsp_clk rises once more at that edge, with ``rsp_valid`` already 0.
+Then clk_h, clk_q and rsp_clk stay low. The clk_fs domain reset ``rst_fs`` is
 released 4 clk_fs cycles after ``rst_fs_sync``, and the phase counter starts
 counting on the same edge, so the dividers leave reset in a fixed phase. The
 divided domain resets ``rst_h`` and ``rst_q`` come from registers clocked by
@@ -221,9 +226,9 @@ toggles (clk_q and clk_fs), the capture start and done levels (clk_q, clk_fs
 and clk_h), the unit start and done levels (clk_q and clk_h), and the sum
 read-out handshake (clk_q and clk_h). Each half sees at least 8 edges of its
 own clock with the reset active. A transfer in flight through such a
-structure is dropped and flagged in STATUS, a pending commit is cancelled,
-and a learning run in any state that depends on a reset domain ends with
-error code RESET_ABORT. While a domain is in reset, no port or crossing into
+structure is dropped and a pending commit is cancelled. A learning run in
+any state ends with error code RESET_ABORT on a soft reset of clk_fs or
+clk_h. While a domain is in reset, no port or crossing into
 it accepts a transfer: ``dac_valid`` and ``rsp_valid`` are 0, and samples,
 tagged words and feedback are not taken.
 
@@ -273,8 +278,9 @@ control unit executes it. The control unit executes one configuration FIFO
 entry each clk_q cycle when the response FIFO has room. A marker that enters
 ``smp_data`` at least ``4 * (B + 1) + 24`` clk_fs cycles after the COMMAND
 packet that commits, with B the number of packets ahead of it in the FIFO
-(at most 16), swaps. An earlier marker passes without a swap, and the commit
-stays pending for the next one. STATUS.COMMIT_PENDING shows the state.
+(at most 16), swaps. An earlier marker may pass without a swap, and the
+commit then stays pending for the next one. STATUS.COMMIT_PENDING shows the
+state.
 
 After ``rst_n`` or a soft reset of clk_fs the active bank holds the identity
 (coefficient 0 is 1.0, the others 0), and so does the shadow bank after a
@@ -285,7 +291,11 @@ Capture
 
 A LEARN command arms the capture. The capture starts on the first valid
 actuator output after a marker bubble that reaches the output while the
-capture is armed, and records both streams in the same clk_fs cycles: sample
+capture is armed. A marker that enters ``smp_data`` at least
+``4 * (B + 1) + 24`` clk_fs cycles after the COMMAND packet that carries
+LEARN starts it, with B counted as for a commit (see Coefficient swap). An
+earlier marker may start it too, even one sent just before the LEARN
+packet. The capture records both streams in the same clk_fs cycles: sample
 k of the output stream is the value of ``dac_data`` in cycle t0 + k, and
 sample k of the feedback stream is the value of ``fb_data`` in cycle t0 + k,
 both as seen at the pins, where t0 is the cycle of the first valid
@@ -377,15 +387,15 @@ Shadow bank ownership
 
 The shadow bank has one owner from its first write to the acknowledge of
 the swap that its commit causes. A host COEF write when the bank has no
-owner makes the host the owner. The solver takes the bank when it has no
-owner, in one clk_q cycle, before it writes the N coefficients. While the
-solver owns the bank, host COEF writes are refused and set
-STATUS.COEF_REFUSED. While the host owns it, the solver does not write,
-and learning ends with BANK_BUSY. A commit when no owner has written is a
-commit of the bank as it stands. When a host write and the solver's take
-meet in one clk_q cycle, the solver wins and the host write is refused.
-Ownership is released by the acknowledge of the swap, by a reset of clk_q
-or clk_fs, or by an ABORT command.
+owner makes the host the owner. The solver takes the bank, in one clk_q
+cycle before it writes the N coefficients, when the host does not own it
+and no commit is pending. Otherwise the solver does not write, and
+learning ends with BANK_BUSY. While the solver owns the bank, host COEF
+writes are refused and set STATUS.COEF_REFUSED. A commit when no owner has
+written is a commit of the bank as it stands. When a host write and the
+solver's take meet in one clk_q cycle, the solver wins and the host write
+is refused. Ownership is released by the acknowledge of the swap, by a
+reset of clk_q or clk_fs, or by an ABORT command.
 
 Power
 -----
