@@ -8,12 +8,13 @@ its north edge and wires the data ports on the other three. The block
 routes on M1 to M7 and puts nothing above M7, and its supply pins are its
 M7 straps.
 
-Unless a figure says otherwise, it comes from the signed-off layout of
-commit 06236db and its whole sign-off, run signoff-full2. Release 1.0
-(commit 8dfd4bc, run release-1.0) and release 1.0.1 (run release-1.0.1)
-have this same layout, and their runs gave the same figures. Release 1.0.1
-changed the timing views and the reset section of the hand-off SDC. Positions are in
-um from the south-west corner of the block in its own orientation (R0).
+The layout handed off for ``adair_dpd`` is that of release 1.1 (commit
+444148d, run release-1.1), and release 1.2.1 (commit 9551ee1) rebuilt it
+byte for byte. A figure is of that layout unless it names another run. The
+derivative ``adair_dpd_taps4`` has a section of its own, and the clock and
+crossing figures of both stand together under Clock and crossing figures.
+Positions are in um from the south-west corner of the block in its own
+orientation (R0).
 
 Placement
 ---------
@@ -102,9 +103,8 @@ once, which sign-off judges, and the hand-off SDC and the views leave it
 untimed (see Reset).
 
 The timing views carry the block's own clock insertion in their arcs, so
-the top's timer sees the real pin-to-pin timing. At SS the insertion from
-the clk_fs pin to the registers is at most 333.7 ps on clk_fs, 326.2 ps on
-clk_h and 307.8 ps on clk_q, with at most 31.8 ps of skew in a domain.
+the top's timer sees the real pin-to-pin timing. The insertion and skew
+are given under Clock and crossing figures.
 
 Timing views
 ~~~~~~~~~~~~
@@ -161,8 +161,9 @@ buffers to the pin, so it rises with the registers that launch
 ``rsp_valid`` on the rising edge of rsp_clk and drives ``rsp_ready`` from
 that edge. The rsp wires and rsp_clk should be routed together to the
 receiver, because the budgets of 1,360 ps (half the period) count from the
-rsp_clk pin. rsp_clk stops low while ``rst_n`` is asserted and until the
-dividers restart, and in shift it carries scan_clk.
+rsp_clk pin. After ``rst_n`` is asserted, rsp_clk stops low until the
+dividers restart (see Reset for its last edge), and in shift it carries
+scan_clk.
 
 Clock crossings
 ---------------
@@ -184,33 +185,29 @@ The full list goes to ``build/checks/crossing_endpoints.tsv``, and ``make
 handoff`` puts a copy beside the views. Its columns are the corner, the
 check, the structure, the launch and capture clocks, the slack, the skew
 (launch minus capture clock arrival, blank at a port) and the endpoint's
-worst slack from any clock, followed by the two pins. The summary is
-committed as ``runs/crossing_report.txt``. On the layout of commit 06236db
-(run signoff-full2) it found 9,137 inter-clock endpoints and put each of
-their 36,590 rows in one structure, with the following worst figures in ps
-(setup at SS and hold at FF, where each is lowest, and the largest skew in
-size, with its sign):
+worst slack from any clock, followed by the two pins. Every row falls in
+one of these ten structures:
 
-=================================== ============== ======================================= ====== ===== =====
-structure                           clocks         scheme                                  setup  hold  skew
-=================================== ============== ======================================= ====== ===== =====
-configuration FIFO                  clk_fs, clk_q  16 entries, pointers cross directly     149.2  34.3  -27.0
-commit toggles and coefficient      clk_q, clk_fs  request and acknowledge toggles, shadow 352.6  43.5  -24.1
+=================================== ============== =======================================
+structure                           clocks         scheme
+=================================== ============== =======================================
+configuration FIFO                  clk_fs, clk_q  16 entries, pointers cross directly
+commit toggles and coefficient      clk_q, clk_fs  request and acknowledge toggles, shadow
 swap                                               bank held until the acknowledge
-capture start and done levels       clk_q, clk_fs, arm level and static length in, gap     386.2  27.5  24.9
+capture start and done levels       clk_q, clk_fs, arm level and static length in, gap
                                     clk_h          and done levels back
-capture words                       clk_fs, clk_h  word held two clk_fs cycles, announced  414.6  20.9  16.1
+capture words                       clk_fs, clk_h  word held two clk_fs cycles, announced
                                                    by a toggle
-unit start and done levels          clk_q, clk_h   start levels and static settings in,    880.5  18.6  25.3
+unit start and done levels          clk_q, clk_h   start levels and static settings in,
                                                    done levels and held results back
-sums read-out                       clk_q, clk_h   four-phase request and acknowledge      868.1  27.7  -21.7
-response stream                     clk_q, rsp_clk packets against the forwarded clock,    651.1  66.4  (port)
+sums read-out                       clk_q, clk_h   four-phase request and acknowledge
+response stream                     clk_q, rsp_clk packets against the forwarded clock,
                                                    rsp_ready back
-saturation count                    clk_fs, clk_q  counter sampled every clk_q cycle       395.0  26.3  24.9
-reset crossings                     all three      rst_n at the asynchronous pins, domain  100.8  29.9  26.4
+saturation count                    clk_fs, clk_q  counter sampled every clk_q cycle
+reset crossings                     all three      rst_n at the asynchronous pins, domain
                                                    and soft resets into other domains
-scan connections                    all three      scan_en and chain links, idle in func   57.3   26.6  21.7
-=================================== ============== ======================================= ====== ===== =====
+scan connections                    all three      scan_en and chain links, idle in func
+=================================== ============== =======================================
 
 The saturation count is read into the SAT_COUNT register and the capture
 words are the capture's data path, so both stand as structures of their
@@ -221,14 +218,44 @@ into ``u_fma.p``). An endpoint reached by a data crossing and by a reset
 crossing counts in both structures, because each row is the endpoint's
 worst path from one launch clock.
 
+Clock and crossing figures
+--------------------------
+
+The clock and crossing reports of the layouts handed off read as below,
+those of ``adair_dpd`` in run release-1.1 and those of ``adair_dpd_taps4``
+in run release-1.2. Run release-1.2.1 rebuilt both layouts byte for byte
+and read the same. Insertion is from the clk_fs pin to the latest register
+or macro clock pin of the domain, and skew counts each macro pin against
+every register of its domain. Figures are in ps at SS, with the FF figure
+beside them where it was recorded. The crossing setup slack is the lowest
+at SS and the hold slack the lowest at FF.
+
+============================================ ====================== ======================
+item                                         adair_dpd              adair_dpd_taps4
+============================================ ====================== ======================
+clk_fs insertion                             374.8                  348.1 (FF 207.0)
+clk_h insertion                              416.1                  391.6 (FF 223.0)
+clk_q insertion                              351.1                  351.4 (FF 203.7)
+skew within a domain, worst                  58.1 (clk_h)           34.6 (clk_h; FF 28.6)
+clk_h skew, registers alone                  29.2
+crossing arrival difference, worst           30.0 (FF 28.3)         35.4 (FF 25.0)
+inter-clock endpoints, in ten structures     9,137                  10,093
+crossing setup slack, worst                  +62.9                  +67.2
+crossing hold slack, worst                   +9.6                   +20.8
+crossing skew, largest in size               30.0                   35.4
+============================================ ====================== ======================
+
 Reset
 -----
 
 ``rst_n`` is asynchronous and active low. Its minimum low time is 2 ns.
-Asserting it clears ``dac_valid`` and ``rsp_valid`` at once, sets the
-divided domains' reset registers, and stops rsp_clk low. Most registers of
-the block have a synchronous reset, so clk_fs must be running when
-``rst_n`` is released.
+Asserting it clears ``dac_valid`` and ``rsp_valid`` at once and sets the
+divided domains' reset registers. ``dac_data`` is a synchronous register,
+so it can take one more value on the first clk_fs edge after ``rst_n`` is
+asserted and is 0 from the second. rsp_clk stops low from that first
+edge, which can still raise it once, with ``rsp_valid`` at 0. Most
+registers of the block have a synchronous reset, so clk_fs must be running
+when ``rst_n`` is released.
 
 The top needs no recovery or removal check at ``rst_n``, and the views have
 no arc there. The release passes the two-stage synchronizer, and the
