@@ -42,7 +42,7 @@ act_marker   ingress  this bubble is a frame marker
 dac_data     actuator output register, also read by the capture
 dac_valid    actuator output valid, cleared at once by rst_async_n
 out_marker   actuator high in the cycle in which the marker's bubble is on dac_data
-sat_count    actuator saturated output samples since the clk_fs reset
+sat_count    actuator saturated output samples since the clk_q reset (rst_q)
 ============ ======== =================================================================
 
 Configuration FIFO
@@ -52,8 +52,9 @@ Configuration FIFO
 CFG_WRITE, CFG_READ or CFG_COMMAND of ``dpd_pkg``. For a COMMAND the data
 holds the argument in bits 15:0. ``cfg_entry`` is the FIFO head while
 ``cfg_empty`` is 0, and ``cfg_pop`` (clk_q) removes it at that clk_q edge.
-``cfg_overflow`` and ``bad_opcode`` are sticky clk_fs levels, cleared while
-``status_clear`` (a clk_q register, high for one clk_q cycle) is 1.
+``cfg_overflow`` and ``bad_opcode`` are sticky clk_fs levels, cleared by
+``rst_q`` and while ``status_clear`` (a clk_q register, high for one clk_q
+cycle) is 1.
 ``cfg_dropped`` is a sticky clk_fs level, set when a soft reset of clk_fs
 drops a packet and cleared only by ``rst_q`` or ``status_clear``.
 
@@ -70,7 +71,9 @@ combinational in the same cycle as ``solver_load``: 1 when the host does not
 own the bank and no commit is pending, and the bank then loads
 ``solver_coefs`` at that edge, takes the solver as owner, and commits in the
 same edge if ``solver_commit`` is 1. ``coef_refused`` is a one-cycle pulse
-for a refused host write or commit. ``coef_rd_value`` is the shadow
+for a refused host write or commit. ``owner_host`` and ``owner_solver`` fall
+in the clk_q cycle in which ``commit_pending`` falls on the acknowledge, and
+``bank_release`` (ABORT) clears them whether or not a commit is pending. ``coef_rd_value`` is the shadow
 coefficient at ``coef_rd_index``, combinational.
 
 Learning handshakes
@@ -87,7 +90,9 @@ delay_max and the rest) are static while a run is in progress.
 
 ``corr_cycles`` (24 bits, clk_h) counts the clk_h cycles from the first
 cycle in which ``corr_start`` is 1 to the cycle in which ``corr_done`` rises,
-and holds until the next run starts.
+and holds until the next run starts. The control copies it into CORR_CYCLES
+only while ``corr_start`` is 1 and clk_h is out of reset, so the register
+keeps the last run's count through a clk_h reset.
 
 The aligner reports the correlation range as sample indices ``corr_first``
 (TAPS - 1) and ``corr_last`` (L - 3 - D), which stay valid until

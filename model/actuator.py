@@ -116,7 +116,7 @@ class Actuator:
         }
 
     def step(self, act_data=0, act_valid=0, act_marker=0, commit_req_tgl=0,
-             coef_shadow=None, rst_fs=0, rst_fs_q=0, rst_async_n=1):
+             coef_shadow=None, rst_fs=0, rst_fs_q=0, rst_async_n=1, rst_q=0):
         seen = self.outputs(rst_async_n)
         if coef_shadow is None:
             coef_shadow = self.shadow_fs
@@ -159,8 +159,10 @@ class Actuator:
         if rst_fs:
             self.slots = [self._empty() for _ in range(LATENCY)]
             self.active = identity(self.taps)
-            self.sat_count = 0
             self.dac_valid = 0
+        # the count is the clk_q register SAT_COUNT, so only the clk_q reset clears it
+        if rst_q:
+            self.sat_count = 0
         if not rst_async_n:
             self.dac_valid = 0
         return seen
@@ -201,13 +203,19 @@ class CoefBank:
     def pending(self):
         return int(self.req != self.ack_q)
 
+    def current_owner(self):
+        # the acknowledge ends the pending commit and releases the owner together
+        if self.pending_q and not self.pending():
+            return "none"
+        return self.owner
+
     def load_ok(self):
-        return int(self.owner != "host" and not self.pending())
+        return int(self.current_owner() != "host" and not self.pending())
 
     def outputs(self, rd_index=0, host_wr=0, host_commit=0, solver_load=0, solver_commit=0):
         pending = self.pending()
         take = solver_load and self.load_ok()
-        write_ok = host_wr and not pending and self.owner != "solver" and not take
+        write_ok = host_wr and not pending and self.current_owner() != "solver" and not take
         commit_ok = host_commit and not pending and not (take and solver_commit)
         refused = (host_wr and not write_ok) or (host_commit and not commit_ok)
         value = self.shadow[rd_index] if rd_index < self.n else (0, 0)
@@ -215,8 +223,8 @@ class CoefBank:
             "commit_req_tgl": self.req,
             "coef_shadow": pack_coefs(self.shadow),
             "commit_pending": pending,
-            "owner_host": int(self.owner == "host"),
-            "owner_solver": int(self.owner == "solver"),
+            "owner_host": int(self.current_owner() == "host"),
+            "owner_solver": int(self.current_owner() == "solver"),
             "solver_load_ok": self.load_ok(),
             "refused": int(bool(refused)),
             "rd_value": ((value[0] & 0xFFF) << 12) | (value[1] & 0xFFF),
@@ -228,7 +236,7 @@ class CoefBank:
         seen = self.outputs(rd_index, host_wr, host_commit, solver_load, solver_commit)
         pending = self.pending()
         take = solver_load and self.load_ok()
-        write_ok = host_wr and not pending and self.owner != "solver" and not take
+        write_ok = host_wr and not pending and self.current_owner() != "solver" and not take
         commit_ok = host_commit and not pending and not (take and solver_commit)
 
         if take:
@@ -240,9 +248,7 @@ class CoefBank:
             self.owner = "solver"
         elif write_ok:
             self.owner = "host"
-        elif release_owner and not pending:
-            self.owner = "none"
-        elif self.pending_q and not pending:
+        elif release_owner or (self.pending_q and not pending):
             self.owner = "none"
 
         self.req ^= int(bool(take and solver_commit)) ^ int(bool(commit_ok))
@@ -325,11 +331,20 @@ def _self_test():
     bank.step(host_commit=1)
     assert bank.pending() and bank.outputs(host_wr=1)["refused"]
     bank.step(commit_ack_tgl=1)
-    assert bank.pending() == 0 and bank.owner == "host"
+    assert bank.pending() == 0 and bank.outputs()["owner_host"] == 0
+    assert bank.outputs(solver_load=1)["solver_load_ok"] == 1
     bank.step(commit_ack_tgl=1)
     assert bank.owner == "none"
     bank.step(host_wr=1, solver_load=1, solver_coefs=identity(taps), commit_ack_tgl=1)
     assert bank.owner == "solver"
+
+    # ABORT releases the owner with a commit pending, which still keeps writers out
+    bank = CoefBank(taps)
+    bank.step(host_wr=1, host_index=0, host_value=0x040000)
+    bank.step(host_commit=1)
+    bank.step(release_owner=1)
+    assert bank.owner == "none" and bank.pending()
+    assert bank.outputs(host_wr=1)["refused"] and bank.outputs(solver_load=1)["solver_load_ok"] == 0
     print("actuator model self-test passed")
 
 

@@ -173,12 +173,13 @@ class Control:
         self.learn_error = code != ERR_NONE
         self.error_code = code
         self.event_pending = True
+        # STATUS as the run ends, ahead of a CLEAR_STATUS in the same command
+        self.event_status = self.status()
 
     def send_event(self):
-        # the event carries STATUS as it stands after the whole command
         if self.event_pending:
             self.event_pending = False
-            self.responses += [header(OP_EVENT), self.status()]
+            self.responses += [header(OP_EVENT), self.event_status]
 
     def finish_run(self, code=ERR_NONE, delay=0, mu=0, gain=0, corr_cycles=None):
         """End a run in progress as the units report it."""
@@ -314,16 +315,21 @@ def self_test():
     model.execute(CFG_COMMAND, 0, CMD_CLEAR_STATUS)
     assert model.status() == 0
 
-    # the event leaves after the command, so CLEAR_STATUS in it shows
+    # CLEAR_STATUS acts after LEARN, so the event keeps the outcome and STATUS is cleared
     model = Control()
     model.write(REG_CAPTURE_LENGTH, 63)
     model.execute(CFG_COMMAND, 0, CMD_LEARN | CMD_CLEAR_STATUS)
-    assert model.responses == [header(OP_EVENT), 0]
+    assert model.responses == [header(OP_EVENT), 4 | ERR_BAD_LENGTH << 4]
+    assert model.status() == 0
 
     # LEARN then ABORT in one command
     model = Control()
     model.execute(CFG_COMMAND, 0, CMD_LEARN | CMD_ABORT)
     assert model.responses == [header(OP_EVENT), 4 | ERR_ABORTED << 4]
+    model = Control()
+    model.execute(CFG_COMMAND, 0, CMD_LEARN | CMD_ABORT | CMD_CLEAR_STATUS)
+    assert model.responses == [header(OP_EVENT), 4 | ERR_ABORTED << 4]
+    assert model.status() == 0
     print("model/control.py: self-test passed")
 
 

@@ -189,6 +189,7 @@ module adair_dpd #(
     .clk_fs         (clk_fs_i),
     .rst_fs         (rst_fs),
     .rst_fs_q       (rst_fs_q),
+    .rst_q          (rst_q),
     .rst_async_n    (rst_async_n),
     .act_data       (act_data),
     .act_valid      (act_valid),

@@ -12,6 +12,7 @@ module dpd_actuator #(
   input  logic               clk_fs,
   input  logic               rst_fs,
   input  logic               rst_fs_q,
+  input  logic               rst_q,
   input  logic               rst_async_n,
 
   input  logic [31:0]        act_data,
@@ -512,9 +513,10 @@ module dpd_actuator #(
     end
   end
 
-  // saturated samples, holding at all ones
+  // Saturated samples, holding at all ones. The count is the SAT_COUNT
+  // register of clk_q, so it follows the clk_q reset, not the clk_fs one.
   always_ff @(posedge clk_fs) begin
-    if (rst_fs) begin
+    if (rst_q) begin
       sat_count <= '0;
     end else if (out_counted && sat_count != '1) begin
       sat_count <= sat_count + 32'd1;

@@ -647,6 +647,10 @@ module dpd_aligner #(
           end
 
           ST_LAUNCH: begin
+            // the last product of the E_x pass is in acc_re one cycle after pass_end
+            if (job == JOB_ENERGY_Y) begin
+              energy_x <= acc_re[41:10];
+            end
             state <= ST_READ;
             k <= '0;
             w <= w_first - 14'sd3;
@@ -834,7 +838,6 @@ module dpd_aligner #(
             end
             JOB_ENERGY_X: begin
               state <= ST_LAUNCH;
-              energy_x <= acc_re[41:10];
               job <= JOB_ENERGY_Y;
               d_pass <= delay;
             end

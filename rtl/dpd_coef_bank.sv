@@ -2,7 +2,8 @@
 // The host writes single coefficients and the solver loads the whole bank;
 // either may commit, which flips commit_req_tgl until the actuator answers
 // on commit_ack_tgl. While a commit is pending the bank cannot be written,
-// and the acknowledge releases the owner.
+// and the acknowledge ends the pending commit and releases the owner in the
+// same clk_q cycle.
 module dpd_coef_bank #(
   parameter int TAPS = 4
 ) (
@@ -43,13 +44,21 @@ module dpd_coef_bank #(
   logic host_write;
   logic host_commit_ok;
   logic acknowledged;
+  logic owner_host_q;
+  logic owner_solver_q;
 
   assign commit_pending = commit_req_tgl != ack_q;
+  assign acknowledged = pending_q && !commit_pending;
+
+  // The owner registers clear on the edge after the acknowledge is seen, so
+  // they are masked in that cycle: COMMIT_PENDING and the owner fall together,
+  // and the solver may already take the bank.
+  assign owner_host = owner_host_q && !acknowledged;
+  assign owner_solver = owner_solver_q && !acknowledged;
   assign solver_load_ok = !owner_host && !commit_pending;
   assign solver_take = solver_load && solver_load_ok;
   assign host_write = host_wr && !commit_pending && !owner_solver && !solver_take;
   assign host_commit_ok = host_commit && !commit_pending && !(solver_take && solver_commit);
-  assign acknowledged = pending_q && !commit_pending;
   assign refused = (host_wr && !host_write) || (host_commit && !host_commit_ok);
 
   // handshake
@@ -67,20 +76,20 @@ module dpd_coef_bank #(
     end
   end
 
-  // owner, released on the edge after the acknowledge is seen
+  // owner
   always_ff @(posedge clk_q) begin
     if (rst_fs_q) begin
-      owner_host <= 1'b0;
-      owner_solver <= 1'b0;
+      owner_host_q <= 1'b0;
+      owner_solver_q <= 1'b0;
     end else if (solver_take) begin
-      owner_host <= 1'b0;
-      owner_solver <= 1'b1;
+      owner_host_q <= 1'b0;
+      owner_solver_q <= 1'b1;
     end else if (host_write) begin
-      owner_host <= 1'b1;
-      owner_solver <= 1'b0;
-    end else if ((release_owner && !commit_pending) || acknowledged) begin
-      owner_host <= 1'b0;
-      owner_solver <= 1'b0;
+      owner_host_q <= 1'b1;
+      owner_solver_q <= 1'b0;
+    end else if (release_owner || acknowledged) begin
+      owner_host_q <= 1'b0;
+      owner_solver_q <= 1'b0;
     end
   end
 

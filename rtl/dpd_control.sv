@@ -113,6 +113,7 @@ module dpd_control
   logic        transfer_dropped;
   logic        saturated;
   logic [31:0] status_word;
+  logic [31:0] event_word;
   logic [31:0] read_value;
 
   // sequencer
@@ -126,6 +127,10 @@ module dpd_control
   logic        next_corr;
   logic        next_solve;
   logic        event_pending;
+  logic        end_by_command;
+  logic        event_first;
+  logic [11:0] event_status;
+  logic [2:0]  event_bank;
 
   // response FIFO
   logic [63:0] packets [4];
@@ -170,12 +175,22 @@ module dpd_control
     end
   end
 
-  // These follow their sources through resets of clk_q, so that a reset
-  // never shows as a change of the count; rst_q outlasts their fill.
+  // The saturation count is cleared by rst_q at its source, and these follow
+  // it through the reset, so that the reset never shows as a change of the
+  // count; rst_q outlasts their fill.
   always_ff @(posedge clk_q) begin
-    sat_sample       <= sat_count;
-    sat_last         <= sat_sample;
-    corr_cycles_seen <= corr_cycles;
+    sat_sample <= sat_count;
+    sat_last   <= sat_sample;
+  end
+
+  // The clk_h run counter is copied only while a correlation run goes on,
+  // so a clk_h reset leaves CORR_CYCLES as it was.
+  always_ff @(posedge clk_q) begin
+    if (rst_q) begin
+      corr_cycles_seen <= '0;
+    end else if (corr_start & ~rst_h) begin
+      corr_cycles_seen <= corr_cycles;
+    end
   end
 
   // command stage
@@ -307,6 +322,7 @@ module dpd_control
     start_run  = 1'b0;
     end_run    = 1'b0;
     end_code   = ERR_NONE;
+    end_by_command = 1'b0;
 
     if (capture_arm & capture_done_seen) begin
       if (capture_gap_seen) begin
@@ -348,11 +364,13 @@ module dpd_control
         end else begin
           end_run  = 1'b1;
           end_code = ERR_BAD_LENGTH;
+          end_by_command = 1'b1;
         end
       end
       if (do_abort & (learn_busy | start_run)) begin
         end_run  = 1'b1;
         end_code = ERR_ABORTED;
+        end_by_command = 1'b1;
       end
     end
 
@@ -380,20 +398,22 @@ module dpd_control
     end
   end
 
-  // learning status
+  // Learning status. COMMAND bits act in the order COMMIT, LEARN, ABORT,
+  // CLEAR_STATUS, so a run ended by the same COMMAND is cleared, while a run
+  // that ends by itself as CLEAR_STATUS executes keeps its outcome.
   always_ff @(posedge clk_q) begin
     if (rst_q) begin
       learn_done  <= 1'b0;
       learn_error <= 1'b0;
       error_code  <= ERR_NONE;
+    end else if (end_run & ~(do_clear & end_by_command)) begin
+      learn_done  <= end_code == ERR_NONE;
+      learn_error <= end_code != ERR_NONE;
+      error_code  <= end_code;
     end else if (do_clear) begin
       learn_done  <= 1'b0;
       learn_error <= 1'b0;
       error_code  <= ERR_NONE;
-    end else if (end_run) begin
-      learn_done  <= end_code == ERR_NONE;
-      learn_error <= end_code != ERR_NONE;
-      error_code  <= end_code;
     end else if (start_run) begin
       learn_done  <= 1'b0;
       learn_error <= 1'b0;
@@ -410,13 +430,14 @@ module dpd_control
       status_clear      <= 1'b0;
     end else begin
       status_clear <= do_clear;
+      // a refusal comes from the COMMIT of the same COMMAND, which acts first
+      if (coef_refused) begin
+        coef_refused_flag <= 1'b1;
+      end
       if (do_clear) begin
         coef_refused_flag <= 1'b0;
         transfer_dropped  <= 1'b0;
         saturated         <= 1'b0;
-      end
-      if (coef_refused) begin
-        coef_refused_flag <= 1'b1;
       end
       // a clk_fs reset cancels a pending commit at the first clk_q edge
       // that it reaches, and drops an entry held in the command stage
@@ -429,9 +450,38 @@ module dpd_control
     end
   end
 
+  // Learn event: STATUS as the run ends, before a CLEAR_STATUS of the same
+  // COMMAND. The outcome and sticky bits are taken at the end, and the bank
+  // bits one edge later, once a COMMIT or ABORT of that COMMAND has acted.
+  always_ff @(posedge clk_q) begin
+    if (rst_q) begin
+      event_first  <= 1'b0;
+      event_status <= '0;
+      event_bank   <= '0;
+    end else begin
+      event_first <= end_run;
+      if (end_run) begin
+        event_status <= {status_word[20:19],
+                         status_word[18] | coef_refused,
+                         status_word[17:16],
+                         end_code,
+                         1'b0,
+                         end_code != ERR_NONE,
+                         end_code == ERR_NONE};
+      end
+      if (event_first) begin
+        event_bank <= status_word[10:8];
+      end
+    end
+  end
+
+  assign event_word = {11'd0, event_status[11:7], 5'd0,
+                       event_first ? status_word[10:8] : event_bank,
+                       event_status[6:0], 1'b0};
+
   // response FIFO, one packet of two words a push
   assign push        = event_push | do_read;
-  assign push_packet = event_push ? {OP_EVENT, 4'h0, 8'h00, 16'h0, status_word}
+  assign push_packet = event_push ? {OP_EVENT, 4'h0, 8'h00, 16'h0, event_word}
                                   : {OP_READ, 4'h0, cmd_address, 16'h0, read_value};
   assign word_count  = {packet_pointer, 1'b0} - word_pointer;
   assign word_pop    = rsp_valid & rsp_ready;

@@ -157,8 +157,9 @@ module dpd_ingress
   assign cfg_entry = entries[read_pointer[3:0]];
 
   // sticky flags
+  // register values of clk_q, so only its reset clears them
   always_ff @(posedge clk_fs) begin
-    if (rst_fs_q | status_clear) begin
+    if (rst_q | status_clear) begin
       cfg_overflow <= 1'b0;
       bad_opcode   <= 1'b0;
     end else begin

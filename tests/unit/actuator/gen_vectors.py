@@ -39,12 +39,12 @@ class ActuatorStimulus:
         self.shadow = pack_coefs(identity(taps))
         self.phase = 0
 
-    def cycle(self, data=0, valid=0, marker=0, rst_fs=0, rst_fs_q=0, rst_async_n=1):
+    def cycle(self, data=0, valid=0, marker=0, rst_fs=0, rst_fs_q=0, rst_async_n=1, rst_q=0):
         # the toggle and the shadow bank change on clk_q edges only
         self.cycles.append({
             "act_data": data if valid else 0, "act_valid": valid, "act_marker": marker,
             "commit_req_tgl": self.req, "coef_shadow": self.shadow,
-            "rst_fs": rst_fs, "rst_fs_q": rst_fs_q, "rst_async_n": rst_async_n,
+            "rst_fs": rst_fs, "rst_fs_q": rst_fs_q, "rst_async_n": rst_async_n, "rst_q": rst_q,
         })
         self.phase = (self.phase + 1) % 4
 
@@ -67,17 +67,20 @@ class ActuatorStimulus:
     def marker(self):
         self.cycle(0, 0, 1)
 
-    def reset(self, count, fs=True):
+    def reset(self, count, kind="power"):
+        # kind: "power" (rst_n, every domain), "fs" (soft reset of clk_fs) or "q" (of clk_q)
         for index in range(count):
             # the clk_q side clears its toggle on its next edge in reset
             if self.phase == 0 and index > 0:
                 self.req = 0
-            if fs:
-                self.cycle(0, 0, 0, rst_fs=1, rst_fs_q=1, rst_async_n=int(index > 1))
+            if kind == "power":
+                self.cycle(0, 0, 0, rst_fs=1, rst_fs_q=1, rst_async_n=int(index > 1), rst_q=1)
+            elif kind == "fs":
+                self.cycle(0, 0, 0, rst_fs=1, rst_fs_q=1)
             elif self.rng.random() < 0.3:
-                self.cycle(0, 0, 1, rst_fs_q=1)
+                self.cycle(0, 0, 1, rst_fs_q=1, rst_q=1)
             else:
-                self.cycle(random_sample(self.rng), 1, 0, rst_fs_q=1)
+                self.cycle(random_sample(self.rng), 1, 0, rst_fs_q=1, rst_q=1)
         self.req = 0
 
 
@@ -141,7 +144,7 @@ def actuator_program(taps, rng, length):
     # a soft reset of clk_fs with a commit pending, then of clk_q alone
     stim.commit(random_coefs(rng, taps))
     stim.stream(12)
-    stim.reset(40)
+    stim.reset(40, "fs")
     stim.stream(30)
     stim.marker()
     stim.stream(30)
@@ -149,7 +152,7 @@ def actuator_program(taps, rng, length):
         stim.commit(random_coefs(rng, taps, 512))
         stim.marker()
         stim.stream(lead, bubble=0)
-        stim.reset(32, fs=False)
+        stim.reset(32, "q")
         stim.stream(20)
     stim.stream(6)
     stim.marker()
@@ -163,7 +166,7 @@ def actuator_program(taps, rng, length):
         elif choice < 0.045:
             stim.commit(random_coefs(rng, taps, rng.choice([64, 512, 2048])))
         elif choice < 0.052:
-            stim.reset(rng.randrange(8, 20), fs=rng.random() < 0.5)
+            stim.reset(rng.randrange(8, 20), rng.choice(["power", "fs", "q"]))
         else:
             stim.stream(rng.randrange(1, 30), bubble=rng.random() * 0.3,
                         scale=rng.choice([1.0, 0.5, 0.1]))
@@ -176,7 +179,7 @@ def actuator_vectors(taps, cycles):
     model.last_count = 0
     stim_lines = []
     expect_lines = []
-    stim_bits = 6 + 32 + 72 * taps
+    stim_bits = 7 + 32 + 72 * taps
     stim_digits = (stim_bits + 3) // 4
     for inputs in cycles:
         seen = model.step(**inputs)
@@ -185,7 +188,8 @@ def actuator_vectors(taps, cycles):
         word = inputs["coef_shadow"]
         word |= inputs["act_data"] << (72 * taps)
         flags = (inputs["act_valid"] | inputs["act_marker"] << 1 | inputs["commit_req_tgl"] << 2
-                 | inputs["rst_fs"] << 3 | inputs["rst_fs_q"] << 4 | inputs["rst_async_n"] << 5)
+                 | inputs["rst_fs"] << 3 | inputs["rst_fs_q"] << 4 | inputs["rst_async_n"] << 5
+                 | inputs["rst_q"] << 6)
         word |= flags << (72 * taps + 32)
         stim_lines.append(f"{word:0{stim_digits}x}")
         expect = (seen["sat_count"] | seen["dac_data"] << 32 | seen["dac_valid"] << 64

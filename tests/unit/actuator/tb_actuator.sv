@@ -6,13 +6,14 @@ module tb_actuator #(
 );
 
   localparam int N = 3 * TAPS;
-  localparam int STIM_BITS = 6 + 32 + N * 24;
+  localparam int STIM_BITS = 7 + 32 + N * 24;
   localparam int DEPTH = 65536;
   localparam int LATENCY = 13;
 
   logic              clk_fs = 1'b0;
   logic              rst_fs;
   logic              rst_fs_q;
+  logic              rst_q;
   logic              rst_async_n;
   logic [31:0]       act_data;
   logic              act_valid;
@@ -29,6 +30,7 @@ module tb_actuator #(
     .clk_fs         (clk_fs),
     .rst_fs         (rst_fs),
     .rst_fs_q       (rst_fs_q),
+    .rst_q          (rst_q),
     .rst_async_n    (rst_async_n),
     .act_data       (act_data),
     .act_valid      (act_valid),
@@ -89,7 +91,7 @@ module tb_actuator #(
     quiet = 0;
 
     for (int cycle = 0; cycle < cycles; cycle++) begin
-      {rst_async_n, rst_fs_q, rst_fs, commit_req_tgl, act_marker, act_valid, act_data, coef_shadow} = stim[cycle];
+      {rst_q, rst_async_n, rst_fs_q, rst_fs, commit_req_tgl, act_marker, act_valid, act_data, coef_shadow} = stim[cycle];
       #1;
       // outputs are undefined before the first reset edge
       if (cycle > 0) begin

@@ -716,11 +716,13 @@ module tb_control;
     check(received[received.size() - 2] == 32'h6000_0000, "event after the clk_fs reset");
     status = received[received.size() - 1];
     check(status == {12'd0, 4'h8, 8'd0, ERR_RESET_ABORT, 4'h4}, $sformatf("RESET_ABORT and TRANSFER_DROPPED %08h", status));
-    // LEARN with ABORT and CLEAR_STATUS in one command
+    // LEARN with ABORT and CLEAR_STATUS in one command: the event shows the
+    // outcome and the sticky bits as the run ended, and STATUS is cleared after it
     capture_delay = 40;
     command(16'h000E);
     wait_event(status);
-    check(status == 32'd0, $sformatf("cleared event STATUS %08h", status));
+    check(status == {12'd0, 4'h8, 8'd0, ERR_ABORTED, 4'h4}, $sformatf("event of a run ended with CLEAR_STATUS %08h", status));
+    expect_register(REG_STATUS, 32'd0);
     // soft reset of clk_q: registers back to reset values
     write_register(REG_ALIGN_ITERATIONS, 32'd3);
     slot(1'b1, 1'b1, header(OP_RESET, 8'd0, 16'd4));
