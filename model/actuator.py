@@ -131,7 +131,7 @@ class Actuator:
 
         # output stage and counter
         before_last = self.slots[LATENCY - 2]
-        count = before_last["valid"] and before_last["sat"]
+        count = before_last["valid"] and before_last["sat"] and not rst_fs
         if count and self.sat_count != 0xFFFFFFFF:
             self.sat_count += 1
 

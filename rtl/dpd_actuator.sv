@@ -513,12 +513,13 @@ module dpd_actuator #(
     end
   end
 
-  // Saturated samples, holding at all ones. The count is the SAT_COUNT
-  // register of clk_q, so it follows the clk_q reset, not the clk_fs one.
+  // Saturated samples that leave as valid, holding at all ones. The count is
+  // the SAT_COUNT register of clk_q, so it follows the clk_q reset, and a
+  // clk_fs reset only stops the samples that it turns into bubbles.
   always_ff @(posedge clk_fs) begin
     if (rst_q) begin
       sat_count <= '0;
-    end else if (out_counted && sat_count != '1) begin
+    end else if (out_counted && !rst_fs && sat_count != '1) begin
       sat_count <= sat_count + 32'd1;
     end
   end
