@@ -258,6 +258,8 @@ module adair_dpd_tb;
   int unsigned fs_drop_last;
   int unsigned rst_drop_until;
   int unsigned sat_model;
+  int unsigned sat_slack;
+  int unsigned sat_open_until;
   int unsigned swaps;
   int unsigned last_swap_marker;
   int unsigned fifo_packet_cycles [$];
@@ -265,6 +267,7 @@ module adair_dpd_tb;
   bit          expect_known [RING];
   bit          expect_valid [RING];
   bit          expect_data_known [RING];
+  bit          expect_saturated [RING];
   logic [31:0] expect_data [RING];
   bit          input_sample [RING];
   logic [31:0] input_value [RING];
@@ -319,11 +322,22 @@ module adair_dpd_tb;
   endfunction
 
   function automatic void set_expect(input int unsigned at, input bit valid, input logic [31:0] data,
-                                     input bit data_known);
+                                     input bit data_known, input bit saturated = 1'b0);
     expect_known[at % RING] = 1'b1;
     expect_valid[at % RING] = valid;
     expect_data[at % RING] = data;
     expect_data_known[at % RING] = data_known;
+    expect_saturated[at % RING] = saturated;
+  endfunction
+
+  // SAT_COUNT counts saturated samples as they leave on dac_data. The first
+  // cycle of a clk_fs reset window still shows a valid sample, which is not
+  // counted. Around a clk_q reset the count may or may not include a
+  // saturated sample, so those go to the slack.
+  function automatic void count_saturated(input int unsigned at);
+    if (!expect_known[at % RING] || !expect_valid[at % RING] || !expect_saturated[at % RING]) return;
+    if (at <= sat_open_until) sat_slack++;
+    else sat_model++;
   endfunction
 
   function automatic int fifo_backlog(input int unsigned at);
@@ -360,18 +374,21 @@ module adair_dpd_tb;
       fs_drop_first = at + 1;
       fs_drop_last = at + SOFT_RESET_START + SOFT_RESET_CYCLES - 1;
       for (int unsigned c = at + SOFT_RESET_START + 1; c < at + LATENCY; c++) set_expect(c, 1'b0, 32'h0, 1'b1);
+      expect_saturated[(at + SOFT_RESET_START) % RING] = 1'b0;
       identity_bank(active_bank);
       for (int k = 0; k < taps; k++) tap_line[k] = 32'h0;
       commit_pending_model = 1'b0;
       owner_host_model = 1'b0;
       owner_solver_model = 1'b0;
-      sat_model = 0;
     end
     if (domains[2]) begin
       identity_bank(shadow_model);
       commit_pending_model = 1'b0;
       owner_host_model = 1'b0;
       owner_solver_model = 1'b0;
+      sat_model = 0;
+      sat_slack = 0;
+      sat_open_until = at + SOFT_RESET_START + SOFT_RESET_CYCLES + 8;
     end
     fifo_packet_cycles.delete();
   endfunction
@@ -417,6 +434,10 @@ module adair_dpd_tb;
           OP_READ: fifo_packet_cycles.push_back(cycle);
           OP_COMMAND: begin
             if (data[0]) model_commit(cycle);
+            if (data[2]) begin
+              owner_host_model = 1'b0;
+              owner_solver_model = 1'b0;
+            end
             fifo_packet_cycles.push_back(cycle);
           end
           OP_RESET: model_soft_reset(cycle, data[2:0]);
@@ -427,8 +448,7 @@ module adair_dpd_tb;
 
     if (sample) begin
       out = actuate(saturated);
-      if (saturated) sat_model++;
-      set_expect(cycle + LATENCY, 1'b1, out, 1'b1);
+      set_expect(cycle + LATENCY, 1'b1, out, 1'b1, saturated);
     end else begin
       set_expect(cycle + LATENCY, 1'b0, 32'h0, 1'b1);
     end
@@ -445,6 +465,8 @@ module adair_dpd_tb;
     write_data_next = 1'b0;
     fs_drop_on = 1'b0;
     sat_model = 0;
+    sat_slack = 0;
+    sat_open_until = 0;
     fifo_packet_cycles.delete();
   endfunction
 
@@ -705,6 +727,7 @@ module adair_dpd_tb;
         fail($sformatf("dac_data %h, expected %h (valid %b)", dac_data, expect_data[slot_index],
                        expect_valid[slot_index]));
     end
+    count_saturated(cycle);
     if (dac_valid === 1'b1) dac_valid_count++;
     if (dac_valid === 1'b1 && first_valid_cycle == 0) first_valid_cycle = cycle;
 
@@ -875,6 +898,14 @@ module adair_dpd_tb;
 
   task automatic check_status(input logic [31:0] expected, input logic [31:0] mask);
     check_register(REG_STATUS, expected, mask);
+  endtask
+
+  task automatic check_sat_count();
+    logic [31:0] value;
+    read_register(REG_SAT_COUNT, value);
+    if (value < sat_model || value > sat_model + sat_slack)
+      fail($sformatf("SAT_COUNT reads %0d, due %0d%s", value, sat_model,
+                     (sat_slack > 0) ? $sformatf(" to %0d", sat_model + sat_slack) : ""));
   endtask
 
   task automatic wait_learn_event(output logic [31:0] status, input int timeout);
@@ -1321,7 +1352,7 @@ module adair_dpd_tb;
     if (samples != 1000) fail($sformatf("%0d valid outputs in 1000 cycles of sustained input", samples));
 
     traffic(600);
-    check_register(REG_SAT_COUNT, 32'(sat_model));
+    check_sat_count();
 
     lengths[0] = 256;
     lengths[1] = 512;
@@ -1720,7 +1751,7 @@ module adair_dpd_tb;
       background(8);
       write_register(REG_CONTROL, 32'h0);
     end
-    check_register(REG_SAT_COUNT, 32'(sat_model));
+    check_sat_count();
     for (int kind = 0; kind < 4; kind++) reset_edge_case(kind);
   endtask
 
@@ -2017,13 +2048,13 @@ module adair_dpd_tb;
     for (int k = 0; k < 256; k++) slot(1'b1, 1'b0, prng());
     source_on = 1'b0;
     idle(40);
-    check_register(REG_SAT_COUNT, 32'(sat_model));
+    check_sat_count();
     check_status(32'h1 << ST_SATURATED, 32'h1 << ST_SATURATED);
     if (sat_model == 0) fail("bench: no saturated sample");
     command(CMD_CLEAR);
     idle(20);
     check_status(32'h0, 32'h1 << ST_SATURATED);
-    check_register(REG_SAT_COUNT, 32'(sat_model));
+    check_sat_count();
     identity_bank(bank);
     source_on = 1'b1;
     host_load(bank);
@@ -2414,6 +2445,7 @@ module adair_dpd_tb;
     ready_after_release = 1'b0;
     for (int r = 0; r < RING; r++) begin
       expect_known[r] = 1'b0;
+      expect_saturated[r] = 1'b0;
       input_sample[r] = 1'b0;
       input_value[r] = 32'h0;
     end
