@@ -61,7 +61,8 @@
       "+test=errors +taps=3",
       "+test=markers +taps=3",
       "+test=config +taps=3",
-      "+test=ownership +taps=3"
+      "+test=ownership +taps=3",
+      "+test=status +taps=3"
     ]
   },
   "spec": "doc/spec.rst",

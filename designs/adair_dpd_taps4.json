@@ -64,7 +64,8 @@
       "+test=errors +taps=4",
       "+test=markers +taps=4",
       "+test=config +taps=4",
-      "+test=ownership +taps=4"
+      "+test=ownership +taps=4",
+      "+test=status +taps=4"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2384,6 +2384,367 @@ module adair_dpd_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // STATUS and learn events around COMMAND bits, ownership, register values
+  // across soft resets
+
+  task automatic expect_status(input string after, input logic [31:0] due);
+    logic [31:0] value;
+    read_register(REG_STATUS, value);
+    if (value !== due) fail($sformatf("STATUS after %s reads %h, due %h", after, value, due));
+  endtask
+
+  task automatic expect_learn_event(input string after, input logic [31:0] due);
+    logic [31:0] value;
+    wait_learn_event(value, 4000);
+    if (value !== due) fail($sformatf("learn event after %s carries STATUS %h, due %h", after, value, due));
+  endtask
+
+  // A run that ends in a COMMAND ends before its CLEAR_STATUS acts, so the
+  // learn event shows the outcome and the STATUS read after it does not.
+  task automatic learn_event_outcomes();
+    logic [31:0] status;
+    int unsigned capture_end, mismatches;
+    int event_offset, clear_at;
+    string first_mismatch;
+
+    // from idle with the reset values
+    command(CMD_LEARN | CMD_ABORT | CMD_CLEAR);
+    expect_learn_event("LEARN, ABORT and CLEAR_STATUS in one COMMAND", learn_outcome(E_ABORTED));
+    expect_status("LEARN, ABORT and CLEAR_STATUS in one COMMAND", 32'h0);
+
+    write_register(REG_CAPTURE_LENGTH, 32'd3);
+    background(8);
+    command(CMD_LEARN | CMD_CLEAR);
+    expect_learn_event("LEARN with CAPTURE_LENGTH 3 and CLEAR_STATUS in one COMMAND", learn_outcome(E_BAD_LENGTH));
+    expect_status("LEARN with CAPTURE_LENGTH 3 and CLEAR_STATUS in one COMMAND", 32'h0);
+
+    // COMMIT acts first, and a refused COMMIT sets COEF_REFUSED before the clear
+    write_register(REG_CAPTURE_LENGTH, 32'd256);
+    background(100);
+    command(CMD_COMMIT | CMD_LEARN | CMD_ABORT | CMD_CLEAR);
+    expect_learn_event("COMMIT, LEARN, ABORT and CLEAR_STATUS in one COMMAND",
+                       (32'h1 << ST_PENDING) | learn_outcome(E_ABORTED));
+    expect_status("COMMIT, LEARN, ABORT and CLEAR_STATUS in one COMMAND", 32'h1 << ST_PENDING);
+    command(CMD_COMMIT | CMD_LEARN | CMD_ABORT | CMD_CLEAR);
+    expect_learn_event("COMMIT refused, LEARN, ABORT and CLEAR_STATUS in one COMMAND",
+                       (32'h1 << ST_PENDING) | (32'h1 << ST_REFUSED) | learn_outcome(E_ABORTED));
+    expect_status("COMMIT refused, LEARN, ABORT and CLEAR_STATUS in one COMMAND", 32'h1 << ST_PENDING);
+    background(100);
+    marker();
+    background(LATENCY + 4);
+    if (swaps != 1) fail("bench: the commit of COMMIT, LEARN, ABORT and CLEAR_STATUS did not swap");
+
+    // A run that ends on its own with a CLEAR_STATUS around its last clk_q
+    // cycle. The first run finds the learn event's cycle, and the CLEAR_STATUS
+    // is then placed from 24 cycles before the matching READ slot to 8 after.
+    align_phase(0);
+    learn_start(256, capture_end);
+    fb_gap_on = 1'b1;
+    fb_gap_cycle = capture_end - 256 + 60;
+    check_learn_event(E_CAPTURE_GAP, 4000, status);
+    event_offset = learn_event_cycles[learn_events_taken - 1] - capture_end;
+    mismatches = 0;
+    for (int offset = -24; offset <= 8; offset++) begin
+      background(40);
+      align_phase(0);
+      learn_start(256, capture_end);
+      fb_gap_cycle = capture_end - 256 + 60;
+      clear_at = capture_end + event_offset - READ_LATENCY[0] + offset;
+      if (clear_at <= int'(cycle)) begin
+        fail("bench: CLEAR_STATUS placed before the capture");
+        break;
+      end
+      background(clear_at - cycle - 1);
+      command(CMD_CLEAR);
+      wait_learn_event(status, 4000);
+      if (status !== learn_outcome(E_CAPTURE_GAP)) begin
+        if (mismatches == 0)
+          first_mismatch = $sformatf("learn event of a run ended by CAPTURE_GAP with CLEAR_STATUS %0d cycles before its header carries STATUS %h, due %h",
+                                     learn_event_cycles[learn_events_taken - 1] - clear_at, status,
+                                     learn_outcome(E_CAPTURE_GAP));
+        mismatches++;
+      end
+    end
+    fb_gap_on = 1'b0;
+    if (mismatches > 0) begin
+      fail(first_mismatch);
+      note($sformatf("%0d of 33 placements of the CLEAR_STATUS gave a learn event without the outcome", mismatches));
+    end
+    command(CMD_CLEAR);
+    background(20);
+  endtask
+
+  // COMMIT refused and CLEAR_STATUS in one COMMAND: the refusal comes first
+  task automatic refused_commit_cleared();
+    background(100);
+    command(CMD_COMMIT);
+    background(40);
+    command(CMD_COMMIT | CMD_CLEAR);
+    background(8);
+    expect_status("COMMIT refused with CLEAR_STATUS in one COMMAND", 32'h1 << ST_PENDING);
+    background(100);
+    marker();
+    background(LATENCY + 4);
+    if (swaps != 2) fail("bench: the commit ahead of COMMIT with CLEAR_STATUS did not swap");
+    command(CMD_CLEAR);
+    background(20);
+  endtask
+
+  // ABORT releases the owner with or without a commit pending; the pending
+  // commit stands and swaps at the next marker
+  task automatic abort_releases_owner();
+    write_register(REG_COEF, COEF_ONE);
+    background(20);
+    command(CMD_ABORT);
+    background(8);
+    expect_status("a COEF write and ABORT", 32'h0);
+
+    write_register(REG_COEF, COEF_ONE);
+    background(100);
+    command(CMD_COMMIT);
+    background(4);
+    command(CMD_ABORT);
+    background(8);
+    expect_status("a COEF write, COMMIT and ABORT", 32'h1 << ST_PENDING);
+    background(100);
+    marker();
+    background(LATENCY + 4);
+    if (swaps != 3) fail("bench: the commit that ABORT followed did not swap");
+
+    write_register(REG_COEF, COEF_ONE);
+    background(100);
+    command(CMD_COMMIT | CMD_ABORT);
+    background(8);
+    expect_status("a COEF write and COMMIT with ABORT in one COMMAND", 32'h1 << ST_PENDING);
+    background(100);
+    marker();
+    background(LATENCY + 4);
+    if (swaps != 4) fail("bench: the commit of COMMIT with ABORT did not swap");
+    command(CMD_CLEAR);
+    background(20);
+  endtask
+
+  // The acknowledge ends the pending commit and releases the owner at once,
+  // so no READ sees OWNER_HOST without COMMIT_PENDING
+  task automatic swap_releases_owner();
+    logic [31:0] value;
+    int unsigned id, pending_reads, released_reads, mismatches;
+    string first_mismatch;
+    string side;
+    pending_reads = 0;
+    released_reads = 0;
+    mismatches = 0;
+    for (int k = -8; k <= 40; k++) begin
+      if (k == 0) continue;
+      write_register(REG_COEF, COEF_ONE);
+      background(100);
+      command(CMD_COMMIT);
+      background(100);
+      id = reads_sent;
+      if (k < 0) begin
+        send_read(REG_STATUS);
+        if (k < -1) background(-k - 1);
+        marker();
+      end else begin
+        marker();
+        if (k > 1) background(k - 1);
+        send_read(REG_STATUS);
+      end
+      wait_reads();
+      value = read_values[id];
+      if (k < 0) side = "before";
+      else side = "after";
+      if (value == ((32'h1 << ST_PENDING) | (32'h1 << ST_OWNER_HOST))) begin
+        pending_reads++;
+      end else if (value == 32'h0) begin
+        released_reads++;
+      end else begin
+        if (mismatches == 0)
+          first_mismatch = $sformatf("STATUS read %0d cycles %s the marker that swaps reads %h, due 00000300 or 00000000",
+                                     (k < 0) ? -k : k, side, value);
+        mismatches++;
+      end
+      background(20);
+    end
+    if (swaps != 52) fail($sformatf("bench: %0d of 48 commits swapped", swaps - 4));
+    if (mismatches > 0) begin
+      fail(first_mismatch);
+      note($sformatf("%0d of 48 READs around the marker saw the owner without the pending commit", mismatches));
+    end
+    if (pending_reads == 0 || released_reads == 0) fail("bench: the READs around the marker did not reach both sides of the swap");
+  endtask
+
+  // Registers 0x00 to 0x0D, then COEF[0] to COEF[N - 1]
+  localparam int REGISTER_COUNT = 14;
+
+  function automatic logic [7:0] register_address(input int index);
+    return (index < REGISTER_COUNT) ? 8'(index) : 8'(REG_COEF + index - REGISTER_COUNT);
+  endfunction
+
+  function automatic string register_name(input logic [7:0] address);
+    case (address)
+      REG_ID:               return "ID";
+      REG_CONTROL:          return "CONTROL";
+      REG_STATUS:           return "STATUS";
+      REG_CAPTURE_LENGTH:   return "CAPTURE_LENGTH";
+      REG_DELAY_MAX:        return "DELAY_MAX";
+      REG_MIN_SAMPLES:      return "MIN_SAMPLES";
+      REG_ENERGY_MIN:       return "ENERGY_MIN";
+      REG_PEAK_MIN:         return "PEAK_MIN";
+      REG_REGULARIZATION:   return "REGULARIZATION";
+      REG_ALIGN_ITERATIONS: return "ALIGN_ITERATIONS";
+      REG_SAT_COUNT:        return "SAT_COUNT";
+      REG_DELAY_RESULT:     return "DELAY_RESULT";
+      REG_GAIN_RESULT:      return "GAIN_RESULT";
+      REG_CORR_CYCLES:      return "CORR_CYCLES";
+      default:              return $sformatf("COEF[%0d]", address - REG_COEF);
+    endcase
+  endfunction
+
+  function automatic logic [31:0] register_reset_value(input logic [7:0] address);
+    case (address)
+      REG_ID:               return ID_VALUE;
+      REG_CONTROL:          return 32'h1;
+      REG_CAPTURE_LENGTH:   return 32'd8192;
+      REG_DELAY_MAX:        return 32'd32;
+      REG_MIN_SAMPLES:      return 32'd24;
+      REG_ENERGY_MIN:       return 32'h0001_0000;
+      REG_PEAK_MIN:         return 32'h0000_8000;
+      REG_ALIGN_ITERATIONS: return 32'd6;
+      REG_COEF:             return COEF_ONE;
+      default:              return 32'h0;
+    endcase
+  endfunction
+
+  task automatic read_all_registers(output logic [31:0] values [REGISTER_COUNT + MAX_N]);
+    int unsigned id;
+    id = reads_sent;
+    for (int r = 0; r < REGISTER_COUNT + coefs; r++) begin
+      send_read(register_address(r));
+      background(7);
+    end
+    wait_reads();
+    for (int r = 0; r < REGISTER_COUNT + coefs; r++) values[r] = read_values[id + r];
+  endtask
+
+  task automatic compare_registers(input string after, input logic [31:0] due [REGISTER_COUNT + MAX_N]);
+    logic [31:0] values [REGISTER_COUNT + MAX_N];
+    read_all_registers(values);
+    for (int r = 0; r < REGISTER_COUNT + coefs; r++)
+      if (values[r] !== due[r])
+        fail($sformatf("%s after %s reads %h, due %h", register_name(register_address(r)), after, values[r], due[r]));
+  endtask
+
+  // samples with I = -32,768, which the identity bank saturates
+  task automatic saturate(input int count);
+    for (int k = 0; k < count; k++) slot(1'b1, 1'b0, 32'h8000_0000);
+    background(LATENCY + 8);
+  endtask
+
+  // Every register and STATUS bit keeps its value over a soft reset of
+  // clk_h or clk_fs, apart from what the table of requests that meet gives
+  // (and the owner, which a clk_fs reset releases). A clk_q reset puts all
+  // of them to their reset values. Each reset is judged against the values
+  // read just before it.
+  task automatic registers_across_resets();
+    logic [31:0] status;
+    logic [31:0] kept [REGISTER_COUNT + MAX_N];
+    logic [31:0] due [REGISTER_COUNT + MAX_N];
+    int unsigned id;
+
+    // a finished run whose set the solver keeps, with AUTO_COMMIT off
+    write_register(REG_CONTROL, 32'h0);
+    auto_commit_model = 1'b0;
+    write_register(REG_CAPTURE_LENGTH, 32'd256);
+    background(16);
+    learn(256, E_NONE, status);
+
+    // writable registers away from their reset values
+    write_register(REG_CAPTURE_LENGTH, 32'h0000_1234);
+    write_register(REG_DELAY_MAX, 32'd45);
+    write_register(REG_MIN_SAMPLES, 32'h0000_2345);
+    write_register(REG_ENERGY_MIN, 32'hA5A5_5A5A);
+    write_register(REG_PEAK_MIN, 32'h0000_3C3C);
+    write_register(REG_REGULARIZATION, 32'h1357_9BDF);
+    write_register(REG_ALIGN_ITERATIONS, 32'd11);
+
+    // COEF_REFUSED, BAD_OPCODE, CFG_OVERFLOW and SATURATED
+    write_register(REG_COEF + 1, coefficient(3, -3));
+    background(8);
+    send_word(32'h7000_0000);
+    rsp_ready_level = 1'b0;
+    id = reads_sent;
+    for (int k = 0; k < 4; k++) begin
+      send_read(REG_ID);
+      background(3);
+    end
+    background(60);
+    for (int k = 0; k < 18; k++) send_read(REG_ID);
+    background(60);
+    rsp_ready_level = 1'b1;
+    background(300);
+    if (reads_answered != id + 21) fail($sformatf("bench: %0d of 22 READs answered with the stream stopped", reads_answered - id));
+    forget_reads();
+    saturate(41);
+
+    // the solver's set committed and left pending
+    command(CMD_COMMIT);
+    background(40);
+    read_all_registers(kept);
+    if (kept[REG_STATUS] !== 32'h0017_0502 || kept[REG_SAT_COUNT] !== 32'd41)
+      fail($sformatf("bench: STATUS %h and SAT_COUNT %0d before the soft resets, expected 00170502 and 41",
+                     kept[REG_STATUS], kept[REG_SAT_COUNT]));
+
+    soft_reset(DOMAIN_H);
+    background(SOFT_RESET_START + SOFT_RESET_CYCLES + 16);
+    compare_registers("a soft reset of clk_h", kept);
+
+    // Saturated samples leave in the cycle before the clk_fs window and in
+    // its first cycle (t + 2 and t + 3). Only the first counts.
+    read_all_registers(due);
+    due[REG_STATUS] = (due[REG_STATUS] & ~(32'h7 << ST_PENDING)) | (32'h1 << ST_DROPPED);
+    due[REG_SAT_COUNT] = due[REG_SAT_COUNT] + 1;
+    slot(1'b1, 1'b0, 32'h8000_0000);
+    slot(1'b1, 1'b0, 32'h8000_0000);
+    background(11);
+    soft_reset(DOMAIN_FS);
+    background(SOFT_RESET_START + SOFT_RESET_CYCLES + 16);
+    compare_registers("a soft reset of clk_fs", due);
+
+    // the first window cycle alone sets neither the count nor SATURATED
+    command(CMD_CLEAR);
+    background(20);
+    read_all_registers(due);
+    if (due[REG_STATUS] !== 32'h0) fail($sformatf("bench: STATUS %h after CLEAR_STATUS", due[REG_STATUS]));
+    slot(1'b1, 1'b0, 32'h8000_0000);
+    background(11);
+    soft_reset(DOMAIN_FS);
+    background(SOFT_RESET_START + SOFT_RESET_CYCLES + 16);
+    compare_registers("CLEAR_STATUS and a soft reset of clk_fs", due);
+
+    saturate(61 - 42);
+    background(40);
+    read_all_registers(kept);
+    if (kept[REG_SAT_COUNT] == 32'h0 || !kept[REG_STATUS][ST_SATURATED])
+      fail($sformatf("bench: SAT_COUNT %0d and STATUS %h before the clk_q reset", kept[REG_SAT_COUNT], kept[REG_STATUS]));
+    soft_reset(DOMAIN_Q);
+    background(SOFT_RESET_START + SOFT_RESET_CYCLES + 24);
+    auto_commit_model = 1'b1;
+    for (int r = 0; r < REGISTER_COUNT + coefs; r++) due[r] = register_reset_value(register_address(r));
+    compare_registers("a soft reset of clk_q", due);
+  endtask
+
+  task automatic test_status();
+    source_on = 1'b1;
+    background(64);
+    learn_event_outcomes();
+    refused_commit_cleared();
+    abort_releases_owner();
+    swap_releases_owner();
+    registers_across_resets();
+  endtask
+
+  // ------------------------------------------------------------------
   // run
 
   logic [32:0] start_outputs;
@@ -2498,6 +2859,7 @@ module adair_dpd_tb;
       "markers":   test_markers();
       "config":    test_config();
       "ownership": test_ownership();
+      "status":    test_status();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     background(LATENCY + 8);
