@@ -497,6 +497,14 @@ module adair_dpd_tb;
   logic [31:0] exact_x [EXACT_LENGTH + 64];
   logic [31:0] exact_y [EXACT_LENGTH + 64];
 
+  // the window of the aligner edge runs, recorded at the ports
+  localparam int EDGE_LENGTH = 200;
+  localparam int EDGE_DELAY_MAX = 16;
+  bit          record_on;
+  int unsigned record_t0;
+  logic [31:0] record_x [EDGE_LENGTH];
+  logic [31:0] record_y [EDGE_LENGTH];
+
   real dac_re [FB_RING];
   real dac_im [FB_RING];
   real pa_re [FB_RING];
@@ -799,6 +807,10 @@ module adair_dpd_tb;
       $display("trace %0d: slot %b %b %h", cycle, valid, tag, data);
     model_slot(valid, tag, data);
     drive_feedback();
+    if (record_on && cycle >= record_t0 && cycle < record_t0 + EDGE_LENGTH) begin
+      record_x[cycle - record_t0] = dac_data;
+      record_y[cycle - record_t0] = fb_data;
+    end
 
     rsp_ready = rsp_ready_level;
     previous_valid = rsp_valid;
@@ -1856,6 +1868,198 @@ module adair_dpd_tb;
       fail($sformatf("BAD_LENGTH for %0d took %0d cycles", length, learn_event_cycles[learn_events_taken - 1] - sent));
   endtask
 
+  // LEARN, then the tone from 'start' for 64 cycles before the marker, so
+  // that every run from the same start captures the same samples
+  task automatic edge_learn(input int unsigned start, output logic [31:0] status);
+    command(CMD_LEARN);
+    background(20);
+    signal_index = start;
+    background(64);
+    marker();
+    record_t0 = cycle + LATENCY + 1;
+    record_on = 1'b1;
+    background(EDGE_LENGTH + LATENCY + 4);
+    record_on = 1'b0;
+    wait_learn_event(status, 600000);
+  endtask
+
+  task automatic window_sums(output int delay, output logic [63:0] energy_x, output logic [63:0] energy_y,
+                             output logic [63:0] peak);
+    int window;
+    longint xr, xi, yr, yi, c_re, c_im, sum_x, sum_y;
+    logic [63:0] measure;
+    window = EDGE_LENGTH - EDGE_DELAY_MAX - 3;
+    delay = 0;
+    peak = 64'h0;
+    for (int d = 1; d <= EDGE_DELAY_MAX; d++) begin
+      c_re = 0;
+      c_im = 0;
+      for (int n = 0; n < window; n++) begin
+        xr = longint'($signed(record_x[n][31:16]));
+        xi = longint'($signed(record_x[n][15:0]));
+        yr = longint'($signed(record_y[n + d][31:16]));
+        yi = longint'($signed(record_y[n + d][15:0]));
+        c_re += xr * yr + xi * yi;
+        c_im += xi * yr - xr * yi;
+      end
+      c_re = c_re >>> 10;
+      c_im = c_im >>> 10;
+      measure = 64'(c_re * c_re) + 64'(c_im * c_im);
+      if (d == 1 || measure > peak) begin
+        peak = measure;
+        delay = d;
+      end
+    end
+    sum_x = 0;
+    sum_y = 0;
+    for (int n = 0; n < window; n++) begin
+      xr = longint'($signed(record_x[n][31:16]));
+      xi = longint'($signed(record_x[n][15:0]));
+      yr = longint'($signed(record_y[n + delay][31:16]));
+      yi = longint'($signed(record_y[n + delay][15:0]));
+      sum_x += xr * xr + xi * xi;
+      sum_y += yr * yr + yi * yi;
+    end
+    energy_x = 64'(sum_x >>> 10);
+    energy_y = 64'(sum_y >>> 10);
+  endtask
+
+  function automatic logic [63:0] peak_floor(input logic [63:0] energy_x, input logic [63:0] energy_y, input int p);
+    return ((energy_x * 64'(p)) >> 16) * energy_y;
+  endfunction
+
+  // the largest PEAK_MIN with M(D) >= T, or -1 when every PEAK_MIN passes
+  function automatic int peak_edge(input logic [63:0] energy_x, input logic [63:0] energy_y, input logic [63:0] peak);
+    int low, high, middle;
+    if (peak_floor(energy_x, energy_y, 65535) <= peak) return -1;
+    low = 0;
+    high = 65535;
+    while (low < high) begin
+      middle = (low + high + 1) / 2;
+      if (peak_floor(energy_x, energy_y, middle) <= peak) low = middle;
+      else high = middle - 1;
+    end
+    return low;
+  endfunction
+
+  function automatic string error_name(input int code);
+    case (code)
+      E_NONE:           return "LEARN_DONE";
+      E_CAPTURE_GAP:    return "CAPTURE_GAP";
+      E_LOW_ENERGY:     return "LOW_ENERGY";
+      E_LOW_PEAK:       return "LOW_PEAK";
+      E_DELAY_AT_LIMIT: return "DELAY_AT_LIMIT";
+      default:          return $sformatf("error code %0d", code);
+    endcase
+  endfunction
+
+  task automatic edge_run(input int unsigned start, input logic [7:0] address, input logic [31:0] value,
+                          input int code, input string what, output logic [31:0] status);
+    logic [31:0] probe_x [EDGE_LENGTH];
+    logic [31:0] probe_y [EDGE_LENGTH];
+    probe_x = record_x;
+    probe_y = record_y;
+    write_register(address, value);
+    background(8);
+    edge_learn(start, status);
+    if (record_x != probe_x || record_y != probe_y) fail($sformatf("bench: capture from %0d differs from its probe", start));
+    if (status[7:0] !== learn_outcome(code))
+      fail($sformatf("%s ended with STATUS %h, due %s", what, status, error_name(code)));
+  endtask
+
+  // The aligner's checks at their edges. The bench records the window that
+  // the capture takes, from the ports, and computes E_x, E_y, D and M(D) by
+  // the aligner arithmetic (Energies and checks). ENERGY_MIN and PEAK_MIN are
+  // then set to the last value that passes and to the next one, on captures
+  // of the same samples.
+  task automatic aligner_edges();
+    logic [31:0] status, value;
+    logic [31:0] bank [MAX_N];
+    int unsigned starts [2];
+    int delay, last_pass;
+    logic [63:0] energy_x, energy_y, peak;
+
+    identity_bank(bank);
+    host_load(bank);
+    commit_and_swap();
+    write_register(REG_CONTROL, 32'h0);
+    auto_commit_model = 1'b0;
+    write_register(REG_CAPTURE_LENGTH, EDGE_LENGTH);
+    write_register(REG_DELAY_MAX, EDGE_DELAY_MAX);
+    make_signal(0.3);
+    default_pa();
+    pa_saturation = 1.0e6;
+    pa_am_pm = 0.0;
+    pa_memory_re = 0.0;
+    pa_memory_im = 0.0;
+    set_loop_delay(7.4);
+    loop_gain_re = 0.6 * $cos(0.8);
+    loop_gain_im = 0.6 * $sin(0.8);
+    background(64);
+
+    // LOW_PEAK at two starts of the tone, and LOW_ENERGY on E_y
+    starts = '{0, 1500};
+    foreach (starts[s]) begin
+      write_register(REG_ENERGY_MIN, 32'h0);
+      write_register(REG_PEAK_MIN, 32'h0);
+      background(8);
+      edge_learn(starts[s], status);
+      if (status[7:0] !== learn_outcome(E_NONE)) fail($sformatf("bench: probe from %0d ended with STATUS %h", starts[s], status));
+      window_sums(delay, energy_x, energy_y, peak);
+      last_pass = peak_edge(energy_x, energy_y, peak);
+      note($sformatf("capture from %0d: E_x %0d, E_y %0d, M(%0d) %0d, last PEAK_MIN that passes %h", starts[s], energy_x,
+                     energy_y, delay, peak, last_pass));
+      if (last_pass < 0) begin
+        fail($sformatf("bench: every PEAK_MIN passes in the capture from %0d", starts[s]));
+        continue;
+      end
+      edge_run(starts[s], REG_PEAK_MIN, last_pass, E_NONE,
+               $sformatf("PEAK_MIN %h (E_x %0d, E_y %0d, T %0d <= M(%0d) %0d)", last_pass, energy_x, energy_y,
+                         peak_floor(energy_x, energy_y, last_pass), delay, peak), status);
+      edge_run(starts[s], REG_PEAK_MIN, last_pass + 1, E_LOW_PEAK,
+               $sformatf("PEAK_MIN %h (E_x %0d, E_y %0d, T %0d > M(%0d) %0d)", last_pass + 1, energy_x, energy_y,
+                         peak_floor(energy_x, energy_y, last_pass + 1), delay, peak), status);
+      if (status[7:0] === learn_outcome(E_LOW_PEAK)) begin
+        read_register(REG_DELAY_RESULT, value);
+        if (value !== {10'd0, 6'(delay), 16'h0})
+          fail($sformatf("DELAY_RESULT after LOW_PEAK reads %h, due %h", value, {10'd0, 6'(delay), 16'h0}));
+      end
+      if (s == 0) begin
+        write_register(REG_PEAK_MIN, 32'h0);
+        edge_run(starts[s], REG_ENERGY_MIN, energy_y, E_NONE,
+                 $sformatf("ENERGY_MIN %0d equal to E_y (E_x %0d)", energy_y, energy_x), status);
+        edge_run(starts[s], REG_ENERGY_MIN, energy_y + 1, E_LOW_ENERGY,
+                 $sformatf("ENERGY_MIN %0d one above E_y (E_x %0d)", energy_y + 1, energy_x), status);
+      end
+    end
+
+    // LOW_ENERGY on E_x, with the feedback stronger than the output
+    loop_gain_re = 1.6 * $cos(0.8);
+    loop_gain_im = 1.6 * $sin(0.8);
+    write_register(REG_ENERGY_MIN, 32'h0);
+    write_register(REG_PEAK_MIN, 32'h0);
+    background(8);
+    edge_learn(starts[0], status);
+    if (status[7:0] !== learn_outcome(E_NONE)) fail($sformatf("bench: probe from %0d ended with STATUS %h", starts[0], status));
+    window_sums(delay, energy_x, energy_y, peak);
+    note($sformatf("capture from %0d with a feedback gain of 1.6: E_x %0d, E_y %0d", starts[0], energy_x, energy_y));
+    if (energy_x >= energy_y) fail("bench: E_x is not the smaller energy");
+    edge_run(starts[0], REG_ENERGY_MIN, energy_x, E_NONE,
+             $sformatf("ENERGY_MIN %0d equal to E_x (E_y %0d)", energy_x, energy_y), status);
+    edge_run(starts[0], REG_ENERGY_MIN, energy_x + 1, E_LOW_ENERGY,
+             $sformatf("ENERGY_MIN %0d one above E_x (E_y %0d)", energy_x + 1, energy_y), status);
+
+    write_register(REG_CONTROL, 32'h1);
+    auto_commit_model = 1'b1;
+    write_register(REG_CAPTURE_LENGTH, 32'd8192);
+    write_register(REG_DELAY_MAX, 32'd32);
+    write_register(REG_ENERGY_MIN, 32'h0001_0000);
+    write_register(REG_PEAK_MIN, 32'h0000_8000);
+    make_signal(0.7);
+    default_pa();
+    background(64);
+  endtask
+
   task automatic test_errors();
     logic [31:0] status, value;
     logic [31:0] kept [MAX_N];
@@ -1988,6 +2192,8 @@ module adair_dpd_tb;
     command(CMD_ABORT);
     check_learn_event(E_ABORTED, 2000, status);
     check_coefficients(kept);
+
+    aligner_edges();
   endtask
 
   // ------------------------------------------------------------------
@@ -2796,6 +3002,7 @@ module adair_dpd_tb;
     dac_valid_count = 0;
     first_valid_cycle = 0;
     error_on = 1'b0;
+    record_on = 1'b0;
     source_on = 1'b0;
     source_zero = 1'b0;
     signal_index = 0;
