@@ -2917,6 +2917,25 @@ module adair_dpd_tb;
     background(SOFT_RESET_START + SOFT_RESET_CYCLES + 16);
     compare_registers("a soft reset of clk_fs", due);
 
+    // LEARN_ERROR with BAD_LENGTH (L_min is above 0x1234) and OWNER_HOST,
+    // on top of TRANSFER_DROPPED and the other sticky bits
+    command(CMD_LEARN);
+    check_learn_event(E_BAD_LENGTH, 400, status);
+    write_register(REG_COEF + 1, coefficient(3, -3));
+    background(20);
+    read_all_registers(kept);
+    if ((kept[REG_STATUS] & 32'h0008_07F7) !== 32'h0008_02C4)
+      fail($sformatf("bench: STATUS %h before the second clk_h reset, expected 000802c4 under mask 000807f7",
+                     kept[REG_STATUS]));
+    soft_reset(DOMAIN_H);
+    background(SOFT_RESET_START + SOFT_RESET_CYCLES + 16);
+    compare_registers("a soft reset of clk_h with LEARN_ERROR and OWNER_HOST", kept);
+    read_all_registers(due);
+    due[REG_STATUS] = due[REG_STATUS] & ~(32'h7 << ST_PENDING);
+    soft_reset(DOMAIN_FS);
+    background(SOFT_RESET_START + SOFT_RESET_CYCLES + 16);
+    compare_registers("a soft reset of clk_fs with LEARN_ERROR and OWNER_HOST", due);
+
     // the first window cycle alone sets neither the count nor SATURATED
     command(CMD_CLEAR);
     background(20);
