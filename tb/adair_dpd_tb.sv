@@ -258,6 +258,8 @@ module adair_dpd_tb;
   int unsigned fs_drop_last;
   int unsigned rst_drop_until;
   int unsigned sat_model;
+  int unsigned sat_slack;
+  int unsigned sat_open_until;
   int unsigned swaps;
   int unsigned last_swap_marker;
   int unsigned fifo_packet_cycles [$];
@@ -265,6 +267,7 @@ module adair_dpd_tb;
   bit          expect_known [RING];
   bit          expect_valid [RING];
   bit          expect_data_known [RING];
+  bit          expect_saturated [RING];
   logic [31:0] expect_data [RING];
   bit          input_sample [RING];
   logic [31:0] input_value [RING];
@@ -319,11 +322,22 @@ module adair_dpd_tb;
   endfunction
 
   function automatic void set_expect(input int unsigned at, input bit valid, input logic [31:0] data,
-                                     input bit data_known);
+                                     input bit data_known, input bit saturated = 1'b0);
     expect_known[at % RING] = 1'b1;
     expect_valid[at % RING] = valid;
     expect_data[at % RING] = data;
     expect_data_known[at % RING] = data_known;
+    expect_saturated[at % RING] = saturated;
+  endfunction
+
+  // SAT_COUNT counts saturated samples as they leave on dac_data. The first
+  // cycle of a clk_fs reset window still shows a valid sample, which is not
+  // counted. Around a clk_q reset the count may or may not include a
+  // saturated sample, so those go to the slack.
+  function automatic void count_saturated(input int unsigned at);
+    if (!expect_known[at % RING] || !expect_valid[at % RING] || !expect_saturated[at % RING]) return;
+    if (at <= sat_open_until) sat_slack++;
+    else sat_model++;
   endfunction
 
   function automatic int fifo_backlog(input int unsigned at);
@@ -360,18 +374,21 @@ module adair_dpd_tb;
       fs_drop_first = at + 1;
       fs_drop_last = at + SOFT_RESET_START + SOFT_RESET_CYCLES - 1;
       for (int unsigned c = at + SOFT_RESET_START + 1; c < at + LATENCY; c++) set_expect(c, 1'b0, 32'h0, 1'b1);
+      expect_saturated[(at + SOFT_RESET_START) % RING] = 1'b0;
       identity_bank(active_bank);
       for (int k = 0; k < taps; k++) tap_line[k] = 32'h0;
       commit_pending_model = 1'b0;
       owner_host_model = 1'b0;
       owner_solver_model = 1'b0;
-      sat_model = 0;
     end
     if (domains[2]) begin
       identity_bank(shadow_model);
       commit_pending_model = 1'b0;
       owner_host_model = 1'b0;
       owner_solver_model = 1'b0;
+      sat_model = 0;
+      sat_slack = 0;
+      sat_open_until = at + SOFT_RESET_START + SOFT_RESET_CYCLES + 8;
     end
     fifo_packet_cycles.delete();
   endfunction
@@ -417,6 +434,10 @@ module adair_dpd_tb;
           OP_READ: fifo_packet_cycles.push_back(cycle);
           OP_COMMAND: begin
             if (data[0]) model_commit(cycle);
+            if (data[2]) begin
+              owner_host_model = 1'b0;
+              owner_solver_model = 1'b0;
+            end
             fifo_packet_cycles.push_back(cycle);
           end
           OP_RESET: model_soft_reset(cycle, data[2:0]);
@@ -427,8 +448,7 @@ module adair_dpd_tb;
 
     if (sample) begin
       out = actuate(saturated);
-      if (saturated) sat_model++;
-      set_expect(cycle + LATENCY, 1'b1, out, 1'b1);
+      set_expect(cycle + LATENCY, 1'b1, out, 1'b1, saturated);
     end else begin
       set_expect(cycle + LATENCY, 1'b0, 32'h0, 1'b1);
     end
@@ -445,6 +465,8 @@ module adair_dpd_tb;
     write_data_next = 1'b0;
     fs_drop_on = 1'b0;
     sat_model = 0;
+    sat_slack = 0;
+    sat_open_until = 0;
     fifo_packet_cycles.delete();
   endfunction
 
@@ -474,6 +496,14 @@ module adair_dpd_tb;
   int unsigned exact_t0;
   logic [31:0] exact_x [EXACT_LENGTH + 64];
   logic [31:0] exact_y [EXACT_LENGTH + 64];
+
+  // the window of the aligner edge runs, recorded at the ports
+  localparam int EDGE_LENGTH = 200;
+  localparam int EDGE_DELAY_MAX = 16;
+  bit          record_on;
+  int unsigned record_t0;
+  logic [31:0] record_x [EDGE_LENGTH];
+  logic [31:0] record_y [EDGE_LENGTH];
 
   real dac_re [FB_RING];
   real dac_im [FB_RING];
@@ -705,6 +735,7 @@ module adair_dpd_tb;
         fail($sformatf("dac_data %h, expected %h (valid %b)", dac_data, expect_data[slot_index],
                        expect_valid[slot_index]));
     end
+    count_saturated(cycle);
     if (dac_valid === 1'b1) dac_valid_count++;
     if (dac_valid === 1'b1 && first_valid_cycle == 0) first_valid_cycle = cycle;
 
@@ -776,6 +807,10 @@ module adair_dpd_tb;
       $display("trace %0d: slot %b %b %h", cycle, valid, tag, data);
     model_slot(valid, tag, data);
     drive_feedback();
+    if (record_on && cycle >= record_t0 && cycle < record_t0 + EDGE_LENGTH) begin
+      record_x[cycle - record_t0] = dac_data;
+      record_y[cycle - record_t0] = fb_data;
+    end
 
     rsp_ready = rsp_ready_level;
     previous_valid = rsp_valid;
@@ -875,6 +910,14 @@ module adair_dpd_tb;
 
   task automatic check_status(input logic [31:0] expected, input logic [31:0] mask);
     check_register(REG_STATUS, expected, mask);
+  endtask
+
+  task automatic check_sat_count();
+    logic [31:0] value;
+    read_register(REG_SAT_COUNT, value);
+    if (value < sat_model || value > sat_model + sat_slack)
+      fail($sformatf("SAT_COUNT reads %0d, due %0d%s", value, sat_model,
+                     (sat_slack > 0) ? $sformatf(" to %0d", sat_model + sat_slack) : ""));
   endtask
 
   task automatic wait_learn_event(output logic [31:0] status, input int timeout);
@@ -1321,7 +1364,7 @@ module adair_dpd_tb;
     if (samples != 1000) fail($sformatf("%0d valid outputs in 1000 cycles of sustained input", samples));
 
     traffic(600);
-    check_register(REG_SAT_COUNT, 32'(sat_model));
+    check_sat_count();
 
     lengths[0] = 256;
     lengths[1] = 512;
@@ -1720,7 +1763,7 @@ module adair_dpd_tb;
       background(8);
       write_register(REG_CONTROL, 32'h0);
     end
-    check_register(REG_SAT_COUNT, 32'(sat_model));
+    check_sat_count();
     for (int kind = 0; kind < 4; kind++) reset_edge_case(kind);
   endtask
 
@@ -1823,6 +1866,198 @@ module adair_dpd_tb;
     check_learn_event(E_BAD_LENGTH, 400, status);
     if (learn_event_cycles[learn_events_taken - 1] > sent + 64)
       fail($sformatf("BAD_LENGTH for %0d took %0d cycles", length, learn_event_cycles[learn_events_taken - 1] - sent));
+  endtask
+
+  // LEARN, then the tone from 'start' for 64 cycles before the marker, so
+  // that every run from the same start captures the same samples
+  task automatic edge_learn(input int unsigned start, output logic [31:0] status);
+    command(CMD_LEARN);
+    background(20);
+    signal_index = start;
+    background(64);
+    marker();
+    record_t0 = cycle + LATENCY + 1;
+    record_on = 1'b1;
+    background(EDGE_LENGTH + LATENCY + 4);
+    record_on = 1'b0;
+    wait_learn_event(status, 600000);
+  endtask
+
+  task automatic window_sums(output int delay, output logic [63:0] energy_x, output logic [63:0] energy_y,
+                             output logic [63:0] peak);
+    int window;
+    longint xr, xi, yr, yi, c_re, c_im, sum_x, sum_y;
+    logic [63:0] measure;
+    window = EDGE_LENGTH - EDGE_DELAY_MAX - 3;
+    delay = 0;
+    peak = 64'h0;
+    for (int d = 1; d <= EDGE_DELAY_MAX; d++) begin
+      c_re = 0;
+      c_im = 0;
+      for (int n = 0; n < window; n++) begin
+        xr = longint'($signed(record_x[n][31:16]));
+        xi = longint'($signed(record_x[n][15:0]));
+        yr = longint'($signed(record_y[n + d][31:16]));
+        yi = longint'($signed(record_y[n + d][15:0]));
+        c_re += xr * yr + xi * yi;
+        c_im += xi * yr - xr * yi;
+      end
+      c_re = c_re >>> 10;
+      c_im = c_im >>> 10;
+      measure = 64'(c_re * c_re) + 64'(c_im * c_im);
+      if (d == 1 || measure > peak) begin
+        peak = measure;
+        delay = d;
+      end
+    end
+    sum_x = 0;
+    sum_y = 0;
+    for (int n = 0; n < window; n++) begin
+      xr = longint'($signed(record_x[n][31:16]));
+      xi = longint'($signed(record_x[n][15:0]));
+      yr = longint'($signed(record_y[n + delay][31:16]));
+      yi = longint'($signed(record_y[n + delay][15:0]));
+      sum_x += xr * xr + xi * xi;
+      sum_y += yr * yr + yi * yi;
+    end
+    energy_x = 64'(sum_x >>> 10);
+    energy_y = 64'(sum_y >>> 10);
+  endtask
+
+  function automatic logic [63:0] peak_floor(input logic [63:0] energy_x, input logic [63:0] energy_y, input int p);
+    return ((energy_x * 64'(p)) >> 16) * energy_y;
+  endfunction
+
+  // the largest PEAK_MIN with M(D) >= T, or -1 when every PEAK_MIN passes
+  function automatic int peak_edge(input logic [63:0] energy_x, input logic [63:0] energy_y, input logic [63:0] peak);
+    int low, high, middle;
+    if (peak_floor(energy_x, energy_y, 65535) <= peak) return -1;
+    low = 0;
+    high = 65535;
+    while (low < high) begin
+      middle = (low + high + 1) / 2;
+      if (peak_floor(energy_x, energy_y, middle) <= peak) low = middle;
+      else high = middle - 1;
+    end
+    return low;
+  endfunction
+
+  function automatic string error_name(input int code);
+    case (code)
+      E_NONE:           return "LEARN_DONE";
+      E_CAPTURE_GAP:    return "CAPTURE_GAP";
+      E_LOW_ENERGY:     return "LOW_ENERGY";
+      E_LOW_PEAK:       return "LOW_PEAK";
+      E_DELAY_AT_LIMIT: return "DELAY_AT_LIMIT";
+      default:          return $sformatf("error code %0d", code);
+    endcase
+  endfunction
+
+  task automatic edge_run(input int unsigned start, input logic [7:0] address, input logic [31:0] value,
+                          input int code, input string what, output logic [31:0] status);
+    logic [31:0] probe_x [EDGE_LENGTH];
+    logic [31:0] probe_y [EDGE_LENGTH];
+    probe_x = record_x;
+    probe_y = record_y;
+    write_register(address, value);
+    background(8);
+    edge_learn(start, status);
+    if (record_x != probe_x || record_y != probe_y) fail($sformatf("bench: capture from %0d differs from its probe", start));
+    if (status[7:0] !== learn_outcome(code))
+      fail($sformatf("%s ended with STATUS %h, due %s", what, status, error_name(code)));
+  endtask
+
+  // The aligner's checks at their edges. The bench records the window that
+  // the capture takes, from the ports, and computes E_x, E_y, D and M(D) by
+  // the aligner arithmetic (Energies and checks). ENERGY_MIN and PEAK_MIN are
+  // then set to the last value that passes and to the next one, on captures
+  // of the same samples.
+  task automatic aligner_edges();
+    logic [31:0] status, value;
+    logic [31:0] bank [MAX_N];
+    int unsigned starts [2];
+    int delay, last_pass;
+    logic [63:0] energy_x, energy_y, peak;
+
+    identity_bank(bank);
+    host_load(bank);
+    commit_and_swap();
+    write_register(REG_CONTROL, 32'h0);
+    auto_commit_model = 1'b0;
+    write_register(REG_CAPTURE_LENGTH, EDGE_LENGTH);
+    write_register(REG_DELAY_MAX, EDGE_DELAY_MAX);
+    make_signal(0.3);
+    default_pa();
+    pa_saturation = 1.0e6;
+    pa_am_pm = 0.0;
+    pa_memory_re = 0.0;
+    pa_memory_im = 0.0;
+    set_loop_delay(7.4);
+    loop_gain_re = 0.6 * $cos(0.8);
+    loop_gain_im = 0.6 * $sin(0.8);
+    background(64);
+
+    // LOW_PEAK at two starts of the tone, and LOW_ENERGY on E_y
+    starts = '{0, 1500};
+    foreach (starts[s]) begin
+      write_register(REG_ENERGY_MIN, 32'h0);
+      write_register(REG_PEAK_MIN, 32'h0);
+      background(8);
+      edge_learn(starts[s], status);
+      if (status[7:0] !== learn_outcome(E_NONE)) fail($sformatf("bench: probe from %0d ended with STATUS %h", starts[s], status));
+      window_sums(delay, energy_x, energy_y, peak);
+      last_pass = peak_edge(energy_x, energy_y, peak);
+      note($sformatf("capture from %0d: E_x %0d, E_y %0d, M(%0d) %0d, last PEAK_MIN that passes %h", starts[s], energy_x,
+                     energy_y, delay, peak, last_pass));
+      if (last_pass < 0) begin
+        fail($sformatf("bench: every PEAK_MIN passes in the capture from %0d", starts[s]));
+        continue;
+      end
+      edge_run(starts[s], REG_PEAK_MIN, last_pass, E_NONE,
+               $sformatf("PEAK_MIN %h (E_x %0d, E_y %0d, T %0d <= M(%0d) %0d)", last_pass, energy_x, energy_y,
+                         peak_floor(energy_x, energy_y, last_pass), delay, peak), status);
+      edge_run(starts[s], REG_PEAK_MIN, last_pass + 1, E_LOW_PEAK,
+               $sformatf("PEAK_MIN %h (E_x %0d, E_y %0d, T %0d > M(%0d) %0d)", last_pass + 1, energy_x, energy_y,
+                         peak_floor(energy_x, energy_y, last_pass + 1), delay, peak), status);
+      if (status[7:0] === learn_outcome(E_LOW_PEAK)) begin
+        read_register(REG_DELAY_RESULT, value);
+        if (value !== {10'd0, 6'(delay), 16'h0})
+          fail($sformatf("DELAY_RESULT after LOW_PEAK reads %h, due %h", value, {10'd0, 6'(delay), 16'h0}));
+      end
+      if (s == 0) begin
+        write_register(REG_PEAK_MIN, 32'h0);
+        edge_run(starts[s], REG_ENERGY_MIN, energy_y, E_NONE,
+                 $sformatf("ENERGY_MIN %0d equal to E_y (E_x %0d)", energy_y, energy_x), status);
+        edge_run(starts[s], REG_ENERGY_MIN, energy_y + 1, E_LOW_ENERGY,
+                 $sformatf("ENERGY_MIN %0d one above E_y (E_x %0d)", energy_y + 1, energy_x), status);
+      end
+    end
+
+    // LOW_ENERGY on E_x, with the feedback stronger than the output
+    loop_gain_re = 1.6 * $cos(0.8);
+    loop_gain_im = 1.6 * $sin(0.8);
+    write_register(REG_ENERGY_MIN, 32'h0);
+    write_register(REG_PEAK_MIN, 32'h0);
+    background(8);
+    edge_learn(starts[0], status);
+    if (status[7:0] !== learn_outcome(E_NONE)) fail($sformatf("bench: probe from %0d ended with STATUS %h", starts[0], status));
+    window_sums(delay, energy_x, energy_y, peak);
+    note($sformatf("capture from %0d with a feedback gain of 1.6: E_x %0d, E_y %0d", starts[0], energy_x, energy_y));
+    if (energy_x >= energy_y) fail("bench: E_x is not the smaller energy");
+    edge_run(starts[0], REG_ENERGY_MIN, energy_x, E_NONE,
+             $sformatf("ENERGY_MIN %0d equal to E_x (E_y %0d)", energy_x, energy_y), status);
+    edge_run(starts[0], REG_ENERGY_MIN, energy_x + 1, E_LOW_ENERGY,
+             $sformatf("ENERGY_MIN %0d one above E_x (E_y %0d)", energy_x + 1, energy_y), status);
+
+    write_register(REG_CONTROL, 32'h1);
+    auto_commit_model = 1'b1;
+    write_register(REG_CAPTURE_LENGTH, 32'd8192);
+    write_register(REG_DELAY_MAX, 32'd32);
+    write_register(REG_ENERGY_MIN, 32'h0001_0000);
+    write_register(REG_PEAK_MIN, 32'h0000_8000);
+    make_signal(0.7);
+    default_pa();
+    background(64);
   endtask
 
   task automatic test_errors();
@@ -1957,6 +2192,8 @@ module adair_dpd_tb;
     command(CMD_ABORT);
     check_learn_event(E_ABORTED, 2000, status);
     check_coefficients(kept);
+
+    aligner_edges();
   endtask
 
   // ------------------------------------------------------------------
@@ -2017,13 +2254,13 @@ module adair_dpd_tb;
     for (int k = 0; k < 256; k++) slot(1'b1, 1'b0, prng());
     source_on = 1'b0;
     idle(40);
-    check_register(REG_SAT_COUNT, 32'(sat_model));
+    check_sat_count();
     check_status(32'h1 << ST_SATURATED, 32'h1 << ST_SATURATED);
     if (sat_model == 0) fail("bench: no saturated sample");
     command(CMD_CLEAR);
     idle(20);
     check_status(32'h0, 32'h1 << ST_SATURATED);
-    check_register(REG_SAT_COUNT, 32'(sat_model));
+    check_sat_count();
     identity_bank(bank);
     source_on = 1'b1;
     host_load(bank);
@@ -2353,6 +2590,386 @@ module adair_dpd_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // STATUS and learn events around COMMAND bits, ownership, register values
+  // across soft resets
+
+  task automatic expect_status(input string after, input logic [31:0] due);
+    logic [31:0] value;
+    read_register(REG_STATUS, value);
+    if (value !== due) fail($sformatf("STATUS after %s reads %h, due %h", after, value, due));
+  endtask
+
+  task automatic expect_learn_event(input string after, input logic [31:0] due);
+    logic [31:0] value;
+    wait_learn_event(value, 4000);
+    if (value !== due) fail($sformatf("learn event after %s carries STATUS %h, due %h", after, value, due));
+  endtask
+
+  // A run that ends in a COMMAND ends before its CLEAR_STATUS acts, so the
+  // learn event shows the outcome and the STATUS read after it does not.
+  task automatic learn_event_outcomes();
+    logic [31:0] status;
+    int unsigned capture_end, mismatches;
+    int event_offset, clear_at;
+    string first_mismatch;
+
+    // from idle with the reset values
+    command(CMD_LEARN | CMD_ABORT | CMD_CLEAR);
+    expect_learn_event("LEARN, ABORT and CLEAR_STATUS in one COMMAND", learn_outcome(E_ABORTED));
+    expect_status("LEARN, ABORT and CLEAR_STATUS in one COMMAND", 32'h0);
+
+    write_register(REG_CAPTURE_LENGTH, 32'd3);
+    background(8);
+    command(CMD_LEARN | CMD_CLEAR);
+    expect_learn_event("LEARN with CAPTURE_LENGTH 3 and CLEAR_STATUS in one COMMAND", learn_outcome(E_BAD_LENGTH));
+    expect_status("LEARN with CAPTURE_LENGTH 3 and CLEAR_STATUS in one COMMAND", 32'h0);
+
+    // COMMIT acts first, and a refused COMMIT sets COEF_REFUSED before the clear
+    write_register(REG_CAPTURE_LENGTH, 32'd256);
+    background(100);
+    command(CMD_COMMIT | CMD_LEARN | CMD_ABORT | CMD_CLEAR);
+    expect_learn_event("COMMIT, LEARN, ABORT and CLEAR_STATUS in one COMMAND",
+                       (32'h1 << ST_PENDING) | learn_outcome(E_ABORTED));
+    expect_status("COMMIT, LEARN, ABORT and CLEAR_STATUS in one COMMAND", 32'h1 << ST_PENDING);
+    command(CMD_COMMIT | CMD_LEARN | CMD_ABORT | CMD_CLEAR);
+    expect_learn_event("COMMIT refused, LEARN, ABORT and CLEAR_STATUS in one COMMAND",
+                       (32'h1 << ST_PENDING) | (32'h1 << ST_REFUSED) | learn_outcome(E_ABORTED));
+    expect_status("COMMIT refused, LEARN, ABORT and CLEAR_STATUS in one COMMAND", 32'h1 << ST_PENDING);
+    background(100);
+    marker();
+    background(LATENCY + 4);
+    if (swaps != 1) fail("bench: the commit of COMMIT, LEARN, ABORT and CLEAR_STATUS did not swap");
+
+    // A run that ends on its own with a CLEAR_STATUS around its last clk_q
+    // cycle. The first run finds the learn event's cycle, and the CLEAR_STATUS
+    // is then placed from 24 cycles before the matching READ slot to 8 after.
+    align_phase(0);
+    learn_start(256, capture_end);
+    fb_gap_on = 1'b1;
+    fb_gap_cycle = capture_end - 256 + 60;
+    check_learn_event(E_CAPTURE_GAP, 4000, status);
+    event_offset = learn_event_cycles[learn_events_taken - 1] - capture_end;
+    mismatches = 0;
+    for (int offset = -24; offset <= 8; offset++) begin
+      background(40);
+      align_phase(0);
+      learn_start(256, capture_end);
+      fb_gap_cycle = capture_end - 256 + 60;
+      clear_at = capture_end + event_offset - READ_LATENCY[0] + offset;
+      if (clear_at <= int'(cycle)) begin
+        fail("bench: CLEAR_STATUS placed before the capture");
+        break;
+      end
+      background(clear_at - cycle - 1);
+      command(CMD_CLEAR);
+      wait_learn_event(status, 4000);
+      if (status !== learn_outcome(E_CAPTURE_GAP)) begin
+        if (mismatches == 0)
+          first_mismatch = $sformatf("learn event of a run ended by CAPTURE_GAP with CLEAR_STATUS %0d cycles before its header carries STATUS %h, due %h",
+                                     learn_event_cycles[learn_events_taken - 1] - clear_at, status,
+                                     learn_outcome(E_CAPTURE_GAP));
+        mismatches++;
+      end
+    end
+    fb_gap_on = 1'b0;
+    if (mismatches > 0) begin
+      fail(first_mismatch);
+      note($sformatf("%0d of 33 placements of the CLEAR_STATUS gave a learn event without the outcome", mismatches));
+    end
+    command(CMD_CLEAR);
+    background(20);
+  endtask
+
+  // COMMIT refused and CLEAR_STATUS in one COMMAND: the refusal comes first
+  task automatic refused_commit_cleared();
+    background(100);
+    command(CMD_COMMIT);
+    background(40);
+    command(CMD_COMMIT | CMD_CLEAR);
+    background(8);
+    expect_status("COMMIT refused with CLEAR_STATUS in one COMMAND", 32'h1 << ST_PENDING);
+    background(100);
+    marker();
+    background(LATENCY + 4);
+    if (swaps != 2) fail("bench: the commit ahead of COMMIT with CLEAR_STATUS did not swap");
+    command(CMD_CLEAR);
+    background(20);
+  endtask
+
+  // ABORT releases the owner with or without a commit pending; the pending
+  // commit stands and swaps at the next marker
+  task automatic abort_releases_owner();
+    write_register(REG_COEF, COEF_ONE);
+    background(20);
+    command(CMD_ABORT);
+    background(8);
+    expect_status("a COEF write and ABORT", 32'h0);
+
+    write_register(REG_COEF, COEF_ONE);
+    background(100);
+    command(CMD_COMMIT);
+    background(4);
+    command(CMD_ABORT);
+    background(8);
+    expect_status("a COEF write, COMMIT and ABORT", 32'h1 << ST_PENDING);
+    background(100);
+    marker();
+    background(LATENCY + 4);
+    if (swaps != 3) fail("bench: the commit that ABORT followed did not swap");
+
+    write_register(REG_COEF, COEF_ONE);
+    background(100);
+    command(CMD_COMMIT | CMD_ABORT);
+    background(8);
+    expect_status("a COEF write and COMMIT with ABORT in one COMMAND", 32'h1 << ST_PENDING);
+    background(100);
+    marker();
+    background(LATENCY + 4);
+    if (swaps != 4) fail("bench: the commit of COMMIT with ABORT did not swap");
+    command(CMD_CLEAR);
+    background(20);
+  endtask
+
+  // The acknowledge ends the pending commit and releases the owner at once,
+  // so no READ sees OWNER_HOST without COMMIT_PENDING
+  task automatic swap_releases_owner();
+    logic [31:0] value;
+    int unsigned id, pending_reads, released_reads, mismatches;
+    string first_mismatch;
+    string side;
+    pending_reads = 0;
+    released_reads = 0;
+    mismatches = 0;
+    for (int k = -8; k <= 40; k++) begin
+      if (k == 0) continue;
+      write_register(REG_COEF, COEF_ONE);
+      background(100);
+      command(CMD_COMMIT);
+      background(100);
+      id = reads_sent;
+      if (k < 0) begin
+        send_read(REG_STATUS);
+        if (k < -1) background(-k - 1);
+        marker();
+      end else begin
+        marker();
+        if (k > 1) background(k - 1);
+        send_read(REG_STATUS);
+      end
+      wait_reads();
+      value = read_values[id];
+      if (k < 0) side = "before";
+      else side = "after";
+      if (value == ((32'h1 << ST_PENDING) | (32'h1 << ST_OWNER_HOST))) begin
+        pending_reads++;
+      end else if (value == 32'h0) begin
+        released_reads++;
+      end else begin
+        if (mismatches == 0)
+          first_mismatch = $sformatf("STATUS read %0d cycles %s the marker that swaps reads %h, due 00000300 or 00000000",
+                                     (k < 0) ? -k : k, side, value);
+        mismatches++;
+      end
+      background(20);
+    end
+    if (swaps != 52) fail($sformatf("bench: %0d of 48 commits swapped", swaps - 4));
+    if (mismatches > 0) begin
+      fail(first_mismatch);
+      note($sformatf("%0d of 48 READs around the marker saw the owner without the pending commit", mismatches));
+    end
+    if (pending_reads == 0 || released_reads == 0) fail("bench: the READs around the marker did not reach both sides of the swap");
+  endtask
+
+  // Registers 0x00 to 0x0D, then COEF[0] to COEF[N - 1]
+  localparam int REGISTER_COUNT = 14;
+
+  function automatic logic [7:0] register_address(input int index);
+    return (index < REGISTER_COUNT) ? 8'(index) : 8'(REG_COEF + index - REGISTER_COUNT);
+  endfunction
+
+  function automatic string register_name(input logic [7:0] address);
+    case (address)
+      REG_ID:               return "ID";
+      REG_CONTROL:          return "CONTROL";
+      REG_STATUS:           return "STATUS";
+      REG_CAPTURE_LENGTH:   return "CAPTURE_LENGTH";
+      REG_DELAY_MAX:        return "DELAY_MAX";
+      REG_MIN_SAMPLES:      return "MIN_SAMPLES";
+      REG_ENERGY_MIN:       return "ENERGY_MIN";
+      REG_PEAK_MIN:         return "PEAK_MIN";
+      REG_REGULARIZATION:   return "REGULARIZATION";
+      REG_ALIGN_ITERATIONS: return "ALIGN_ITERATIONS";
+      REG_SAT_COUNT:        return "SAT_COUNT";
+      REG_DELAY_RESULT:     return "DELAY_RESULT";
+      REG_GAIN_RESULT:      return "GAIN_RESULT";
+      REG_CORR_CYCLES:      return "CORR_CYCLES";
+      default:              return $sformatf("COEF[%0d]", address - REG_COEF);
+    endcase
+  endfunction
+
+  function automatic logic [31:0] register_reset_value(input logic [7:0] address);
+    case (address)
+      REG_ID:               return ID_VALUE;
+      REG_CONTROL:          return 32'h1;
+      REG_CAPTURE_LENGTH:   return 32'd8192;
+      REG_DELAY_MAX:        return 32'd32;
+      REG_MIN_SAMPLES:      return 32'd24;
+      REG_ENERGY_MIN:       return 32'h0001_0000;
+      REG_PEAK_MIN:         return 32'h0000_8000;
+      REG_ALIGN_ITERATIONS: return 32'd6;
+      REG_COEF:             return COEF_ONE;
+      default:              return 32'h0;
+    endcase
+  endfunction
+
+  task automatic read_all_registers(output logic [31:0] values [REGISTER_COUNT + MAX_N]);
+    int unsigned id;
+    id = reads_sent;
+    for (int r = 0; r < REGISTER_COUNT + coefs; r++) begin
+      send_read(register_address(r));
+      background(7);
+    end
+    wait_reads();
+    for (int r = 0; r < REGISTER_COUNT + coefs; r++) values[r] = read_values[id + r];
+  endtask
+
+  task automatic compare_registers(input string after, input logic [31:0] due [REGISTER_COUNT + MAX_N]);
+    logic [31:0] values [REGISTER_COUNT + MAX_N];
+    read_all_registers(values);
+    for (int r = 0; r < REGISTER_COUNT + coefs; r++)
+      if (values[r] !== due[r])
+        fail($sformatf("%s after %s reads %h, due %h", register_name(register_address(r)), after, values[r], due[r]));
+  endtask
+
+  // samples with I = -32,768, which the identity bank saturates
+  task automatic saturate(input int count);
+    for (int k = 0; k < count; k++) slot(1'b1, 1'b0, 32'h8000_0000);
+    background(LATENCY + 8);
+  endtask
+
+  // Every register and STATUS bit keeps its value over a soft reset of
+  // clk_h or clk_fs, apart from what the table of requests that meet gives
+  // (and the owner, which a clk_fs reset releases). A clk_q reset puts all
+  // of them to their reset values. Each reset is judged against the values
+  // read just before it.
+  task automatic registers_across_resets();
+    logic [31:0] status;
+    logic [31:0] kept [REGISTER_COUNT + MAX_N];
+    logic [31:0] due [REGISTER_COUNT + MAX_N];
+    int unsigned id;
+
+    // a finished run whose set the solver keeps, with AUTO_COMMIT off
+    write_register(REG_CONTROL, 32'h0);
+    auto_commit_model = 1'b0;
+    write_register(REG_CAPTURE_LENGTH, 32'd256);
+    background(16);
+    learn(256, E_NONE, status);
+
+    // writable registers away from their reset values
+    write_register(REG_CAPTURE_LENGTH, 32'h0000_1234);
+    write_register(REG_DELAY_MAX, 32'd45);
+    write_register(REG_MIN_SAMPLES, 32'h0000_2345);
+    write_register(REG_ENERGY_MIN, 32'hA5A5_5A5A);
+    write_register(REG_PEAK_MIN, 32'h0000_3C3C);
+    write_register(REG_REGULARIZATION, 32'h1357_9BDF);
+    write_register(REG_ALIGN_ITERATIONS, 32'd11);
+
+    // COEF_REFUSED, BAD_OPCODE, CFG_OVERFLOW and SATURATED
+    write_register(REG_COEF + 1, coefficient(3, -3));
+    background(8);
+    send_word(32'h7000_0000);
+    rsp_ready_level = 1'b0;
+    id = reads_sent;
+    for (int k = 0; k < 4; k++) begin
+      send_read(REG_ID);
+      background(3);
+    end
+    background(60);
+    for (int k = 0; k < 18; k++) send_read(REG_ID);
+    background(60);
+    rsp_ready_level = 1'b1;
+    background(300);
+    if (reads_answered != id + 21) fail($sformatf("bench: %0d of 22 READs answered with the stream stopped", reads_answered - id));
+    forget_reads();
+    saturate(41);
+
+    // the solver's set committed and left pending
+    command(CMD_COMMIT);
+    background(40);
+    read_all_registers(kept);
+    if (kept[REG_STATUS] !== 32'h0017_0502 || kept[REG_SAT_COUNT] !== 32'd41)
+      fail($sformatf("bench: STATUS %h and SAT_COUNT %0d before the soft resets, expected 00170502 and 41",
+                     kept[REG_STATUS], kept[REG_SAT_COUNT]));
+
+    soft_reset(DOMAIN_H);
+    background(SOFT_RESET_START + SOFT_RESET_CYCLES + 16);
+    compare_registers("a soft reset of clk_h", kept);
+
+    // Saturated samples leave in the cycle before the clk_fs window and in
+    // its first cycle (t + 2 and t + 3). Only the first counts.
+    read_all_registers(due);
+    due[REG_STATUS] = (due[REG_STATUS] & ~(32'h7 << ST_PENDING)) | (32'h1 << ST_DROPPED);
+    due[REG_SAT_COUNT] = due[REG_SAT_COUNT] + 1;
+    slot(1'b1, 1'b0, 32'h8000_0000);
+    slot(1'b1, 1'b0, 32'h8000_0000);
+    background(11);
+    soft_reset(DOMAIN_FS);
+    background(SOFT_RESET_START + SOFT_RESET_CYCLES + 16);
+    compare_registers("a soft reset of clk_fs", due);
+
+    // LEARN_ERROR with BAD_LENGTH (L_min is above 0x1234) and OWNER_HOST,
+    // on top of TRANSFER_DROPPED and the other sticky bits
+    command(CMD_LEARN);
+    check_learn_event(E_BAD_LENGTH, 400, status);
+    write_register(REG_COEF + 1, coefficient(3, -3));
+    background(20);
+    read_all_registers(kept);
+    if ((kept[REG_STATUS] & 32'h0008_07F7) !== 32'h0008_02C4)
+      fail($sformatf("bench: STATUS %h before the second clk_h reset, expected 000802c4 under mask 000807f7",
+                     kept[REG_STATUS]));
+    soft_reset(DOMAIN_H);
+    background(SOFT_RESET_START + SOFT_RESET_CYCLES + 16);
+    compare_registers("a soft reset of clk_h with LEARN_ERROR and OWNER_HOST", kept);
+    read_all_registers(due);
+    due[REG_STATUS] = due[REG_STATUS] & ~(32'h7 << ST_PENDING);
+    soft_reset(DOMAIN_FS);
+    background(SOFT_RESET_START + SOFT_RESET_CYCLES + 16);
+    compare_registers("a soft reset of clk_fs with LEARN_ERROR and OWNER_HOST", due);
+
+    // the first window cycle alone sets neither the count nor SATURATED
+    command(CMD_CLEAR);
+    background(20);
+    read_all_registers(due);
+    if (due[REG_STATUS] !== 32'h0) fail($sformatf("bench: STATUS %h after CLEAR_STATUS", due[REG_STATUS]));
+    slot(1'b1, 1'b0, 32'h8000_0000);
+    background(11);
+    soft_reset(DOMAIN_FS);
+    background(SOFT_RESET_START + SOFT_RESET_CYCLES + 16);
+    compare_registers("CLEAR_STATUS and a soft reset of clk_fs", due);
+
+    saturate(61 - 42);
+    background(40);
+    read_all_registers(kept);
+    if (kept[REG_SAT_COUNT] == 32'h0 || !kept[REG_STATUS][ST_SATURATED])
+      fail($sformatf("bench: SAT_COUNT %0d and STATUS %h before the clk_q reset", kept[REG_SAT_COUNT], kept[REG_STATUS]));
+    soft_reset(DOMAIN_Q);
+    background(SOFT_RESET_START + SOFT_RESET_CYCLES + 24);
+    auto_commit_model = 1'b1;
+    for (int r = 0; r < REGISTER_COUNT + coefs; r++) due[r] = register_reset_value(register_address(r));
+    compare_registers("a soft reset of clk_q", due);
+  endtask
+
+  task automatic test_status();
+    source_on = 1'b1;
+    background(64);
+    learn_event_outcomes();
+    refused_commit_cleared();
+    abort_releases_owner();
+    swap_releases_owner();
+    registers_across_resets();
+  endtask
+
+  // ------------------------------------------------------------------
   // run
 
   logic [32:0] start_outputs;
@@ -2404,6 +3021,7 @@ module adair_dpd_tb;
     dac_valid_count = 0;
     first_valid_cycle = 0;
     error_on = 1'b0;
+    record_on = 1'b0;
     source_on = 1'b0;
     source_zero = 1'b0;
     signal_index = 0;
@@ -2414,6 +3032,7 @@ module adair_dpd_tb;
     ready_after_release = 1'b0;
     for (int r = 0; r < RING; r++) begin
       expect_known[r] = 1'b0;
+      expect_saturated[r] = 1'b0;
       input_sample[r] = 1'b0;
       input_value[r] = 32'h0;
     end
@@ -2466,6 +3085,7 @@ module adair_dpd_tb;
       "markers":   test_markers();
       "config":    test_config();
       "ownership": test_ownership();
+      "status":    test_status();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     background(LATENCY + 8);
