@@ -330,9 +330,8 @@ module adair_dpd_tb;
     expect_saturated[at % RING] = saturated;
   endfunction
 
-  // SAT_COUNT counts saturated samples as they leave on dac_data. The first
-  // cycle of a clk_fs reset window still shows a valid sample, which is not
-  // counted. Around a clk_q reset the count may or may not include a
+  // SAT_COUNT counts saturated samples as they leave on dac_data, the valid
+  // sample of a clk_fs reset window's first cycle included. Around a clk_q reset the count may or may not include a
   // saturated sample, so those go to the slack.
   function automatic void count_saturated(input int unsigned at);
     if (!expect_known[at % RING] || !expect_valid[at % RING] || !expect_saturated[at % RING]) return;
@@ -374,7 +373,6 @@ module adair_dpd_tb;
       fs_drop_first = at + 1;
       fs_drop_last = at + SOFT_RESET_START + SOFT_RESET_CYCLES - 1;
       for (int unsigned c = at + SOFT_RESET_START + 1; c < at + LATENCY; c++) set_expect(c, 1'b0, 32'h0, 1'b1);
-      expect_saturated[(at + SOFT_RESET_START) % RING] = 1'b0;
       identity_bank(active_bank);
       for (int k = 0; k < taps; k++) tap_line[k] = 32'h0;
       commit_pending_model = 1'b0;
@@ -2906,10 +2904,10 @@ module adair_dpd_tb;
     compare_registers("a soft reset of clk_h", kept);
 
     // Saturated samples leave in the cycle before the clk_fs window and in
-    // its first cycle (t + 2 and t + 3). Only the first counts.
+    // its first cycle (t + 2 and t + 3). Both count.
     read_all_registers(due);
     due[REG_STATUS] = (due[REG_STATUS] & ~(32'h7 << ST_PENDING)) | (32'h1 << ST_DROPPED);
-    due[REG_SAT_COUNT] = due[REG_SAT_COUNT] + 1;
+    due[REG_SAT_COUNT] = due[REG_SAT_COUNT] + 2;
     slot(1'b1, 1'b0, 32'h8000_0000);
     slot(1'b1, 1'b0, 32'h8000_0000);
     background(11);
@@ -2936,18 +2934,20 @@ module adair_dpd_tb;
     background(SOFT_RESET_START + SOFT_RESET_CYCLES + 16);
     compare_registers("a soft reset of clk_fs with LEARN_ERROR and OWNER_HOST", due);
 
-    // the first window cycle alone sets neither the count nor SATURATED
+    // a saturated sample in the first window cycle alone counts and sets SATURATED
     command(CMD_CLEAR);
     background(20);
     read_all_registers(due);
     if (due[REG_STATUS] !== 32'h0) fail($sformatf("bench: STATUS %h after CLEAR_STATUS", due[REG_STATUS]));
+    due[REG_STATUS] = 32'h1 << ST_SATURATED;
+    due[REG_SAT_COUNT] = due[REG_SAT_COUNT] + 1;
     slot(1'b1, 1'b0, 32'h8000_0000);
     background(11);
     soft_reset(DOMAIN_FS);
     background(SOFT_RESET_START + SOFT_RESET_CYCLES + 16);
     compare_registers("CLEAR_STATUS and a soft reset of clk_fs", due);
 
-    saturate(61 - 42);
+    saturate(61 - 44);
     background(40);
     read_all_registers(kept);
     if (kept[REG_SAT_COUNT] == 32'h0 || !kept[REG_STATUS][ST_SATURATED])
