@@ -135,8 +135,10 @@ another header must discard the first.
 Registers
 ---------
 
-Registers are 32 bits, in the clk_q domain. Unused bits read 0, and writes
-to them are ignored. A READ of an unmapped address returns 0, and a
+Registers are 32 bits, in the clk_q domain. Their values and the sticky
+STATUS bits are reset by ``rst_n`` and by a soft reset of clk_q alone; soft
+resets of clk_fs and clk_h change only what the table of requests that meet
+gives. Unused bits read 0, and writes to them are ignored. A READ of an unmapped address returns 0, and a
 WRITE to one is ignored. Registers 0x03 to 0x09 must not be written while
 LEARN_BUSY is 1.
 
@@ -154,7 +156,7 @@ address name             type reset        fields
 0x07    PEAK_MIN         RW   0x00008000   [15:0] normalized peak floor, unsigned Q0.16
 0x08    REGULARIZATION   RW   0x00000000   [31:0] lambda, see :doc:`arithmetic`
 0x09    ALIGN_ITERATIONS RW   6            [3:0] fractional search iterations
-0x0A    SAT_COUNT        RO   0            [31:0] saturated output samples since reset
+0x0A    SAT_COUNT        RO   0            [31:0] saturated valid output samples
 0x0B    DELAY_RESULT     RO   0            [21:16] D, [15:0] mu as unsigned Q0.16
 0x0C    GAIN_RESULT      RO   0            [31:16] gain real, [15:0] gain imaginary
 0x0D    CORR_CYCLES      RO   0            [23:0] clk_h cycles of the last correlation run

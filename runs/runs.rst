@@ -102,4 +102,8 @@ release-1.2.1      9551ee1 GDS          +40.0    0      +9.2   0        0     pr
 release-1.2.1      9551ee1 GDS          +44.8    0      +9.4   0        0     derivative: SIGNOFF PASS, 30
                                                                               passed, 13 of 13 faults; layout
                                                                               of release 1.2 byte for byte
+status-mend        fcb4f60 GDS          +23.6    0      +2.8   -        0     product, flow's reading: clk_h
+                                                                              skew 61.2 ps of 60 (FAIL)
+status-mend        fcb4f60 GDS          +24.3    0      +9.2   -        0     derivative, flow's reading:
+                                                                              clock targets met
 ================== ======= ============ ======== ====== ====== ======== ===== ================================

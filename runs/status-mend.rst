@@ -1,0 +1,132 @@
+Status, ownership, register resets and the aligner's E_x
+=========================================================
+
+Six behaviours of the RTL of release 1.2.1 broke the interface document and
+the specification at TAPS = 3 and 4 alike. None of them changed a sample on
+``dac_data``. Each is mended in the RTL (commits 899a187 and fcb4f60), and
+each has a check of the top-level bench that fails on commit c10e91a and
+passes on the mended RTL (run status-mend, commits 8bfb885 to 70b5b6c).
+The layouts of both configurations were rebuilt by the committed flow from
+the mended RTL, but neither has had a whole sign-off yet.
+
+Causes and fixes
+----------------
+
+================================ ================================================ ==========================================
+case                             cause                                            fix
+================================ ================================================ ==========================================
+1. COMMIT refused and            the clear of the sticky bits came before the     the refusal is taken first and the clear
+CLEAR_STATUS in one COMMAND      refusal in the same clk_q cycle                  after it
+2. learn event of a run ended    the event carried the live STATUS one cycle      the outcome and sticky bits are taken as
+with CLEAR_STATUS                after the run ended, after the clear             the run ends, the bank bits one edge
+                                                                                  later; a run that ends by itself keeps
+                                                                                  its outcome as CLEAR_STATUS executes
+3. registers follow clk_fs and   SAT_COUNT was a clk_fs counter cleared by        the counter is cleared by ``rst_q`` and
+clk_h resets                     ``rst_fs``; CFG_OVERFLOW and BAD_OPCODE were     counts a saturated sample as it leaves
+                                 cleared by ``rst_fs_q``; CORR_CYCLES was         valid; the flags are cleared by ``rst_q``
+                                 copied every cycle from a clk_h counter          and CLEAR_STATUS; CORR_CYCLES is a clk_q
+                                                                                  register copied only while a
+                                                                                  correlation run goes on
+4. ABORT with a commit pending   the owner was released only with no commit       ABORT releases the owner; the pending
+                                 pending                                          commit still keeps both writers out
+5. acknowledge                   the owner fell one clk_q cycle after             the owner is masked in the cycle in
+                                 COMMIT_PENDING                                   which the acknowledge is seen
+6. E_x                           latched in the cycle of the pass end, before     taken one cycle later, as E_y and M(D)
+                                 the last word's product reached the              are
+                                 accumulator
+================================ ================================================ ==========================================
+
+Every register and STATUS bit was checked for the cause of case 3. The other
+registers (CONTROL to ALIGN_ITERATIONS, DELAY_RESULT, GAIN_RESULT, COEF and
+the learning and sticky STATUS bits) were already reset by ``rst_q`` alone;
+COMMIT_PENDING and the owner bits follow the clk_fs reset as the table of
+requests that meet gives. The other sums read at the end of a pass (the
+search's M(D), E_y and the gain sums) are read a cycle later, or after an
+empty period in the fractional passes, and had the last word.
+
+Tests
+-----
+
+The new run ``test=status`` (both design descriptions) checks cases 1 to 5,
+and ``test=errors`` places LOW_PEAK and LOW_ENERGY one step either side of
+their thresholds, from sums that the bench computes from its own samples
+(tb/README.rst). On commit c10e91a, in Verilator and in the simulator of the
+tools folder alike, ``test=status`` gives 13 mismatches and ``test=errors``
+3, at TAPS = 3 and 4, among them::
+
+   STATUS after COMMIT refused with CLEAR_STATUS in one COMMAND reads 00040100, due 00000100
+   learn event after LEARN, ABORT and CLEAR_STATUS in one COMMAND carries STATUS 00000000, due 000000a4
+   learn event after LEARN with CAPTURE_LENGTH 3 and CLEAR_STATUS in one COMMAND carries STATUS 00000000, due 000000c4
+   CORR_CYCLES after a soft reset of clk_h reads 00000000, due 0000105d
+   STATUS after a soft reset of clk_fs reads 001c0002, due 001f0002
+   SAT_COUNT after a soft reset of clk_fs reads 00000000, due 0000002a
+   SAT_COUNT after a soft reset of clk_q reads 00000013, due 00000000
+   STATUS after a COEF write, COMMIT and ABORT reads 00000300, due 00000100
+   STATUS read 2 cycles after the marker that swaps reads 00000200, due 00000300 or 00000000
+   PEAK_MIN 0000fce2 (E_x 9169557, E_y 3290680, T 29806660244040 > M(7) 29806477279801) ended with STATUS 00000402, due LOW_PEAK
+   ENERGY_MIN 9169557 equal to E_x (E_y 23400470) ended with STATUS 00000424, due LEARN_DONE
+
+The first version of ``test=status`` left the saturated sample that leaves
+valid in the first cycle of a clk_fs reset window (t + 3) out of SAT_COUNT.
+Every valid saturated output sample counts (the arithmetic document,
+Actuator), so the bench now expects it counted and SATURATED set (commit
+70b5b6c); the mended RTL first read one more than that version's model.
+
+On the mended RTL:
+
+========================================= ==================================
+run                                       result
+========================================= ==================================
+``make unit``                             every unit passes (actuator
+                                          274,997 vectors, control 10 tests)
+``tb/run.sh``, ten earlier runs,          pass at TAPS = 3 and 4 (899a187)
+``test=status``                           pass at TAPS = 3 and 4 (70b5b6c)
+``test=errors``                           pass at TAPS = 3 and 4
+``make bench`` (lock, design, bench,      product at 70b5b6c: SIGNOFF
+coverage, mutants)                        PARTIAL, 5 passed; bench 15 of
+                                          15, coverage 100% lines and
+                                          branches, mutants 100% and
+                                          control 90% (survivor 90 noted)
+========================================= ==================================
+
+Layouts
+-------
+
+Both layouts were built by the committed flow from the RTL of fcb4f60
+(product DEF sha256 ``69920ec5...``, derivative ``1049d4df...``). The flow's
+own reports and the clock report (``make clock-report``) read:
+
+==================================== ================== ==================
+figure                               adair_dpd          adair_dpd_taps4
+==================================== ================== ==================
+setup, hold (flow, SS and FF)        +23.6, +2.8 ps     +24.3, +9.2 ps
+clk_fs insertion (SS, limit 380)     333.0 ps           366.9 ps
+clk_h skew, macro pins included      61.2 ps (FAIL)     43.6 ps
+(SS, limit 60)
+clk_h insertion, macro pins (450)    377.6 ps           401.6 ps
+clock report                         FAIL, one target   targets met
+==================================== ================== ==================
+
+The product misses its clk_h skew by 1.2 ps: the macro pin of capture bank
+``g_xbank[8]`` comes at 377.6 ps, 61.2 ps after the earliest clk_h register
+(316.4 ps). The gate delays of the feed banks' gates are 73 to 79 ps
+against 64 to 66 ps on the other banks. Two changes were tried and are not
+committed: the derivative's routed ECO window for macro pins (42 ps), on the
+RTL of 899a187, padded or moved most clk_h macro gates, left the gates of
+``g_ybank[12]`` to ``[14]`` late at 467 to 471 ps (the ECO's own measure,
+with no feed to climb to) and took the flow's clk_h setup from +87.0 to
++7.5 ps; and a tree stage lateness
+of 35 ps in place of 30 left every gate on its feed, so the layout came out
+byte for byte the same. On the RTL of 899a187 the same flow gave the
+product a 63.9 ps miss and the derivative four misses (clk_fs insertion
+392.7 ps among them), so each change of the netlist moves these figures by
+tens of ps.
+
+Not run
+-------
+
+No whole sign-off of either configuration has been run on the mended RTL,
+so no release includes the mend; release 1.2.1 stays the one handed off.
+The derivative's bench, coverage and mutants on the mended RTL, and the
+crossing report, equivalence and scan checks of the new layouts, were not
+run in this record.

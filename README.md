@@ -177,12 +177,32 @@ Earlier runs and their causes and fixes are in [runs/runs.rst](runs/runs.rst).
 
 ## Status
 
+The RTL after release 1.2.1 mends six behaviours that broke the interface
+document and the specification in both configurations: COEF_REFUSED after a
+refused COMMIT with CLEAR_STATUS, the learn event's STATUS when CLEAR_STATUS
+is in the same COMMAND, SAT_COUNT, CFG_OVERFLOW, BAD_OPCODE and CORR_CYCLES
+across soft resets of clk_fs and clk_h, ABORT with a commit pending, the
+owner at the swap's acknowledge, and the aligner's E_x (commits 899a187 and
+fcb4f60). The new bench run `test=status` and new checks in `test=errors`
+fail on the RTL of release 1.2.1 and pass on the mended RTL at TAPS = 3 and
+4 (run status-mend, [runs/status-mend.rst](runs/status-mend.rst)). **The
+mend is not released and not signed off.** Release 1.2.1 stays the release
+handed off, with those six behaviours; the tables above and the integration
+notes give its layouts. Open:
+
+- No whole sign-off has been run on the mended RTL in either configuration.
+- The layouts that the committed flow builds from the mended RTL meet
+  every clock target in the derivative, but the product's clk_h skew
+  between registers and macro pins is 61.2 ps against 60 ps at SS (capture
+  bank `g_xbank[8]`); the product's flow needs a fix of its macro gate
+  feeds before its sign-off.
+- The derivative's bench, coverage and mutants on the mended RTL, and the
+  crossing report, equivalence and scan checks of both new layouts, are
+  not yet recorded.
+
 `tb/pending` is the project's one pending list (the sign-off allows one, so
 no `signoff/pending` exists). It is empty: neither configuration has an
-open item of the sign-off.
-
-The RTL changed for release 1.1 in commit 839e737 (the macro clock
-gates); no report or test since has called for a change.
+open item of the sign-off at release 1.2.1.
 
 Known weaknesses, each described in the release note:
 
