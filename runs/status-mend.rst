@@ -87,6 +87,13 @@ coverage, mutants)                        PARTIAL, 5 passed; bench 15 of
                                           15, coverage 100% lines and
                                           branches, mutants 100% and
                                           control 90% (survivor 90 noted)
+``make CONFIG=adair_dpd_taps4 bench``     derivative at 70b5b6c: SIGNOFF
+                                          PARTIAL, 5
+                                          passed; bench 15 of 15 (23 clk_h
+                                          cycles a sample), coverage 100%
+                                          lines and branches, mutants 100%
+                                          and control 90% (survivor 90
+                                          noted)
 ========================================= ==================================
 
 Layouts
@@ -106,6 +113,17 @@ clk_h skew, macro pins included      61.2 ps (FAIL)     43.6 ps
 clk_h insertion, macro pins (450)    377.6 ps           401.6 ps
 clock report                         FAIL, one target   targets met
 ==================================== ================== ==================
+
+On the product's layout, ``signoff run --only
+slack,electrical,placement,size,record`` passed all five, with setup +28.4
+ps at SS, hold +1.9 ps, die area 63,896 um2 and 82,534 synthesized cells;
+its record check passed, 8 of 8 figures within 2% of ``runs/signoff.csv``.
+On the derivative's layout, the same run passed slack,
+electrical, placement and size, with setup +27.8 ps at SS and hold +7.3 ps,
+die area 68,413 um2 and 98,267 synthesized cells. Its record check failed on
+setup slack alone: +27.8 ps against +44.8 ps in ``runs/signoff.csv``, more
+than 2% of the period (13.6 ps) away, so the derivative's rows need a run
+with ``--record`` before its next release.
 
 The product misses its clk_h skew by 1.2 ps: the macro pin of capture bank
 ``g_xbank[8]`` comes at 377.6 ps, 61.2 ps after the earliest clk_h register
@@ -127,6 +145,5 @@ Not run
 
 No whole sign-off of either configuration has been run on the mended RTL,
 so no release includes the mend; release 1.2.1 stays the one handed off.
-The derivative's bench, coverage and mutants on the mended RTL, and the
-crossing report, equivalence and scan checks of the new layouts, were not
-run in this record.
+The crossing report, equivalence, scan and hand-off checks of the new
+layouts were not run in this record.

@@ -196,9 +196,13 @@ notes give its layouts. Open:
   between registers and macro pins is 61.2 ps against 60 ps at SS (capture
   bank `g_xbank[8]`); the product's flow needs a fix of its macro gate
   feeds before its sign-off.
-- The derivative's bench, coverage and mutants on the mended RTL, and the
-  crossing report, equivalence and scan checks of both new layouts, are
-  not yet recorded.
+- The derivative's new layout passes the sign-off's slack at setup +27.8
+  ps, but its record check fails on that figure (+44.8 ps recorded), so
+  its rows of `runs/signoff.csv` need a run with `--record`.
+- The crossing report, equivalence, scan and hand-off checks of both new
+  layouts are not yet recorded. Bench, coverage and mutants pass in both
+  configurations on the mended RTL (100% lines and branches, mutants 100%
+  and control 90%).
 
 `tb/pending` is the project's one pending list (the sign-off allows one, so
 no `signoff/pending` exists). It is empty: neither configuration has an
