@@ -72,6 +72,11 @@ Every valid saturated output sample counts (the arithmetic document,
 Actuator), so the bench now expects it counted and SATURATED set (commit
 70b5b6c); the mended RTL first read one more than that version's model.
 
+The planted fault ``bench_wrong_taps`` of each configuration carries the new
+run too. Its product patch, applied to commit 7418034, fails ``test=status``
+at start-up (``ID reads 44500103; the build's TAPS is 4``); the faults check
+itself was not run.
+
 On the mended RTL:
 
 ========================================= ==================================
@@ -128,14 +133,18 @@ with ``--record`` before its next release.
 The product misses its clk_h skew by 1.2 ps: the macro pin of capture bank
 ``g_xbank[8]`` comes at 377.6 ps, 61.2 ps after the earliest clk_h register
 (316.4 ps). The gate delays of the feed banks' gates are 73 to 79 ps
-against 64 to 66 ps on the other banks. Two changes were tried and are not
-committed: the derivative's routed ECO window for macro pins (42 ps), on the
+against 64 to 66 ps on the other banks. Three changes were tried and are
+not committed: the derivative's routed ECO window for macro pins (42 ps), on the
 RTL of 899a187, padded or moved most clk_h macro gates, left the gates of
 ``g_ybank[12]`` to ``[14]`` late at 467 to 471 ps (the ECO's own measure,
 with no feed to climb to) and took the flow's clk_h setup from +87.0 to
 +7.5 ps; and a tree stage lateness
 of 35 ps in place of 30 left every gate on its feed, so the layout came out
-byte for byte the same. On the RTL of 899a187 the same flow gave the
+byte for byte the same. The derivative's whole set of macro gate settings
+(tree stage reach 40, share 6, climb 2, measure 12, pads and lateness 40,
+routed ECO window 42) gave the product four misses at SS in func (clk_h
+skew 62.9 ps and crossing arrival differences up to 68.6 ps) and scan_clk
+skew of 77.0 ps. On the RTL of 899a187 the same flow gave the
 product a 63.9 ps miss and the derivative four misses (clk_fs insertion
 392.7 ps among them), so each change of the netlist moves these figures by
 tens of ps.
