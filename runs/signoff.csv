@@ -18,16 +18,16 @@ adair_dpd,wire_length_um,901771
 adair_dpd_taps4,bench_act_latency_cycles,15
 adair_dpd_taps4,bench_act_samples_per_kcycle,1000
 adair_dpd_taps4,bench_corr_cycles_per_sample,23
-adair_dpd_taps4,cell_area_um2,16039.2
+adair_dpd_taps4,cell_area_um2,15778.5
 adair_dpd_taps4,core_area_um2,66034.7
 adair_dpd_taps4,die_area_um2,68413
 adair_dpd_taps4,excepted_endpoints,20
 adair_dpd_taps4,exceptions,5
-adair_dpd_taps4,hold_slack_ns,0.009375
+adair_dpd_taps4,hold_slack_ns,0.007271
 adair_dpd_taps4,max_delays_ns,0.678168
 adair_dpd_taps4,period_ns,0.678168
-adair_dpd_taps4,power_mw,171.388
-adair_dpd_taps4,setup_slack_ns,0.044812
-adair_dpd_taps4,synth_cells,97540
+adair_dpd_taps4,power_mw,170.645
+adair_dpd_taps4,setup_slack_ns,0.027789
+adair_dpd_taps4,synth_cells,98267
 adair_dpd_taps4,timed_endpoints,65175
-adair_dpd_taps4,wire_length_um,995519
+adair_dpd_taps4,wire_length_um,1.00629e+06

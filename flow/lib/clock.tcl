@@ -497,3 +497,65 @@ proc pad_macro_gates {triples clocks window pad_cell max_pads step} {
   }
   return $lines
 }
+
+# A late macro pin whose gate drives a heavy clock pin gains from a larger
+# gate. The gates whose pins come more than window ps after the earliest
+# register of their clock are chosen on the same arrivals, since a larger
+# gate loads the feed that it may share with others, and each chosen gate
+# takes cell and keeps it only if its pin then comes earlier. The loading
+# can push a neighbour past the window, so the choice is made again, up to
+# rounds times, until no pin is past it.
+proc upsize_macro_gates {triples clocks window cell {rounds 3}} {
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "no master $cell"
+  }
+  set lines {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set windows [dict create]
+    foreach clock $clocks {
+      dict set windows $clock [register_window $clock 1]
+    }
+
+    # late pins on the present arrivals
+    set chosen {}
+    foreach triple $triples {
+      lassign $triple gate macro macro_pin
+      if {[$gate getMaster] eq $master} continue
+      set pin [get_pins "[$macro getName]/[[$macro_pin getMTerm] getName]"]
+      set clock ""
+      foreach item [get_property $pin clocks] {
+        if {[dict exists $windows [get_name $item]]} {
+          set clock [get_name $item]
+        }
+      }
+      if {$clock eq ""} continue
+      set low [lindex [dict get $windows $clock] 0]
+      set first [get_property $pin arrival_max_rise]
+      if {![string is double -strict $first]} {
+        error "macro pin [get_full_name $pin] has no clock arrival"
+      }
+      if {$first > $low + $window} {
+        lappend chosen [list $gate $pin $clock $low $first [$gate getMaster]]
+      }
+    }
+    if {![llength $chosen]} break
+
+    foreach item $chosen {
+      [lindex $item 0] swapMaster $master
+    }
+    foreach item $chosen {
+      lassign $item gate pin clock low first old
+      set time [get_property $pin arrival_max_rise]
+      if {![string is double -strict $time] || $time >= $first} {
+        $gate swapMaster $old
+        set kept [$old getName]
+      } else {
+        set kept $cell
+      }
+      lappend lines [format "round %d, %s %s: %.1f -> %.1f ps with %s, %.1f ps after the earliest register" \
+        $round [$gate getName] $clock $first $time $kept [expr {$time - $low}]]
+    }
+  }
+  return $lines
+}
