@@ -371,17 +371,6 @@ one level up its feed first. The ECO then goes on as above, with hold read
 again, since the pads delay the macros' clocks. In run taps4-clock it padded
 30 gates, moved two, and routed 612 nets again with no router violation.
 
-For the product (``eco_macro_gate_upsize``) the ECO first reads each
-macro clock pin against the earliest register of its clock, in late
-arrivals with SS and FF loaded. Every gate whose pin comes more than 55 ps
-after it is chosen on those arrivals, all chosen gates take ICGx8DC in
-place of ICGx4, and each keeps it only if its pin then comes earlier. The
-capture banks' gates drive the heaviest clock pins, and ICGx4 took up to
-79 ps there. ICGx8DC gains about 20 ps for 3.6 fF more on the feed. On the
-layout of commit fcb4f60's RTL eight capture bank gates took it, and the
-clock report's clk_h skew fell from 61.2 ps to the figure of run
-status-mend.
-
 Fill and the final reports follow in the final stage, which reads
 ``5_eco.odb``. In the run above the ECO found one slew miss at a hold
 buffer (386 ps against the 320 ps limit), put one buffer in, routed two nets

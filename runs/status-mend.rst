@@ -144,7 +144,37 @@ byte for byte the same. The derivative's whole set of macro gate settings
 (tree stage reach 40, share 6, climb 2, measure 12, pads and lateness 40,
 routed ECO window 42) gave the product four misses at SS in func (clk_h
 skew 62.9 ps and crossing arrival differences up to 68.6 ps) and scan_clk
-skew of 77.0 ps. On the RTL of 899a187 the same flow gave the
+skew of 77.0 ps.
+
+A fourth change, committed in 56a3517 and taken out again after it, gave
+late capture bank gates a larger cell in the routed ECO. The capture banks'
+ICGx4 gates drive the heaviest clock pins (up to 79 ps of gate delay), and
+ICGx8DC is about 20 ps faster there, for 3.6 fF more on its feed. The
+results, each by the clock report at SS:
+
+============================================ =========== ======================================
+gates given the larger cell                  clk_h skew  other result
+============================================ =========== ======================================
+none (commit fcb4f60's flow)                 61.2 ps     floorplan check met
+15 gates past 50 ps, ICGx5, one at a time    61.0 ps     gains of 3 ps; g_ybank[0]'s feed 3 ps
+                                                         later
+18 gates past 50 ps, ICGx8DC, one at a time  not read    a register file's gate legalized
+                                                         10.53 um from its macro: floorplan
+                                                         check FAIL (limit 10 um)
+8 gates past 55 ps, ICGx8DC, together        61.7 ps     g_ybank[12], on a shared feed, came
+                                                         later and was not chosen
+17 gates, three rounds, ICGx8DC              not read    floorplan check FAIL as above
+13 capture bank gates, rounds, ICGx8DC       61.8 ps     floorplan check met; the larger
+                                                         gates' input load made registers on
+                                                         their feeds later (clk_h registers
+                                                         316.5 to 370.1 ps against 348.0)
+============================================ =========== ======================================
+
+A larger gate makes its own pin earlier but its feed later, and the
+registers on that feed with it, so the spread of the clk_h macro pins
+(308.3 to 377.6 ps) against the registers' (316.5 to 348.0 ps) is left at
+about the same width. The remedy has to act at the tree stage, where each
+gate's feed is chosen, or delay the early end of the register window. On the RTL of 899a187 the same flow gave the
 product a 63.9 ps miss and the derivative four misses (clk_fs insertion
 392.7 ps among them), so each change of the netlist moves these figures by
 tens of ps.
@@ -155,4 +185,19 @@ Not run
 No whole sign-off of either configuration has been run on the mended RTL,
 so no release includes the mend; release 1.2.1 stays the one handed off.
 The crossing report, equivalence, scan and hand-off checks of the new
-layouts were not run in this record.
+layouts were not run in this record; CI ran equivalence and scan shift on
+both (below).
+
+CI
+--
+
+``bash .ci/run`` on a clean clone of commit e4aab0e with an empty HOME
+passed in 4,230 s, while other runs shared the machine: layouts 205 s and
+296 s side by side, the product's checks 1,701 s, the derivative's 2,091 s
+(both with ``make equiv`` EQUIVALENT and scan shift over eight chains).
+Largest process 8.1 GB.
+
+The derivative's rows of ``runs/signoff.csv`` were renewed on its new
+layout by ``signoff run --only placement,size,routing,parasitics,slack,power
+--record`` (commit 56a3517): setup +27.8 ps, hold +7.3 ps, 170.6 mW,
+98,267 synthesized cells, wire length 1,006,290 um.

@@ -23,39 +23,13 @@ note $stage [format "before: setup %.1f ps, hold %.1f ps, slew misses %d, capaci
   $setup_slack $hold_slack $slew_misses $capacitance_misses]
 
 # macro clock pins
-# Where the clock stage's estimate missed, a late macro pin may take a larger
-# gate, and macro pins that come too early against the registers of their
-# clock get buffers in front of their gates.
-set eco_started 0
-set resized 0
-if {[llength $eco_macro_gate_upsize]} {
+# Where the clock stage's estimate missed, macro pins that come too early
+# against the registers of their clock get buffers in front of their gates.
+set padded 0
+if {$eco_macro_gate_window > 0} {
   set nets_before [net_signatures]
   set cells_before [cell_signatures]
   global_route -start_incremental
-  set eco_started 1
-  lassign $eco_macro_gate_upsize upsize_cell upsize_window
-  foreach line [upsize_macro_gates [macro_gates] {clk_h clk_q} $upsize_window $upsize_cell] {
-    note $stage "  $line"
-    if {[string match "* with $upsize_cell, *" $line]} {
-      incr resized
-    }
-  }
-  note $stage "macro gates resized: $resized"
-  if {$resized} {
-    set setup_slack [worst_slack -max]
-    set hold_slack [worst_slack -min]
-    note $stage [format "with the larger gates: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
-  }
-}
-
-set padded 0
-if {$eco_macro_gate_window > 0} {
-  if {!$eco_started} {
-    set nets_before [net_signatures]
-    set cells_before [cell_signatures]
-    global_route -start_incremental
-    set eco_started 1
-  }
   foreach line [pad_macro_gates [macro_gates] {clk_h clk_q} $eco_macro_gate_window {*}$eco_macro_gate_pad] {
     note $stage "  $line"
     if {![string match "* 0 pad buffers, window*" $line]} {
@@ -70,15 +44,14 @@ if {$eco_macro_gate_window > 0} {
   }
 }
 
-if {$setup_slack >= $eco_setup_margin && $hold_slack >= 0 && !$slew_misses && !$capacitance_misses && !$padded \
-    && !$resized} {
+if {$setup_slack >= $eco_setup_margin && $hold_slack >= 0 && !$slew_misses && !$capacitance_misses && !$padded} {
   check_placement
   note $stage "nothing to repair, layout unchanged"
   save_stage $stage
   exit 0
 }
 
-if {!$eco_started} {
+if {$eco_macro_gate_window <= 0} {
   set nets_before [net_signatures]
   set cells_before [cell_signatures]
   global_route -start_incremental

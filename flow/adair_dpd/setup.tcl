@@ -123,16 +123,6 @@ set eco_slew_margin 5
 # from the registers of the pin's clock (0: none), then {cell count first_ps}
 set eco_macro_gate_window 0
 set eco_macro_gate_pad {}
-# A macro pin more than this many ps after the earliest register of its
-# clock, in late arrivals with both corners loaded, takes the larger gate if
-# that brings it earlier: {cell ps}, or {} for none. Without it the pin of
-# capture bank g_xbank[8], whose ICGx4 took 79 ps, came 61.2 ps after the
-# earliest clk_h register in the clock report, which reads such a pin 2 to
-# 5 ps earlier than this measure. ICGx5 gained only 3 ps there; ICGx8DC
-# gains about 20 ps, for 3.6 fF more on the feed. Chosen at 50 ps, with the
-# gates resized one after another, 18 gates took it, and a register file's
-# gate was legalized 10.5 um from its macro.
-set eco_macro_gate_upsize {ICGx8DC_ASAP7_75t_L 55}
 
 # routing
 set signal_layers M2-M7

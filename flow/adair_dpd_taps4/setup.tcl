@@ -34,7 +34,6 @@ set clock_macro_gate_lateness 40
 # earliest register here read 60.1 ps there.
 set eco_macro_gate_window 42
 set eco_macro_gate_pad {BUFx4_ASAP7_75t_L 3 25}
-set eco_macro_gate_upsize {}
 
 # power grid
 # The core's M5 straps stop about 50 nm short of the register files' grid
