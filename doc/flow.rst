@@ -280,7 +280,10 @@ take up to three BUFx4 in front of the gate (``clock_macro_gate_pad``). The
 target lies 40 ps before the middle of the register window, because against
 extraction this estimate put the derivative's macro pins between 43 ps too
 early and 12 ps too late. The routed ECO completes the job on the extracted
-layout (see ECO). The product keeps every one of these steps off.
+layout (see ECO). The product times its twelve best candidates in the
+same way, and keeps the other steps off: with the taken delay alone, its
+capture banks' gates, slower into their clock pins than the rest, put a
+macro pin 61.2 ps after the earliest clk_h register.
 
 After the trees the constraints are read again, so that the port budgets
 count from the registers' mean clock arrival. Repair then runs at SS and FF

@@ -98,9 +98,11 @@ set clock_macro_gate_share 2
 set clock_macro_gate_lateness 30
 # levels that a gate may also climb from its own feed, out of reach
 set clock_macro_gate_climb 0
-# candidate feeds hung and timed for each gate, best first (0: none, the
-# taken delay decides)
-set clock_macro_gate_measure 0
+# Candidate feeds hung and timed for each gate, best first (0: none, the
+# taken delay decides). With the taken delay alone the capture banks' gates,
+# which took up to 79 ps into their clock pins against 62 to 66 ps for the
+# rest, put a macro pin 61.2 ps after the earliest clk_h register.
+set clock_macro_gate_measure 12
 # buffers that may stand in front of a gate on an early net: {cell count ps}
 set clock_macro_gate_pad {}
 set clock_max_skew 30
