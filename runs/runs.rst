@@ -106,4 +106,15 @@ status-mend        fcb4f60 GDS          +23.6    0      +2.8   -        0     pr
                                                                               skew 61.2 ps of 60 (FAIL)
 status-mend        fcb4f60 GDS          +24.3    0      +9.2   -        0     derivative, flow's reading:
                                                                               clock targets met
+status-mend        56a3517 GDS          +27.8    0      +7.3   -        0     derivative: placement, size,
+                                                                              routing, parasitics, slack and
+                                                                              power with --record; rows renewed
+status-mend        0d32fb5 GDS          +29.9    0      +8.6   -        0     product, flow's reading: twelve
+                                                                              feeds timed per macro gate; clk_h
+                                                                              skew 55.1 ps, clock targets met
+release-1.3        0d32fb5 GDS          +34.7    0      +7.5   0        0     product: SIGNOFF PASS, 30 passed,
+                                                                              13 of 13 faults; 159.9 mW; first
+                                                                              sign-off ended out of memory
+release-1.3-taps4  0d32fb5 GDS          +27.8    0      +7.3   0        0     derivative: SIGNOFF PASS, 30
+                                                                              passed, 13 of 13 faults; 170.6 mW
 ================== ======= ============ ======== ====== ====== ======== ===== ================================

@@ -179,6 +179,17 @@ product a 63.9 ps miss and the derivative four misses (clk_fs insertion
 392.7 ps among them), so each change of the netlist moves these figures by
 tens of ps.
 
+The fix that was kept acts at the tree stage. Commit 0d32fb5 sets the
+product's ``clock_macro_gate_measure`` to 12, as the derivative's: the tree
+stage times the twelve best candidate feeds of each macro clock gate
+instead of taking each feed's delay from the first candidate alone. On the
+RTL of fcb4f60 the product's layout (DEF sha256 ``d3b1f6cb...``) then read,
+by the clock report at SS: clk_h skew with macro pins 55.1 ps, clk_fs
+insertion 332.5 ps, clk_h 378.6 ps and clk_q 341.0 ps, every target met;
+the floorplan check met; the flow's setup +29.9 ps and hold +8.6 ps. The
+derivative's layout at 0d32fb5 is that of 56a3517 byte for byte. Both were
+then released from 0d32fb5 (run release-1.3).
+
 Not run
 -------
 
