@@ -217,7 +217,8 @@ their plusargs (``test=NAME``) in ``tb/adair_dpd_tb.sv``.
        against it, and the derivative's own clock settings, aiming at about
        10 ps to spare on each limit.
      - the clock report on the derivative's final layout at SS and FF, with
-       at least 22 ps to spare on every limit, and the level report
+       at least 13 ps to spare on every limit (run release-1.3-taps4), and
+       the level report
        (``make clock-levels``), which misses 14 of the budget's 36 rows
        (run taps4-clock); the clock report again on the layout whose grid
        was rebuilt before routing, every limit met (run taps4-grid)

@@ -228,7 +228,8 @@ that ``rst_n`` clears or sets at once (the synchronizer, ``dac_valid``,
 cells, which have no scan twin, and are also named in ``scan.tcl`` so that
 they stay out. After the first global placement the scan flops are ordered
 by clock net, largest domain first, and within a domain in serpentine bands
-of 10.8 um, then cut into 8 chains of 1,272 or 1,273 flops from
+of 10.8 um, then cut into 8 chains of 1,274 or 1,275 flops (1,470 or 1,471 at
+TAPS = 4) from
 ``scan_in[i]`` to ``scan_out[i]``. SDFH has only QN, so every stage inverts
 the shifted bit; a chain of n flops returns the scan-in value inverted n
 times.

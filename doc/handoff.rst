@@ -338,6 +338,15 @@ SDC now sources each gate's copy of scan_clk at the gate's clock pin, and
 the wrapper at the top, which sees none of these pins, makes the forwarded
 clock from the scan_clk port instead.
 
+The views handed off are those of release 1.3 (runs release-1.3 and
+release-1.3-taps4), which read back as well. Their hand-off SDC gave the
+sign-off's worst slacks (``adair_dpd``: func +34.689 ps setup at SS,
++7.525 ps hold at FF; ``adair_dpd_taps4``: +27.789 and +7.271 ps), and the
+worst port of each group read between 36.3 ps worse (``rsp_data`` setup,
+shift, SS) and 4.7 ps better (``scan_in`` hold, func, SS) than flat in the
+product, and between 41.2 ps worse (``rsp_data`` setup, shift, SS) and 2.1
+ps better (``smp_valid`` setup, shift, SS) in the derivative.
+
 Release 1.0's views read up to 60 ps better than flat at the response
 ports, 40 ps at ``scan_en`` and 31 ps at ``scan_in``, for the missing
 derate and the missing uncertainty of the divided clocks. Its read-back

@@ -8,11 +8,11 @@ its north edge and wires the data ports on the other three. The block
 routes on M1 to M7 and puts nothing above M7, and its supply pins are its
 M7 straps.
 
-The layout handed off for ``adair_dpd`` is that of release 1.1 (commit
-444148d, run release-1.1), and release 1.2.1 (commit 9551ee1) rebuilt it
-byte for byte. A figure is of that layout unless it names another run. The
-derivative ``adair_dpd_taps4`` has a section of its own, and the clock and
-crossing figures of both stand together under Clock and crossing figures.
+The notes describe the layouts of release 1.3, which commit 0d32fb5 builds.
+A figure is of the layout of ``adair_dpd`` (run release-1.3) unless it is
+given for the derivative. The derivative ``adair_dpd_taps4`` (run
+release-1.3-taps4) has a section of its own, and the clock and crossing figures of both stand
+together under Clock and crossing figures.
 Positions are in um from the south-west corner of the block in its own
 orientation (R0).
 
@@ -46,22 +46,22 @@ are at least 0.096 um apart, every second track.
 ============================== ====== ===== ============================== =============
 ports                          dir    edge  position (um)                  layer
 ============================== ====== ===== ============================== =============
-smp_data[31:0], smp_valid,     in     west  y from 55.644 to 66.396        M4
+smp_data[31:0], smp_valid,     in     west  y from 57.564 to 69.468        M4
 smp_tag
-rsp_data[31:0], rsp_valid      out    west  y from 49.596 to 62.652        M4
-rsp_ready                      in     west  y = 62.460                     M4
-rsp_clk                        out    west  y = 63.612                     M4
-dac_data[31:0]                 out    east  y from 127.356 to 139.356      M4
-dac_valid                      out    east  y = 64.476                     M4
-fb_data[31:0]                  in     south x from 276.156 to 328.188      M5
-fb_valid                       in     south x = 226.332                    M5
-clk_fs                         in     north x = 138.780                    M5
-scan_clk                       in     north x = 138.876                    M5
-rst_n                          in     north x = 139.164                    M5
-scan_mode                      in     north x = 139.452                    M5
-scan_out[7:0]                  out    north x from 138.972 to 141.276      M5
-scan_in[7:0]                   in     north x from 139.548 to 218.556      M5
-scan_en                        in     north x = 218.652                    M5
+rsp_data[31:0], rsp_valid      out    west  y from 50.844 to 59.004        M4
+rsp_ready                      in     west  y = 54.684                     M4
+rsp_clk                        out    west  y = 49.692                     M4
+dac_data[31:0]                 out    east  y from 130.236 to 141.468      M4
+dac_valid                      out    east  y = 60.252                     M4
+fb_data[31:0]                  in     south x from 295.548 to 323.868      M5
+fb_valid                       in     south x = 225.660                    M5
+clk_fs                         in     north x = 218.556                    M5
+scan_clk                       in     north x = 218.652                    M5
+rst_n                          in     north x = 162.780                    M5
+scan_mode                      in     north x = 174.396                    M5
+scan_out[7:0]                  out    north x from 140.796 to 145.020      M5
+scan_in[7:0]                   in     north x from 138.876 to 139.548      M5
+scan_en                        in     north x = 139.644                    M5
 ============================== ====== ===== ============================== =============
 
 The smp and rsp pins are interleaved on the west edge. Note that
@@ -131,8 +131,8 @@ three for hold are what the flat timing of the block gives them. The
 read-back of the views uses exactly these lines. In shift, rsp_clk carries
 scan_clk undivided and needs no multicycle path.
 
-The views read at most 6.2 ps better than the flat block at any port, and
-up to 41 ps worse at the response ports, where the flat check takes back
+The views read at most 4.7 ps better than the flat block at any port, and
+up to 36.3 ps worse at the response ports, where the flat check takes back
 the derate on the clock tree that launch and capture share (hand-off
 document, Timing views).
 
@@ -221,10 +221,9 @@ worst path from one launch clock.
 Clock and crossing figures
 --------------------------
 
-The clock and crossing reports of the layouts handed off read as below,
-those of ``adair_dpd`` in run release-1.1 and those of ``adair_dpd_taps4``
-in run release-1.2. Run release-1.2.1 rebuilt both layouts byte for byte
-and read the same. Insertion is from the clk_fs pin to the latest register
+The clock and crossing reports of the release 1.3 layouts read as below,
+those of ``adair_dpd`` in run release-1.3 and those of ``adair_dpd_taps4``
+in run release-1.3-taps4. Insertion is from the clk_fs pin to the latest register
 or macro clock pin of the domain, and skew counts each macro pin against
 every register of its domain. Figures are in ps at SS, with the FF figure
 beside them where it was recorded. The crossing setup slack is the lowest
@@ -233,16 +232,16 @@ at SS and the hold slack the lowest at FF.
 ============================================ ====================== ======================
 item                                         adair_dpd              adair_dpd_taps4
 ============================================ ====================== ======================
-clk_fs insertion                             374.8                  348.1 (FF 207.0)
-clk_h insertion                              416.1                  391.6 (FF 223.0)
-clk_q insertion                              351.1                  351.4 (FF 203.7)
-skew within a domain, worst                  58.1 (clk_h)           34.6 (clk_h; FF 28.6)
-clk_h skew, registers alone                  29.2
-crossing arrival difference, worst           30.0 (FF 28.3)         35.4 (FF 25.0)
-inter-clock endpoints, in ten structures     9,137                  10,093
-crossing setup slack, worst                  +62.9                  +67.2
-crossing hold slack, worst                   +9.6                   +20.8
-crossing skew, largest in size               30.0                   35.4
+clk_fs insertion                             332.5 (FF 194.1)       366.9 (FF 217.7)
+clk_h insertion                              378.6 (FF 220.4)       401.6 (FF 239.6)
+clk_q insertion                              341.0 (FF 198.4)       369.5 (FF 215.9)
+skew within a domain, worst                  55.1 (clk_h; FF 40.9)  43.6 (clk_h; FF 40.7)
+clk_h skew, registers alone                  26.5 (FF 24.1)
+crossing arrival difference, worst           30.3 (FF 19.1)         26.3 (FF 16.0)
+inter-clock endpoints, in ten structures     9,198                  10,154
+crossing setup slack, worst                  +76.6                  +66.9
+crossing hold slack, worst                   +13.7                  +24.5
+crossing skew, largest in size               30.3                   26.3
 ============================================ ====================== ======================
 
 Reset
@@ -297,15 +296,15 @@ Scan
 ----
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. They hold all
-10,180 scan flops, every register but the ten that ``rst_n`` clears or sets
+10,196 scan flops, every register but the ten that ``rst_n`` clears or sets
 at once. The flops are chained by place within each clock domain, so a
 chain crosses domains only where one domain ends.
 
 =============== ======== =================================================
 chains          flops    ``scan_out`` after the chain is full
 =============== ======== =================================================
-0, 2, 4, 6      1,272    the bit shifted in 1,272 cycles earlier
-1, 3, 5, 7      1,273    the inverse of the bit shifted in 1,273 cycles
+0, 2, 4, 6      1,274    the bit shifted in 1,274 cycles earlier
+1, 3, 5, 7      1,275    the inverse of the bit shifted in 1,275 cycles
                          earlier
 =============== ======== =================================================
 
@@ -315,7 +314,7 @@ and a chain of odd length returns it inverted. To shift, the top holds
 The root mux then passes scan_clk to all three trees, both clock gates are
 held open and the phase counter holds its state.
 
-The shift test of run signoff-full2 shifted a pattern through all eight
+The shift test of run release-1.3 shifted a pattern through all eight
 chains of the final netlist and found every bit where this table puts it.
 Only shift is constrained and tested. A capture mode has no constraints,
 and no test patterns were made.
@@ -323,15 +322,14 @@ and no test patterns were made.
 Power
 -----
 
-One instance draws 160.2 mW on the bench's workload run, 640.8 mW for
+One instance draws 159.9 mW on the bench's workload run, 639.5 mW for
 four (release 1.0: 243.9 and 975.4 mW). The figures are for the functional
 mode at the typical corner (TT, 0.70 V, 25 C) with the TT extraction of the
 final layout, and the activity of the workload run, in which a sample
 enters every clk_fs cycle and the block learns twice (captures of 256 and
 512 samples) over 83.5 us. Glitch power is not counted, and no other corner
-or workload was run. The figures are those of run signoff-record-1.1, on
-the layout of release 1.1, split in the run record "Power split of run
-signoff-record-1.1".
+or workload was run. The figures are those of the sign-off of run
+release-1.3, split by ``make power-split`` in the same run.
 
 Every SRAM macro clock pin has a clock gate that passes an edge only when
 the macro or port is accessed, so an idle macro draws its leakage alone.
@@ -351,30 +349,30 @@ on the divided clock.
 =========== ========== ========= ====== ============ ============
 domain      tree cells registers macros mW, one      mW, four
 =========== ========== ========= ====== ============ ============
-clk_fs      261        4,793     0      15.38        61.53
-clk_h       182        3,270     38     124.18       496.71
-clk_q       96         2,125     2      4.76         19.02
+clk_fs      234        4,793     0      15.64        62.55
+clk_h       241        3,270     38     124.18       496.73
+clk_q       126        2,141     2      4.77         19.09
 scan_clk    1          0         0      0.00         0.00
-other logic                             15.88        63.50
-total       540        10,188    40     160.19       640.77
+other logic                             15.28        61.13
+total       602        10,204    40     159.88       639.51
 =========== ========== ========= ====== ============ ============
 
 ============================ ========= ====== ========== ==========
 unit                         registers macros mW, one    mW, four
 ============================ ========= ====== ========== ==========
-u_capture                    671       32     103.05     412.20
-u_actuator                   3,689     0      21.09      84.34
-u_correlator                 1,573     6      20.20      80.79
-clock tree buffers           0         0      6.18       24.71
-u_solver                     1,290     2      4.01       16.06
-u_aligner                    1,337     0      3.43       13.72
-u_ingress                    777       0      1.75       7.01
-u_control                    601       0      0.29       1.15
-u_coef_bank                  221       0      0.10       0.42
-u_rstgen                     29        0      0.05       0.19
-u_clkgen                     0         0      0.05       0.18
+u_capture                    671       32     102.91     411.65
+u_actuator                   3,689     0      20.85      83.40
+u_correlator                 1,573     6      20.15      80.58
+clock tree buffers           0         0      6.40       25.58
+u_solver                     1,290     2      4.02       16.09
+u_aligner                    1,337     0      3.33       13.32
+u_ingress                    777       0      1.72       6.89
+u_control                    617       0      0.29       1.18
+u_coef_bank                  221       0      0.10       0.41
+u_rstgen                     29        0      0.06       0.23
+u_clkgen                     0         0      0.04       0.17
 no unit (unloaded buffers)   0         0      0.00       0.00
-total                        10,188    40     160.19     640.77
+total                        10,204    40     159.88     639.51
 ============================ ========= ====== ========== ==========
 
 A cell without a unit prefix, such as a repair or hold buffer, is counted
@@ -384,11 +382,11 @@ their own, and a macro's clock gates count in the macro's unit.
 ============ ========== ========== ======
 category     mW, one    mW, four   share
 ============ ========== ========== ======
-clock tree   6.27       25.08      3.9%
-registers    15.41      61.63      9.6%
-logic        15.88      63.50      9.9%
-macros       122.64     490.55     76.6%
-total        160.19     640.77     100%
+clock tree   6.48       25.93      4.1%
+registers    15.48      61.91      9.7%
+logic        15.28      61.13      9.6%
+macros       122.64     490.54     76.7%
+total        159.88     639.51     100%
 ============ ========== ========== ======
 
 ``make power-split`` repeats the split on the power folder of a later
@@ -405,13 +403,12 @@ register files have a denser M5 grid of their own.
 
 The block's static IR drop was judged with the supply held on every M7
 strap over its whole length, at the power above. It came to 4.09 mV (0.58%)
-on VDD and 3.65 mV (0.52%) on VSS, at the correlator's register files in
-the middle of the core (run signoff-record-1.1; release 1.0: 1.20% and
+on VDD and 3.66 mV (0.52%) on VSS (run release-1.3; release 1.0: 1.20% and
 1.06%). The specification allows 3% per rail for the whole path, and the
 sign-off judged the block alone against that same 3%, so the top's own drop
 from its supply to the block's M7 straps must stay under 2.42% (16.9 mV) on
-VDD and 2.48% (17.4 mV) on VSS. Each instance draws 229 mA at 0.70 V on
-the workload, 915 mA for four. The top should connect every strap, with
+VDD and 2.48% (17.3 mV) on VSS. Each instance draws 228 mA at 0.70 V on
+the workload, 914 mA for four. The top should connect every strap, with
 vias spread along it, because the block's figure assumes them all fed.
 
 M7 reservation
@@ -422,7 +419,7 @@ bus. The block holds 18 routing blockages over its full height, from
 x = 6.336 + 19.2k to 12.96 + 19.2k um (k = 0 to 17), each between a VSS
 strap and the VDD strap east of it. They cover 1,872 of the 5,586 M7 tracks
 over the block (33.5%), and no wire or via of the block touches them (run
-signoff-full2). Outside these bands the top puts nothing on M7 over the
+release-1.3). Outside these bands the top puts nothing on M7 over the
 block. Its supply reaches the block's M7 straps through vias from M8.
 
 Spacing between instances
@@ -473,20 +470,18 @@ item                           adair_dpd             adair_dpd_taps4
 outline                        357.48 x 178.74 um    369.90 x 184.95 um
 area                           63,896 um2            68,413 um2
 SRAM macros                    40                    42
-placed standard cells          99,000                116,710
-power, workload at TT, one     160.2 mW              171.4 mW
-power, four instances          640.8 mW              685.6 mW
+placed standard cells          97,565                115,450
+power, workload at TT, one     159.9 mW              170.6 mW
+power, four instances          639.5 mW              682.6 mW
 views                          ``build/handoff/``    ``build/handoff/adair_dpd_taps4/``
 ============================== ===================== =====================
 
-The derivative's figures are those of its release sign-off on the release
-1.2 layout (runs release-1.2 and release-1.2.1, the same layout). Its static
-IR drop is 0.61% on each rail, judged as for the product. It is signed off
-from release 1.2.1 on (SIGNOFF PASS with the release bars, run
-release-1.2.1). Its pins are on the same edges and layers, in the same order, but their
+The derivative's figures are those of its release sign-off on its release
+1.3 layout (run release-1.3-taps4, SIGNOFF PASS with the release bars).
+Its static IR drop is 0.61% on each rail, judged as for the product. Its pins are on the same edges and layers, in the same order, but their
 positions follow the larger outline (``dac_data`` on the east edge from
-y = 135.612 to 142.236 um, ``fb_data`` on the south edge from x = 272.796
-to 340.860 um, for example), so they are taken from its own LEF. Each of
+y = 135.036 to 142.620 um, ``fb_data`` on the south edge from x = 277.980
+to 341.820 um, for example), so they are taken from its own LEF. Each of
 its view files carries the configuration's name (``adair_dpd_taps4.lef``,
 ``adair_dpd_taps4_func_slow.lib`` and so on), and the read-back checks that
 every view has its outline and TAPS.

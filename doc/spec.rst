@@ -698,16 +698,16 @@ because its estimate of a macro pin against the registers errs by up to
 43 ps. The routed ECO then reads the extracted layout and puts one to three
 buffers in front of each gate whose pin is early, and lifts a late gate one
 level (run record "Clock trees of adair_dpd_taps4"). The figures below
-are of the released layout, whose grid was rebuilt before routing (run
-record "Derivative IR drop: the register files' grid halo").
+are of the release 1.3 layout (run release-1.3-taps4), whose grid is
+rebuilt before routing as described under Power grid.
 
 ============================================ ======= ======= =======
 item                                         SS      FF      limit
 ============================================ ======= ======= =======
-clk_fs insertion                             348.1   207.0   380
-clk_h and clk_q insertion                    391.6   223.0   450
-skew within a domain, worst                  34.6    28.6    60
-crossing arrival difference, worst           35.4    25.0    60
+clk_fs insertion                             366.9   217.7   380
+clk_h and clk_q insertion                    401.6   239.6   450
+skew within a domain, worst                  43.6    40.7    60
+crossing arrival difference, worst           26.3    16.0    60
 ============================================ ======= ======= =======
 
 Power grid
@@ -726,9 +726,8 @@ trees are those built on the floorplan's grid. The static drop is then
 Power
 ~~~~~
 
-The derivative draws 171.4 mW on the workload at TT (685.6 mW for four
+The derivative draws 170.6 mW on the workload at TT (682.6 mW for four
 instances), against the same goal of 180 mW, so none of the power reserve
 is used and no unit gate is built. Of it, 128.7 mW is in the 42 macros,
-most of it the fixed estimates (run release-1.2; run taps4-record, before
-the grid change, read 171.3 mW).
+most of it the fixed estimates (run release-1.3-taps4).
 
