@@ -179,3 +179,24 @@ largest process                  8.2 GB            9.3 GB            10.4 GB
 
 The whole sign-off of the derivative ran with four jobs, the product's
 second with six.
+
+CI
+--
+
+``bash .ci/run`` on a clean clone of commit 0d32fb5 with an empty HOME,
+started at 19:08 at the lowest priority while the product's release run
+was in its sign-off and own checks and the derivative's in its own checks,
+passed in 5,527 s (exit 0)::
+
+    ci: layout of adair_dpd through detailed routing took 256 s
+    ci: layout of adair_dpd_taps4 through detailed routing took 364 s
+    ci: checks of adair_dpd took 2285 s
+    ci: checks of adair_dpd_taps4 took 2659 s
+
+Its layouts are the release layouts byte for byte (final DEF sha256
+``d3b1f6cb...`` and ``1049d4df...``, final netlists ``4acd4cba...`` and
+``6d715a6f...``), and ``make equiv`` gave EQUIVALENT on both. The largest
+single process held 8.1 GB. The first CI run of the same commit, which
+shared the machine with both release runs from 15:48, had passed the
+product's checks in 2,258 s and the derivative's bench, coverage and
+mutant checks when it was stopped at 16:51 (see above).
